@@ -143,51 +143,51 @@ Registers
 
 Reset values are 0 unless given. Addresses are word addresses on ``reg_addr``.
 
-======  ===============  ======  ================================================
-Addr    Name             Access  Fields
-======  ===============  ======  ================================================
-0x00    ``ID``           RO      [31:16] 0x504F, [15:8] version 1, [7:0] the
-                                 number of correlators per partition
-0x01    ``CTRL``         RW      [0] ``INGRESS_EN``, [1] ``AUTO_TRACK``
-0x02    ``CMD``          WO      [3:0] command code, see below
-0x03    ``STATUS``       RO      [1:0] ``MODE`` (as ``rng_mode``),
-                                 [2] ``TBL_VALID``, [3] ``MBIST_RUN``,
-                                 [4] ``DRAIN`` (results still being summed),
-                                 [5] ``LOCK``
-0x04    ``FLAGS``        RW1C    [0] ``OVERRUN``, [1] ``START_REFUSED``,
-                                 [2] ``MBIST_REFUSED``, [3] ``ABORTED``,
-                                 [4] ``ACQ_DONE``, [5] ``TBL_STALE``,
-                                 [6] ``TRACK_DONE``
-0x05    ``DWELL_LEN``    RW      [7:0] blocks in a dwell, 1 to 255 (reset 1)
-0x06    ``BLK_COUNT``    RO      [15:0] blocks completed since ``INGRESS_EN``
-0x07    ``TBL_BLOCK``    RW      [15:0] block that the table's states belong to
-0x08    ``TBL_ADDR``     RW      [7:0] table entry for the next table access
-0x09    ``TBL_WLO``      RW      [31:0] staging bits 31:0
-0x0A    ``TBL_WHI``      RW      [15:0] staging bits 47:32; a write stores the
-                                 staging register in entry ``TBL_ADDR`` and
-                                 increments ``TBL_ADDR``
-0x0B    ``TBL_RLO``      RO      a read fetches entry ``TBL_ADDR``, returns bits
-                                 31:0 and holds bits 47:32 for ``TBL_RHI``
-0x0C    ``TBL_RHI``      RO      [15:0] held bits 47:32; a read increments
-                                 ``TBL_ADDR``
-0x10    ``PEAK_POWER``   RO      [15:0] accumulated power of the last peak
-0x11    ``PEAK_INDEX``   RO      [9:0] phase in half-chips, [19:16] Doppler bin
-0x12    ``TRACK_INDEX``  RW      [9:0] phase, [19:16] bin, for ``TRACK_START``
-0x13    ``LOCK_THRESH``  RW      [15:0] lock and automatic tracking threshold
-                                 (reset 0x0100)
-0x14    ``DLL_GAIN``     RW      [3:0] ``K1`` shift (reset 2), [7:4] ``K2``
-                                 shift (reset 6)
-0x15    ``RNG_EPOCH``    RO      [15:0] as ``rng_epoch``
-0x16    ``RNG_DELAY``    RO      [31:16] ``rng_chip``, [15:0] ``rng_frac``
-0x17    ``DLL_EARLY``    RO      [15:0] early power of the last update
-0x18    ``DLL_PROMPT``   RO      [15:0] prompt power of the last update
-0x19    ``DLL_LATE``     RO      [15:0] late power of the last update
-0x1A    ``PASS_CYCLES``  RO      [10:0] longest pass since the last accepted
-                                 ``DWELL_START`` or ``TRACK_START``
-0x20    ``MBIST_FAIL``   RO      [14:0] one fail bit for each macro, see below
-0x21    ``MBIST_STAT``   RO      [0] done, [1] running
-0x22    ``MBIST_CYCLES`` RO      [19:0] cycles from start to the last engine done
-======  ===============  ======  ================================================
+======  =================  ======  ================================================
+Addr    Name               Access  Fields
+======  =================  ======  ================================================
+0x00    ``ID``             RO      [31:16] 0x504F, [15:8] version 1, [7:0] the
+                                   number of correlators per partition
+0x01    ``CTRL``           RW      [0] ``INGRESS_EN``, [1] ``AUTO_TRACK``
+0x02    ``CMD``            WO      [3:0] command code, see below
+0x03    ``STATUS``         RO      [1:0] ``MODE`` (as ``rng_mode``),
+                                   [2] ``TBL_VALID``, [3] ``MBIST_RUN``,
+                                   [4] ``DRAIN`` (results still being summed),
+                                   [5] ``LOCK``
+0x04    ``FLAGS``          RW1C    [0] ``OVERRUN``, [1] ``START_REFUSED``,
+                                   [2] ``MBIST_REFUSED``, [3] ``ABORTED``,
+                                   [4] ``ACQ_DONE``, [5] ``TBL_STALE``,
+                                   [6] ``TRACK_DONE``
+0x05    ``DWELL_LEN``      RW      [7:0] blocks in a dwell, 1 to 255 (reset 1)
+0x06    ``BLK_COUNT``      RO      [15:0] blocks completed since ``INGRESS_EN``
+0x07    ``TBL_BLOCK``      RW      [15:0] block that the table's states belong to
+0x08    ``TBL_ADDR``       RW      [7:0] table entry for the next table access
+0x09    ``TBL_WLO``        RW      [31:0] staging bits 31:0
+0x0A    ``TBL_WHI``        RW      [15:0] staging bits 47:32; a write stores the
+                                   staging register in entry ``TBL_ADDR`` and
+                                   increments ``TBL_ADDR``
+0x0B    ``TBL_RLO``        RO      a read fetches entry ``TBL_ADDR``, returns bits
+                                   31:0 and holds bits 47:32 for ``TBL_RHI``
+0x0C    ``TBL_RHI``        RO      [15:0] held bits 47:32; a read increments
+                                   ``TBL_ADDR``
+0x10    ``PEAK_POWER``     RO      [15:0] accumulated power of the last peak
+0x11    ``PEAK_INDEX``     RO      [9:0] phase in half-chips, [19:16] Doppler bin
+0x12    ``TRACK_INDEX``    RW      [9:0] phase, [19:16] bin, for ``TRACK_START``
+0x13    ``LOCK_THRESH``    RW      [15:0] lock and automatic tracking threshold
+                                   (reset 0x0100)
+0x14    ``DLL_GAIN``       RW      [3:0] ``K1`` shift (reset 2), [7:4] ``K2``
+                                   shift (reset 6)
+0x15    ``RNG_EPOCH``      RO      [15:0] as ``rng_epoch``
+0x16    ``RNG_DELAY``      RO      [31:16] ``rng_chip``, [15:0] ``rng_frac``
+0x17    ``DLL_EARLY``      RO      [15:0] early power of the last update
+0x18    ``DLL_PROMPT``     RO      [15:0] prompt power of the last update
+0x19    ``DLL_LATE``       RO      [15:0] late power of the last update
+0x1A    ``PASS_CYCLES``    RO      [10:0] longest pass since the last accepted
+                                   ``DWELL_START`` or ``TRACK_START``
+0x20    ``MBIST_FAIL``     RO      [14:0] one fail bit for each macro, see below
+0x21    ``MBIST_STAT``     RO      [0] done, [1] running
+0x22    ``MBIST_CYCLES``   RO      [19:0] cycles from start to the last engine done
+======  =================  ======  ================================================
 
 Commands (``CMD``):
 
@@ -253,7 +253,8 @@ phase, and updates the delay-lock loop once per block (plan, section
 "Delay-lock loop"). It writes back each entry advanced by 1,023, 1,024 or
 1,025 chips, as the loop commands, so the correlator window follows the
 signal. Only the tracked pass's entries advance, so the table is invalid once
-tracking ends. Tracking runs until ``STOP`` or an overrun.
+tracking ends. Tracking runs until ``STOP`` or an overrun, and then sets
+``TRACK_DONE``.
 
 =========================================  ==========================================
 Requests that meet                         Outcome

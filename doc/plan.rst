@@ -127,3 +127,132 @@ For each tracked block:
    following pass's window by ``2s``.
 
 The slip of the first tracked pass is 0.
+
+Units
+-----
+
+The top holds the sample path, the sequencing and the control plane. Each
+partition holds the correlators and everything that follows them up to the
+accumulated bin power.
+
+===============  ================  ============================================
+Level            Unit              Function
+===============  ================  ============================================
+``potoo_rng``    ``smp_ingress``   port register, packs four samples a word,
+                                   writes the filling buffer, flags overrun
+``potoo_rng``    ``smp_buffer``    two ``sram_512x32`` in ping-pong; during a
+                                   pass one read a cycle, each word read twice
+``potoo_rng``    ``code_table``    ``sram_256x48``; four seed reads and four
+                                   write-backs a pass, register access when idle
+``potoo_rng``    ``pass_ctrl``     block, pass and dwell sequencing, table
+                                   valid flag, acquisition and tracking
+``potoo_rng``    ``smp_bcast``     pair select after the capture register and
+                                   the buffered nets to the four partitions
+``potoo_rng``    ``peak_search``   largest accumulated bin of the four streams
+``potoo_rng``    ``code_dll``      early, prompt and late powers, loop filter,
+                                   delay and slip
+``potoo_rng``    ``reg_port``      request and acknowledge handshake on
+                                   ``hk_clk``, synchronised into ``clk``
+``potoo_rng``    ``reg_file``      registers and commands
+``potoo_rng``    ``mbist_ctrl``    starts the five MBIST engines, collects
+                                   done and fail, counts cycles
+``potoo_corr``   ``corr_ingress``  registers every south-edge input
+``potoo_corr``   ``code_gen``      48-bit generator and half-chip delay line
+``potoo_corr``   ``correlator``    ``C`` instances, complex sums of two samples
+                                   a cycle, dumped every 64 chips
+``potoo_corr``   ``seg_store``     segment sums into ``sram_2p_512x32``, one
+                                   half a pass
+``potoo_corr``   ``fft16``         16-point transform of each correlator
+``potoo_corr``   ``power_accum``   power, saturating sums in two
+                                   ``sram_512x64`` banks, result stream
+both             ``mbist_engine``  March C- on the macros of one region
+both             ``tlm_station``   72-bit telemetry register
+===============  ================  ============================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers. Every input pin of
+a macro, functional or BIST, is driven straight from a register in its
+wrapper, and its data output goes straight into a capture register. The
+BIST comparator reads the capture register, so MBIST adds no load to the
+macro's pins. The BIST data pins of a macro are all driven from one
+background register.
+
+Pass timing
+-----------
+
+A block of 2,048 samples fills in 2,048 x 18.74 = 38,370 cycles at the
+nominal sample rate. Its 16 passes take at most 16 x 1,088 = 17,408 cycles,
+and the last pass's transform and accumulation take at most one more pass
+time, so processing ends 18,496 cycles after the block is complete, well
+before the next block is.
+
+One pass reads the 512 words of the block twice each, in 1,024 cycles, and
+broadcasts a sample pair a cycle. The remaining 64 cycles of the budget hold
+the four seed reads, the seed loads, the generator's fill of ``C/2`` steps,
+the pipeline to the last dump and the four write-backs.
+
+The sample broadcast takes four register stages. The read address register
+(the pin register of the buffer) loads at edge 0, the macro reads at edge 1,
+the capture register loads at edge 2, ``corr_ingress`` at edge 3 and the
+correlator accumulator at edge 4. The pair select lies between the capture
+register and the partition pins, and no register stage is added on the
+2.7 mm broadcast nets.
+
+The telemetry bus crosses six stations (west edge, four partitions, east
+edge), so ``tlm_out`` follows ``tlm_in`` by six cycles, within the seven
+that the modulator's framing allows.
+
+SRAM read margin
+----------------
+
+A 512-word read at the slow corner takes 6.45 ns (1P) and 6.62 ns (2P). With
+the 8.695 ns period, 0.26 ns of setup uncertainty and a 5% derate on the
+read (0.33 ns), the 2P read leaves 8.695 - 6.62 - 0.26 - 0.33 = 1.48 ns for
+the wire to the capture register, its setup and the clock skew. The
+requirements keep 0.4 ns of that as slack. Each macro's clock pin is clocked
+0.5 to 0.8 ns ahead of its interface registers. The lead adds to the read
+path's margin, because the capture register is clocked later than the macro,
+and it gives the input pins up to 0.8 ns of hold against the 1.05 ns that the
+slow corner asks (0.41 ns at the fast corner). Hold buffers cover the rest.
+The input pins pay for it in setup, where about 5 ns are spare.
+
+Clocks and modes
+----------------
+
+=========  ==================  ================  =============================
+Mode       ``clk``             ``hk_clk``        Held by case analysis
+=========  ==================  ================  =============================
+``func``   8.695 ns            40 ns             ``scan_mode`` 0, ``scan_en`` 0
+``shift``  40 ns               40 ns             ``scan_mode`` 1, ``scan_en`` 1
+``mbist``  8.695 ns            40 ns             ``scan_mode`` 0, ``scan_en`` 0,
+                                                 MBIST enable 1
+=========  ==================  ================  =============================
+
+``hk_clk`` is asynchronous to ``clk``. The register port crosses between them
+through two-flop synchronizers on the request and acknowledge levels, with
+the address, data and read data held stable while they cross. Each crossing
+is bounded to one ``clk`` period. The partition has ``clk`` alone.
+
+Clock gates (``sg13g2_slgcp_1``) cut the clock of the correlator array and
+code generator outside a pass, of the transform when it is idle, and of the
+loop filter between updates. Their test enable is ``scan_mode``.
+
+Test structures
+---------------
+
+Scan uses at most 48 chains of at most 400 flops each, telemetry stations
+included. A partition has about 2,400 to 3,000 flops, so it gets 10 chains,
+and the top up to 8 (7 on ``clk`` and 1 on ``hk_clk``). Chain lengths are
+kept under 360 so that ECO flops fit. No chain mixes clocks or ends on a
+synchronizer's first stage.
+
+MBIST runs March C- (10 operations a word) in all five regions at once. A
+partition tests its three macros in parallel, and its two-port segment store
+once through each port, so it takes 2 x 10 x 512 = 10,240 cycles plus a few
+dozen of sequencing. The top's region takes 5,120. The whole run takes about
+10,300 of the 25,000 cycles allowed.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared, 1.5% to the partition and
+1.5% to the top, because the drops of the two levels add.

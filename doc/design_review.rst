@@ -1,0 +1,86 @@
+POTOO-RNG design review
+=======================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each finding below was shown with a failing case, and the plan was
+changed as the fix column says. A second reading of the plan against the
+requirements gave findings R1 to R5, which were settled in the specification
+in the same way. The last column names the bench run (``+test=NAME``) or the
+project script that covers the case.
+
+Plan review
+-----------
+
+==  ========================================  ========  ========================================  ==============================
+#   Failing case                              Severity  Fix                                       Covered by
+==  ========================================  ========  ========================================  ==============================
+1   The code states never advanced between    high      Each partition returns its state after    ``workload`` (multi-block
+    contiguous blocks, so a dwell of D                  the pass and ``pass_ctrl`` writes it      dwell against the model),
+    blocks added power from wrong phases.               back to the entry it read. Table writes   ``registers`` (table write
+    A register write could also land on a               are accepted only while idle, through a   during a dwell)
+    seed read.                                          48-bit staging register, else
+                                                        ``reg_err``. A table-valid flag guards
+                                                        every start.
+2   Starting MBIST just after the last pass,  high      MBIST starts only with no dwell, no       ``mbist`` (refused mid-pass
+    between blocks or during an ingress                 drain and the ingress stopped, else it    and mid-drain, acquisition
+    write changed a BIST enable next to an              is refused and flagged. The wrappers      after MBIST), the wrapper
+    access, lost bins, zeroed the table and             keep both enables at 0 a cycle either     assertion in every run
+    dropped sample words unflagged.                     side of a BIST enable change, with an
+                                                        assertion. MBIST clears the table-valid
+                                                        flag.
+3   A housekeeping reset between the core's   high      Held address and data have no reset. A    ``resets`` (each reset in
+    sampling of the request and of the held             synchronised core-in-reset status makes   every cycle of a transfer,
+    data wrote a wrong register, and with               the port answer ``reg_err`` at once. A    both together, minimum
+    ``rst_n`` alone the port still accepted             stale acknowledge is ignored until it     length, access right after)
+    requests.                                           falls. Each reset lasts at least 4
+                                                        ``hk_clk`` cycles.
+4   An asynchronous reset at the SRAM pins    medium    Pin registers have no asynchronous        ``resets`` (``rst_n`` during
+    broke setup and hold of a table write               reset. They clear synchronously, the      a table load and during
+    and dropped the BIST enable with a BIST             enables first and the BIST enables one    MBIST, table read back)
+    access in flight.                                   cycle later.
+5   The sample broadcast took five register   high      No broadcast register stage. Each word    ``scripts`` broadcast stage
+    stages.                                             is read twice, the pair select follows    count, ``workload``
+                                                        the capture register, and the count is
+                                                        four.
+6   Registering every partition port put two  high      Telemetry ports are not registered at     ``workload`` prints
+    telemetry registers in each partition,              the boundary. One station a partition,    ``FIGURE tlm_cycles``
+    10 stages against the limit of 7.                   six in all.
+7   Odd correlator counts put a partition's   low       ``CORRELATORS`` is 12, 14 or 16,          elaboration check in the
+    base phase on a half chip.                          checked at elaboration.                   package
+8   Eight chains of 400 left no room for ECO  medium    10 chains a partition and up to 8 at the  scan chain check and shift
+    flops in a partition.                               top, each planned under 360 flops.        simulation
+9   The 100 um bank channel was about 80%     medium    Channel widened to about 140 um, bit      first placement record in
+    dense beside 696 Metal2 pins.                       masks tied high, one background           ``runs/``
+                                                        register for each macro's BIST data.
+==  ========================================  ========  ========================================  ==============================
+
+Second reading
+--------------
+
+==  ========================================  ========  ========================================  ==============================
+#   Failing case                              Severity  Fix                                       Covered by
+==  ========================================  ========  ========================================  ==============================
+R1  The loop could not move the code that     high      The loop picks early, prompt and late in  ``tracking`` (a code-rate
+    the correlators use. With a 10 ppm rate             half-chip steps inside the pass's         offset that forces several
+    offset the signal was half a chip off               window, and commands a write-back         window slips, lock held)
+    prompt after 49 blocks and left the                 advance of 1,023, 1,024 or 1,025 chips
+    window within about a second.                       (``ctl_slip``), so the window follows
+                                                        the signal.
+R2  ``rst_n`` falling just before a table     high      The core reset is synchronised on both    ``resets`` (``rst_n`` in each
+    write edge cleared some address bits                edges by flops without asynchronous       cycle of a table write,
+    and not the enables, so the word went to            reset, and every ``clk`` register uses    table read back)
+    a wrong entry.                                      it synchronously.
+R3  A start during MBIST, or before the       medium    A start is refused and flagged while      ``registers``, ``mbist``
+    first table load, waited forever,                   MBIST runs or the table is invalid.
+    because every table write was refused               ``TBL_COMMIT`` alone sets the flag.
+    while a start was pending.
+R4  The generator's fill of ``C/2`` steps     high      The seed is the state before the fill,    ``workload`` (peak phase
+    made the returned state 1,032 chips on,             and the returned state is captured        stays put over the dwell)
+    so each block moved every hypothesis by             exactly ``1024 - slip`` steps after the
+    16 phases.                                          load.
+R5  Table states were tied to no block, so a  high      ``BLK_COUNT`` and ``TBL_BLOCK`` tie the   ``registers`` (stale table),
+    dwell started after idle blocks ran on              table to a block. The table is invalid    ``overrun``
+    stale states, and an overrun left a                 after an abort, ``STOP``, tracking, a
+    half-advanced table valid.                          reset, MBIST, or a block that completes
+                                                        with nothing armed for it.
+==  ========================================  ========  ========================================  ==============================
