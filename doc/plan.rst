@@ -2,7 +2,7 @@ POTOO-RNG plan
 ==============
 
 POTOO-RNG stores one coherent block of samples, correlates it against a local
-long code at 1,024 half-chip phases (16 passes of 64), turns the 16 segment sums
+long code at 768 half-chip phases (16 passes of 48), turns the 16 segment sums
 of each phase into 16 Doppler bins, sums bin power over a dwell, finds the peak
 and then tracks the code with a delay-lock loop. It runs on a 115 MHz core
 clock in IHP SG13G2, with 15 SRAMs, MBIST in five regions and scan.
@@ -10,6 +10,28 @@ clock in IHP SG13G2, with 15 SRAMs, MBIST in five regions and scan.
 The ports and registers are specified in the interface document. This plan
 gives the datapath arithmetic, the units, the timing of a pass, the floorplan,
 the clocking and the budgets.
+
+Correlator count
+----------------
+
+The number of correlators in a partition, ``C`` (``CORRELATORS`` in the
+package), may be 12, 14 or 16, and is set to the value whose partition comes
+nearest the estimate of 16,000 cells. The first synthesis of the full
+partition, with scan-ready registers kept, gave these counts:
+
+===  ==========  =========  ===========================
+C    All cells   Registers  Without buffers and ties
+===  ==========  =========  ===========================
+12   17,717      3,142      16,452
+14   18,420      3,239      17,073
+16   18,922      3,336      17,703
+===  ==========  =========  ===========================
+
+Each correlator costs about 300 cells, and the rest of the partition (the
+transform, the power banks' pin and capture registers, MBIST and the
+ingress) about 14,100. ``C`` is therefore 12, so a pass covers 48 phases and
+a block 768 phases (384 chips). Odd counts are not allowed, because a
+partition's base phase must fall on a whole chip.
 
 Datapath arithmetic
 -------------------

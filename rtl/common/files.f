@@ -1,0 +1,8 @@
+rtl/common/potoo_pkg.sv
+rtl/common/clk_gate.sv
+rtl/common/sram_512x32.sv
+rtl/common/sram_256x48.sv
+rtl/common/sram_512x64.sv
+rtl/common/sram_2p_512x32.sv
+rtl/common/tlm_station.sv
+rtl/common/mbist_engine.sv
