@@ -298,7 +298,8 @@ Partition ports
 
 ``potoo_corr`` has only ``clk``. Every input but ``tlm_in`` is registered at the
 boundary, and every output but ``tlm_out`` comes from a register. One set of
-port budgets serves all four instances (plan, section "Partition budgets").
+port budgets serves all four instances (timing budgets, section
+"Partition budgets").
 
 =====================  =====  =====  ============================================
 Port                   Dir    Width  Description

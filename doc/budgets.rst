@@ -1,0 +1,155 @@
+POTOO-RNG timing budgets
+========================
+
+Each of the four copies of ``potoo_corr`` is closed on its own against one
+set of port budgets, and the top is then closed against the partition's
+timing views. A budget is the delay outside a block, counted from the mean
+clock arrival at its registers. ``T`` is the period of ``clk``, 8.695 ns in
+``func`` and ``mbist`` and 40 ns in ``shift``. With 0.26 ns of setup
+uncertainty a single-cycle path at 8.695 ns has 8.435 ns.
+
+Partition budgets
+-----------------
+
+=========================================  ===  ==============  ===
+Ports                                      Dir  Outside (max)   Min
+=========================================  ===  ==============  ===
+``rst_n``, ``smp_*``                       in   5.0 ns          0
+``seed_load``, ``seed_state``              in   5.0 ns          0
+``ctl_*``, ``bist_start``                  in   5.0 ns          0
+``seed_next``, ``seed_next_valid``         out  5.0 ns          0
+``res_*``, ``bist_done``, ``bist_fail``    out  5.0 ns          0
+``tlm_in``                                 in   T / 2           0
+``tlm_out``                                out  T / 2           0
+``scan_en``, ``scan_mode``, ``scan_in``    in   0.4 T + 2.0 ns  0
+``scan_out``                               out  0.4 T + 2.0 ns  0
+=========================================  ===  ==============  ===
+
+Registered boundary
+~~~~~~~~~~~~~~~~~~~
+
+Every functional south-edge input is registered in ``corr_ingress`` at the
+pin cluster, and every functional south-edge output leaves a register. The longest path on the top's
+side is the sample broadcast. It leaves the capture register at the buffers'
+pins (about 0.5 ns clock to output), passes the pair select (0.3 ns) and
+about 2.7 mm of buffered wire to the pins of ``u_corr0`` and ``u_corr3``
+(1 to 2 ns). With 2 ns for the wire and the 5% derate the top needs about
+2.95 ns. The partition needs about 0.6 ns for its input buffer and the
+boundary register's setup. A budget of 5.0 ns leaves the partition 3.4 ns,
+so each side keeps at least 2 ns spare, which also covers the skew between
+the top's clock tree and the partition's. Seeds, results and the MBIST status
+return over the same distance into registers at the top and take the same
+budget. ``rst_n`` comes from the core reset synchronizer in the top's band
+and is timed like the broadcast.
+
+The minimum delays are 0, so hold at the boundary registers is closed inside
+the partition without credit for the top's wire.
+
+Telemetry
+~~~~~~~~~
+
+The telemetry ports are not registered at the boundary. Each partition has
+one station at mid-width, so neighbouring stations are a partition pitch
+apart (about 1,420 um), and each port takes half of that path and half of
+the cycle, 4.35 ns at 8.695 ns. Inside, 4.35 - 0.26 = 4.09 ns remain for
+about 710 um of wire and the station's clock to output or setup, about 1 ns
+in all. The top's edge stations stand closer to the row than a neighbour's
+station, so the budget also holds at ``u_corr0`` and ``u_corr3``.
+
+Scan
+~~~~
+
+The top's scan ports have 16 ns of the 40 ns shift clock, which is 0.4 T.
+Up to about 2.7 mm of wire lie between a top scan port and a partition's pin
+cluster, taken as 2.0 ns. A partition scan port therefore allows
+0.4 T + 2.0 ns outside, which is 18 ns in ``shift`` and 5.48 ns at the
+functional clock, where the flow closes the shift paths. ``scan_en`` and
+``scan_mode`` are held by case analysis in every sign-off mode, so their
+budget binds only in the flow.
+
+Top-level ports
+---------------
+
+The top's budgets are the specification's. Three choices fill the modes that
+it leaves open:
+
+* In ``shift`` the functional ports keep their functional budgets
+  (``smp_*`` 3.5 ns in, ``rng_*`` 3.9 ns out, ``tlm_in`` 4.8 ns,
+  ``tlm_out`` 4.3 ns), which the 40 ns clock meets with room.
+* In ``func`` and ``mbist`` the scan ports keep the shift share of the
+  period, 0.4 T (3.48 ns). The scan flops time their scan inputs whether or
+  not ``scan_en`` selects them, so these ports need a budget in every mode.
+* Chain 7 runs on ``hk_clk``, so ``scan_in[7]`` and ``scan_out[7]`` are
+  timed against ``hk_clk`` at 16 ns in every mode. All other scan ports are
+  timed against ``clk``.
+
+Crossings and resets
+--------------------
+
+``hk_clk`` and ``clk`` are asynchronous. Every path between them is bounded
+to one ``clk`` period (8.695 ns, the specification's limit) by
+``set_max_delay -ignore_clock_latency``, and its hold check is dropped. No
+clock groups or full false paths are used, so a crossing whose synchronizer
+is lost still shows up as a long path.
+
+===========================  ==============  ======================================
+Signal                       Into            Scheme
+===========================  ==============  ======================================
+``u_reg_port.req_hk``        ``clk``         two flops in ``u_req_sync``
+``u_reg_port.ack_core``      ``hk_clk``      two flops in ``u_ack_sync``
+``u_rst_core.stage2_q``      ``hk_clk``      two flops in ``u_core_ready``
+``u_reg_port.hold_*``        ``clk``         held, read while ``req_core`` is high
+``u_reg_port.rdata_core``    ``hk_clk``      held, loaded once ``ack_hk`` is high
+``u_reg_port.err_core``      ``hk_clk``      held, loaded once ``ack_hk`` is high
+``rst_n``                    ``clk``         ``u_rst_core``
+``hk_rst_n``                 ``hk_clk``      ``u_rst_hk``
+===========================  ==============  ======================================
+
+``rst_n`` and ``hk_rst_n`` have no input delay. Each is bounded to 8.695 ns
+from its port, with its hold check dropped. ``rst_n`` reaches only the first
+flop of ``u_rst_core``, which has no reset of its own. ``hk_rst_n`` reaches
+only the clears of ``u_rst_hk``, except in ``shift``, where ``scan_mode``
+routes it straight to the housekeeping registers. The sign-off configuration
+lists the reset scheme for ``func`` and ``mbist`` only, because ``shift``
+bypasses the synchronizer.
+
+Modes
+-----
+
+The clocks and the signals held in each mode are given in the plan, section
+"Clocks and modes". A mode file sets its case analysis and then reads the
+level's flow SDC, so all modes share the clocks, derates, drivers, loads,
+budgets and exceptions. The ``shift`` file also sets ``core_period`` to
+40 ns before it reads the flow SDC.
+
+In ``mbist`` the BIST enables are held at 1 on the macros' own pins
+(``A_BIST_EN``, and ``B_BIST_EN`` of the two-port segment store). The kit's
+Liberty gives these pins no timing arc and conditions no arc on them. The
+functional pins' checks depend on ``A_MEN``, ``A_WEN`` and ``A_REN``, the
+BIST pins' checks on ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN``, and
+the read data is timed from ``A_CLK`` alone. Both pin sets are therefore
+timed in every mode, and the case analysis marks the mode without removing a
+path. The quiet cycles around a change of the enable are checked by the
+wrappers' assertions, since timing cannot see them. The pins are found by the
+macros' cell names, because synthesis names the registers that drive them.
+
+================================  ==========================================
+File                              Use
+================================  ==========================================
+``constraints/potoo_corr.sdc``    partition flow SDC, functional timing with
+                                  ``scan_en`` and ``scan_mode`` free
+``constraints/potoo_rng.sdc``     top flow SDC, likewise
+``constraints/*_func.sdc``        sign-off mode ``func``
+``constraints/*_shift.sdc``       sign-off mode ``shift``
+``constraints/*_mbist.sdc``       sign-off mode ``mbist``
+================================  ==========================================
+
+Limits of the constraints
+-------------------------
+
+No sign-off mode times ``scan_en`` as it changes between shift and capture,
+because every mode holds it. Only the flow SDC, in which it is free, times
+its buffer tree.
+
+The budgets are not checked against each other across the levels. Flat timing
+of both levels together is the check that they add up.
