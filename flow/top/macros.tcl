@@ -1,0 +1,9 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/places.tcl
+
+foreach place [top_places] {
+  lassign $place inst x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macros: %s %s at (%.2f, %.2f)" [$inst getName] $orient $x $y]
+}

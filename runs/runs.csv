@@ -1,0 +1,11 @@
+run,date,commit,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area um2,cells
+corr_synth_c16,2026-12-23,1df47fe+,potoo_corr,synthesis,-0.38,-1.53,,,,309260,18922
+corr_synth_c14,2026-12-23,1df47fe+,potoo_corr,synthesis,-0.37,-0.94,,,,300407,18420
+corr_synth_c12,2026-12-23,1df47fe+,potoo_corr,synthesis,-0.75,-4.80,,,,289699,17717
+corr_place_01,2026-12-23,1df47fe+,potoo_corr,detailed placement,0.54,0.00,-0.69,0,,373499,21274
+top_synth_01,2026-12-23,1df47fe+,potoo_rng,synthesis,-0.07,-0.51,,,,161325,9224
+top_place_01,2026-12-23,1df47fe+,potoo_rng,detailed placement,0.33,0.00,-0.54,228,,209697,11981
+top_place_02,2026-12-23,1df47fe+,potoo_rng,detailed placement,0.87,0.00,-0.62,3,,208944,11798
+corr_place_02,2026-12-23,1df47fe+,potoo_corr,detailed placement,0.80,0.00,-0.68,0,,350816,20027
+top_synth_02,2026-12-23,1df47fe+,potoo_rng,synthesis,-0.16,-1.48,,,,161758,9311
+top_place_03,2026-12-23,1df47fe+,potoo_rng,detailed placement,-0.31,-0.31,-0.55,1,,211625,12206

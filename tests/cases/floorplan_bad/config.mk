@@ -1,0 +1,8 @@
+export OUTLINE_UTILIZATION = 0.70
+export OUTLINE_ASPECT = 1.0
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export BANK_CHANNEL = 140
+export MACRO_PLACE_HALO = 10 10
+export SCAN_CHAINS = clk 12
+export SCAN_MAX_LENGTH = 500
