@@ -43,13 +43,15 @@ module seg_store
         writing <= 1'b1;
         corr <= 4'd0;
       end else if (writing) begin
-        corr <= corr + 4'd1;
         if (corr == 4'(CORRELATORS - 1)) begin
           writing <= 1'b0;
+          corr <= 4'd0;
           if (&segment) begin
             stored <= 1'b1;
             half <= ~half;
           end
+        end else begin
+          corr <= corr + 4'd1;
         end
       end
     end
