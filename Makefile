@@ -15,6 +15,7 @@ MAKEOVERRIDES :=
 
 .DEFAULT_GOAL := all
 include $(REPO)/tools/tools.mk
+include $(REPO)/tools/checks.mk
 
 # reference model, given by its author
 MODEL_CMD ?=
@@ -220,7 +221,11 @@ early: place-corr views-corr synth-top
 	$(SIGNOFF) run signoff/potoo_rng.toml -j $(THREADS) --early $(NETLIST_top) --out build/signoff_early_top || status=1; \
 	exit $$status
 
-CI_STEPS := bench place-corr equiv-corr early check-floorplan check-floorplan-bad
+CI_STEPS := bench place-corr equiv-corr early check-floorplan check-floorplan-bad \
+  check-broadcast check-broadcast-bad check-xprop check-xprop-bad
+
+# the stage count reads both synthesized levels
+check-broadcast: synth-corr synth-top
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
