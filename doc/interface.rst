@@ -91,8 +91,9 @@ Port                    Dir    Width  Description
 ``scan_out``            out    48     Scan chain outputs
 ======================  =====  =====  ==========================================
 
-``rng_*`` outputs change only with ``rng_valid`` (``rng_lock``, ``rng_mode``
-and ``rng_overrun`` are levels). ``tlm_out`` is ``tlm_in`` delayed by exactly 6
+``rng_*`` outputs change only with ``rng_valid``, except that ``rng_lock``
+clears when tracking starts and when it ends. ``rng_mode`` and
+``rng_overrun`` are levels. ``tlm_out`` is ``tlm_in`` delayed by exactly 6
 ``clk`` cycles, through six register stations. Scan chains 0 to 7 are the top's
 own (chain 7 on ``hk_clk``), chains 8 + 10p to 17 + 10p are those of partition
 ``u_corr<p>``. In the RTL the top's own scan outputs are 0.
@@ -106,14 +107,17 @@ A sample is taken on each ``clk`` edge with ``smp_valid`` high, while
 four to a 32-bit buffer word, sample ``j`` of a word in bits ``8j+3:8j`` (I)
 and ``8j+7:8j+4`` (Q). A block is 2,048 samples (512 words, 1,024 chips).
 Setting ``INGRESS_EN`` starts a fresh block 0 and clears ``BLK_COUNT``.
-Clearing it drops a partly filled block.
+Clearing it drops a partly filled block. While MBIST runs the ingress takes no
+samples, and it starts a fresh block when MBIST is done.
 
 When a block is complete it is handed to processing and the ingress fills the
 other buffer, and ``BLK_COUNT`` increments. If processing still holds the other
 buffer, the completed block is dropped instead, ``FLAGS.OVERRUN`` is set, the
 ingress fills the same buffer again from word 0, and a running dwell or
-tracking is aborted (see below). ``BLK_COUNT`` counts dropped blocks too, so
-block numbers always follow the samples.
+tracking is aborted (see below). A block that completes in the same cycle as
+processing releases the other buffer is dropped too. ``BLK_COUNT`` counts
+dropped blocks, so block numbers always follow the samples. Block numbers are
+compared as signed 16-bit differences, so they may wrap.
 
 Register port
 ~~~~~~~~~~~~~
@@ -130,8 +134,11 @@ A four-phase handshake on ``hk_clk``:
 A transfer takes about 6 to 10 ``hk_clk`` cycles. The port holds the address
 and write data in registers without reset, so a housekeeping reset never
 corrupts a transfer that the core is carrying out. While the core is in reset
-the port answers at once with ``reg_err`` and carries nothing out. While
-``hk_rst_n`` is low ``reg_ack``, ``reg_err`` and ``reg_rdata`` are 0.
+the port answers at once with ``reg_err`` and carries nothing out. The port
+learns of the core's release through a synchronizer, so it goes on answering
+``reg_err`` for up to 3 ``hk_clk`` cycles after the core leaves reset (about 6
+``hk_clk`` cycles after ``rst_n`` rises). While ``hk_rst_n`` is low
+``reg_ack``, ``reg_err`` and ``reg_rdata`` are 0.
 
 ``reg_err`` is set for: an unmapped address, a write to a read-only register,
 a read of a write-only register, a command that is refused, a table access that
@@ -196,11 +203,13 @@ Code  Name             Accepted when
 ====  ===============  =========================================================
 1     ``DWELL_START``  ``MODE`` is idle, no MBIST runs, ``TBL_VALID`` is 1 and
                        ``DWELL_LEN`` is not 0
-2     ``TRACK_START``  as ``DWELL_START``, with ``TRACK_INDEX`` as the phase
-3     ``STOP``         always
+2     ``TRACK_START``  the same as ``DWELL_START``, ``DWELL_LEN`` included,
+                       with ``TRACK_INDEX`` as the phase
+3     ``STOP``         always; it clears ``TBL_VALID`` in every mode
 4     ``TBL_COMMIT``   ``MODE`` is idle, no MBIST runs, and block ``TBL_BLOCK``
                        is not yet complete
-5     ``MBIST_START``  ``MODE`` is idle, ``DRAIN`` is 0 and ``INGRESS_EN`` is 0
+5     ``MBIST_START``  ``MODE`` is idle, ``DRAIN`` is 0, ``INGRESS_EN`` is 0 and
+                       no MBIST runs
 ====  ===============  =========================================================
 
 A refused command sets ``START_REFUSED`` (codes 1, 2 and 4) or
@@ -219,6 +228,8 @@ The table has 256 entries of 48 bits. A dwell uses entries 0 to 63: entry
 entries of one pass. The entries hold the generator states for block
 ``TBL_BLOCK``, as the plan's section "Datapath arithmetic" defines.
 
+``TBL_BLOCK`` may be written at any time. A write during a dwell or tracking
+changes only the block that the table is taken to belong to from then on.
 ``TBL_WHI`` writes and ``TBL_RLO`` reads are refused (``reg_err``, no access,
 ``START_REFUSED`` unchanged) unless ``MODE`` is idle and no MBIST runs. Any
 table write clears ``TBL_VALID``. ``TBL_COMMIT`` sets it. It is cleared again by
@@ -266,6 +277,8 @@ in tracking or during MBIST
 ``DWELL_START`` with ``TBL_VALID`` at 0    refused, ``reg_err``, ``START_REFUSED``
 ``MBIST_START`` during a pass or a drain   refused, ``reg_err``, ``MBIST_REFUSED``
 ``MBIST_START`` with the ingress on        refused, ``reg_err``, ``MBIST_REFUSED``
+``MBIST_START`` while MBIST runs           refused, ``reg_err``, ``MBIST_REFUSED``;
+                                           the run goes on
 seed read against write-back               fixed order in ``pass_ctrl``: a pass's
                                            four reads come before its four
                                            write-backs, which come before the next
