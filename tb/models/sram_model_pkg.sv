@@ -1,0 +1,40 @@
+`timescale 1ns/1ps
+
+package sram_model_pkg;
+
+  // true when every part of the pattern, split at '*', occurs in order in the name
+  function automatic bit name_matches(string name, string pattern);
+    int from;
+    int start;
+    string part;
+    if (pattern.len() == 0) begin
+      return 0;
+    end
+    from = 0;
+    start = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "*") begin
+        if (i > start) begin
+          part = pattern.substr(start, i - 1);
+          from = find(name, part, from);
+          if (from < 0) begin
+            return 0;
+          end
+          from = from + part.len();
+        end
+        start = i + 1;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int find(string name, string part, int from);
+    for (int i = from; i + part.len() <= name.len(); i++) begin
+      if (name.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+endpackage

@@ -1,0 +1,1868 @@
+`timescale 1ns/1ps
+
+module potoo_tb;
+
+  logic clk;
+  logic hk_clk;
+  logic rst_n;
+  logic hk_rst_n;
+  logic smp_valid;
+  logic [3:0] smp_i;
+  logic [3:0] smp_q;
+  wire rng_valid;
+  wire [15:0] rng_epoch;
+  wire [15:0] rng_chip;
+  wire [15:0] rng_frac;
+  wire rng_lock;
+  wire [1:0] rng_mode;
+  wire rng_overrun;
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire reg_err;
+  wire [31:0] reg_rdata;
+  logic [71:0] tlm_in;
+  wire [71:0] tlm_out;
+  logic scan_en;
+  logic scan_mode;
+  logic [47:0] scan_in;
+  wire [47:0] scan_out;
+
+  potoo_rng dut (
+    .clk(clk),
+    .hk_clk(hk_clk),
+    .rst_n(rst_n),
+    .hk_rst_n(hk_rst_n),
+    .smp_valid(smp_valid),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .rng_valid(rng_valid),
+    .rng_epoch(rng_epoch),
+    .rng_chip(rng_chip),
+    .rng_frac(rng_frac),
+    .rng_lock(rng_lock),
+    .rng_mode(rng_mode),
+    .rng_overrun(rng_overrun),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_err(reg_err),
+    .reg_rdata(reg_rdata),
+    .tlm_in(tlm_in),
+    .tlm_out(tlm_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // register map
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CTRL = 8'h01;
+  localparam logic [7:0] CMD = 8'h02;
+  localparam logic [7:0] STATUS = 8'h03;
+  localparam logic [7:0] FLAGS = 8'h04;
+  localparam logic [7:0] DWELL_LEN = 8'h05;
+  localparam logic [7:0] BLK_COUNT = 8'h06;
+  localparam logic [7:0] TBL_BLOCK = 8'h07;
+  localparam logic [7:0] TBL_ADDR = 8'h08;
+  localparam logic [7:0] TBL_WLO = 8'h09;
+  localparam logic [7:0] TBL_WHI = 8'h0A;
+  localparam logic [7:0] TBL_RLO = 8'h0B;
+  localparam logic [7:0] TBL_RHI = 8'h0C;
+  localparam logic [7:0] PEAK_POWER = 8'h10;
+  localparam logic [7:0] PEAK_INDEX = 8'h11;
+  localparam logic [7:0] TRACK_INDEX = 8'h12;
+  localparam logic [7:0] LOCK_THRESH = 8'h13;
+  localparam logic [7:0] DLL_GAIN = 8'h14;
+  localparam logic [7:0] RNG_EPOCH = 8'h15;
+  localparam logic [7:0] RNG_DELAY = 8'h16;
+  localparam logic [7:0] DLL_EARLY = 8'h17;
+  localparam logic [7:0] DLL_PROMPT = 8'h18;
+  localparam logic [7:0] DLL_LATE = 8'h19;
+  localparam logic [7:0] PASS_CYCLES = 8'h1A;
+  localparam logic [7:0] MBIST_FAIL = 8'h20;
+  localparam logic [7:0] MBIST_STAT = 8'h21;
+  localparam logic [7:0] MBIST_CYCLES = 8'h22;
+
+  localparam logic [31:0] DWELL_START = 1;
+  localparam logic [31:0] TRACK_START = 2;
+  localparam logic [31:0] STOP = 3;
+  localparam logic [31:0] TBL_COMMIT = 4;
+  localparam logic [31:0] MBIST_START = 5;
+
+  localparam int OVERRUN = 0;
+  localparam int START_REFUSED = 1;
+  localparam int MBIST_REFUSED = 2;
+  localparam int ABORTED = 3;
+  localparam int ACQ_DONE = 4;
+  localparam int TBL_STALE = 5;
+  localparam int TRACK_DONE = 6;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_ARMED = 1;
+  localparam int MODE_ACQUIRE = 2;
+  localparam int MODE_TRACK = 3;
+
+  localparam int BLOCK = 2048;
+
+  // run state
+  string test_name;
+  int unsigned cycle;
+  int unsigned watchdog_limit;
+  int failures;
+  int max_failures;
+  int seed;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL: %s (test %s, cycle %0d, time %0t)", message, test_name, cycle, $time);
+    failures++;
+    if (failures >= max_failures) begin
+      $finish;
+    end
+  endtask
+
+  task automatic check(string what, logic [63:0] got, logic [63:0] wanted);
+    if (got !== wanted) begin
+      fail($sformatf("%s: expected 0x%0h, seen 0x%0h", what, wanted, got));
+    end
+  endtask
+
+  // clocks
+  real period_ns;
+  real clk_high;
+  real clk_low;
+
+  initial begin
+    period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low = period_ns - clk_high;
+    clk = 0;
+    forever begin
+      #(clk_low);
+      clk = 1;
+      #(clk_high);
+      clk = 0;
+    end
+  end
+
+  // hk_clk edges sit off the clk grid, so no bench drive meets an edge of the other clock
+  initial begin
+    hk_clk = 0;
+    #3.001;
+    forever begin
+      hk_clk = 1;
+      #20;
+      hk_clk = 0;
+      #20;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (watchdog_limit != 0 && cycle > watchdog_limit) begin
+      $display("BENCH FAIL: watchdog after %0d cycles in test %s", cycle, test_name);
+      $finish;
+    end
+  end
+
+  // core reset as the two synchronizer flops see it
+  logic reset_sync1;
+  logic reset_sync2;
+  logic reset_edge;
+  logic core_was_reset;
+
+  initial begin
+    core_was_reset = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_sync1 <= rst_n;
+    reset_sync2 <= reset_sync1;
+    reset_edge <= (reset_sync2 !== 1'b1);
+    if (reset_sync2 === 1'b0) begin
+      core_was_reset <= 1;
+    end
+  end
+
+  // outputs while and after the core is reset
+  logic [48:0] rng_last;
+  logic rng_valid_last;
+  logic [1:0] mode_last;
+  int rng_valid_count;
+
+  always @(posedge clk) begin
+    if (core_was_reset) begin
+      if (reset_edge) begin
+        if ({rng_valid, rng_mode, rng_overrun, rng_lock, rng_epoch, rng_chip, rng_frac} !== '0) begin
+          fail($sformatf("rng outputs not cleared by the core reset: valid %b mode %0d overrun %b lock %b epoch %0h chip %0h frac %0h",
+                         rng_valid, rng_mode, rng_overrun, rng_lock, rng_epoch, rng_chip, rng_frac));
+        end
+      end else begin
+        // rng_lock is a level and may fall when tracking ends
+        if (!rng_valid && ({rng_epoch, rng_chip, rng_frac} !== rng_last[47:0]
+                           || (rng_lock !== rng_last[48] && (rng_lock || (rng_mode == MODE_TRACK && mode_last == MODE_TRACK))))) begin
+          fail($sformatf("rng_lock, rng_epoch, rng_chip, rng_frac changed without rng_valid from %b %0h %0h %0h to %b %0h %0h %0h",
+                         rng_last[48], rng_last[47:32], rng_last[31:16], rng_last[15:0], rng_lock, rng_epoch, rng_chip, rng_frac));
+        end
+        if (rng_valid && rng_valid_last) begin
+          fail("rng_valid high for more than one cycle");
+        end
+        if (rng_mode !== mode_last) begin
+          case ({mode_last, rng_mode})
+            {2'd0, 2'd1}, {2'd1, 2'd0}, {2'd1, 2'd2}, {2'd1, 2'd3}, {2'd2, 2'd0}, {2'd2, 2'd1}, {2'd2, 2'd3}, {2'd3, 2'd0}: ;
+            default: fail($sformatf("rng_mode went from %0d to %0d", mode_last, rng_mode));
+          endcase
+        end
+      end
+      if ($isunknown({rng_valid, rng_mode, rng_overrun, rng_lock})) begin
+        fail("rng control output unknown after reset");
+      end
+    end
+    rng_last <= {rng_lock, rng_epoch, rng_chip, rng_frac};
+    rng_valid_last <= rng_valid;
+    mode_last <= rng_mode;
+  end
+
+  // expected range measurements, in order
+  logic [127:0] track_expect [0:63];
+  int track_expect_count;
+  int track_expect_next;
+
+  always @(posedge clk) begin
+    if (core_was_reset && !reset_edge && rng_valid === 1'b1) begin
+      rng_valid_count <= rng_valid_count + 1;
+      if (track_expect_next >= track_expect_count) begin
+        fail($sformatf("unexpected rng_valid, epoch %0d chip %0d frac %0d", rng_epoch, rng_chip, rng_frac));
+      end else begin
+        check($sformatf("rng_epoch of update %0d", track_expect_next), rng_epoch, track_expect[track_expect_next][127:112]);
+        check($sformatf("rng_chip of update %0d", track_expect_next), rng_chip, track_expect[track_expect_next][111:96]);
+        check($sformatf("rng_frac of update %0d", track_expect_next), rng_frac, track_expect[track_expect_next][95:80]);
+        check($sformatf("rng_lock of update %0d", track_expect_next), rng_lock, track_expect[track_expect_next][0]);
+      end
+      track_expect_next <= track_expect_next + 1;
+    end
+  end
+
+  // telemetry: random words in, six stations out
+  logic [71:0] station_top [0:5];
+  logic [71:0] station_late [0:5];
+  logic [71:0] tlm_history [0:15];
+  int tlm_known;
+  int tlm_clean;
+  int tlm_latency;
+  int tlm_match [0:15];
+
+  always @(posedge clk) begin
+    tlm_in <= {$urandom, $urandom, $urandom};
+  end
+
+  // a partition may register its reset input, so its station may clear one edge later
+  always @(posedge clk) begin
+    if (core_was_reset && tlm_known > 7) begin
+      if (tlm_out !== station_top[5] && tlm_out !== station_late[5]) begin
+        fail($sformatf("tlm_out 0x%0h is not tlm_in of 6 cycles before, 0x%0h after the core reset (0x%0h without it)",
+                       tlm_out, station_top[5], tlm_history[5]));
+      end
+    end
+    for (int j = 5; j > 0; j--) begin
+      station_top[j] <= (reset_sync2 !== 1'b1) ? '0 : station_top[j-1];
+      station_late[j] <= ((j == 5) ? (reset_sync2 !== 1'b1) : reset_edge) ? '0 : station_late[j-1];
+    end
+    station_top[0] <= (reset_sync2 !== 1'b1) ? '0 : tlm_in;
+    station_late[0] <= (reset_sync2 !== 1'b1) ? '0 : tlm_in;
+    for (int j = 15; j > 0; j--) begin
+      tlm_history[j] <= tlm_history[j-1];
+    end
+    tlm_history[0] <= tlm_in;
+    tlm_clean <= (reset_sync2 === 1'b1 && !reset_edge) ? tlm_clean + 1 : 0;
+    tlm_known <= core_was_reset ? tlm_known + 1 : 0;
+    if (tlm_clean > 20 && tlm_latency < 0) begin
+      for (int delay = 0; delay < 16; delay++) begin
+        if (tlm_out === tlm_history[delay]) begin
+          tlm_match[delay] = tlm_match[delay] + 1;
+        end
+      end
+      if (tlm_clean == 84) begin
+        tlm_latency = 99;
+        for (int delay = 15; delay >= 0; delay--) begin
+          if (tlm_match[delay] == 64) begin
+            tlm_latency = delay + 1;
+          end
+        end
+      end
+    end
+  end
+
+  // samples
+  logic [63:0] sample_words [0:6143];
+  int stream_left;
+  int stream_index;
+  int stream_interval;
+  int stream_gap;
+  int unsigned stream_phase;
+
+  always @(posedge clk) begin
+    logic [7:0] sample;
+    bit send;
+    send = 0;
+    if (stream_left > 0) begin
+      if (stream_interval == 0) begin
+        stream_phase = stream_phase + 6138;
+        if (stream_phase >= 115000) begin
+          stream_phase = stream_phase - 115000;
+          send = 1;
+        end
+      end else begin
+        stream_gap = stream_gap + 1;
+        if (stream_gap >= stream_interval) begin
+          stream_gap = 0;
+          send = 1;
+        end
+      end
+    end
+    if (send) begin
+      sample = sample_words[stream_index / 8][8 * (stream_index % 8) +: 8];
+      smp_valid <= 1;
+      smp_i <= sample[3:0];
+      smp_q <= sample[7:4];
+      stream_index = stream_index + 1;
+      stream_left = stream_left - 1;
+    end else begin
+      smp_valid <= 0;
+      smp_i <= 4'($urandom);
+      smp_q <= 4'($urandom);
+    end
+  end
+
+  task automatic stream(int first, int count, int interval);
+    @(negedge clk);
+    stream_index = first;
+    stream_left = count;
+    stream_interval = interval;
+    stream_gap = 0;
+    stream_phase = 0;
+  endtask
+
+  task automatic stream_stop();
+    @(negedge clk);
+    stream_left = 0;
+  endtask
+
+  task automatic stream_wait();
+    while (stream_left > 0) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hk(int count);
+    repeat (count) @(posedge hk_clk);
+  endtask
+
+  // register port master: it drives at the falling edge of hk_clk, and the monitor samples at the rising edge
+  logic ack_seen;
+  logic req_seen;
+  logic hk_was_reset;
+
+  initial begin
+    hk_was_reset = 0;
+  end
+
+  // outputs are judged from the edge after the first one in reset, which a random start needs
+  always @(posedge hk_clk) begin
+    if (hk_rst_n === 1'b0) begin
+      hk_was_reset <= 1;
+    end
+    if (hk_was_reset && hk_rst_n === 1'b0) begin
+      if ({reg_ack, reg_err, reg_rdata} !== '0) begin
+        fail($sformatf("during the housekeeping reset reg_ack %b, reg_err %b, reg_rdata 0x%0h, expected 0", reg_ack, reg_err, reg_rdata));
+      end
+    end else if (hk_was_reset && core_was_reset) begin
+      if (reg_ack === 1'b1 && ack_seen === 1'b0 && req_seen === 1'b0) begin
+        fail("reg_ack rose without a request");
+      end
+      if (reg_ack === 1'b0 && ack_seen === 1'b1 && req_seen === 1'b1) begin
+        fail("reg_ack fell before the request");
+      end
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown");
+      end
+    end
+    ack_seen <= reg_ack;
+    req_seen <= reg_req;
+  end
+
+  always @(negedge hk_rst_n) begin
+    #1;
+    if (hk_was_reset && {reg_ack, reg_err, reg_rdata} !== '0) begin
+      fail($sformatf("at once in the housekeeping reset reg_ack %b, reg_err %b, reg_rdata 0x%0h, expected 0", reg_ack, reg_err, reg_rdata));
+    end
+  end
+
+  int unsigned transfer_start;
+  int unsigned longest_transfer;
+
+  // one process carries out every transfer, and each test runs in a process of its own, because
+  // the build inlines tasks at every call and the inlined transfers took half an hour to compile
+  event server_start;
+  event server_finished;
+  bit server_write;
+  logic [7:0] server_address;
+  logic [31:0] server_data;
+  bit server_immediate;
+  logic [31:0] server_rdata;
+  bit server_err;
+  bit server_done;
+
+  initial begin
+    forever begin
+      @(server_start);
+      carry_out(server_write, server_address, server_data, server_rdata, server_err, server_done, server_immediate);
+      ->server_finished;
+    end
+  end
+
+  // done is 0 when a housekeeping reset cut the transfer off
+  task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
+                          output logic [31:0] rdata, output bit err, output bit done, input bit immediate = 0);
+    server_write = write;
+    server_address = address;
+    server_data = data;
+    server_immediate = immediate;
+    ->server_start;
+    @(server_finished);
+    rdata = server_rdata;
+    err = server_err;
+    done = server_done;
+  endtask
+
+  task automatic carry_out(input bit write, input logic [7:0] address, input logic [31:0] data,
+                           output logic [31:0] rdata, output bit err, output bit done, input bit immediate);
+    int waited;
+    done = 0;
+    err = 0;
+    rdata = 0;
+    waited = 0;
+    if (!immediate) begin
+      while (reg_ack !== 1'b0 || hk_rst_n !== 1'b1) begin
+        @(negedge hk_clk);
+        waited++;
+        if (waited > 400) begin
+          fail("reg_ack did not fall before a new request");
+          return;
+        end
+      end
+      @(negedge hk_clk);
+    end
+    reg_addr <= address;
+    reg_we <= write;
+    reg_wdata <= write ? data : 32'($urandom);
+    reg_req <= 1;
+    transfer_start = cycle;
+    waited = 0;
+    do begin
+      @(negedge hk_clk);
+      waited++;
+      if (hk_rst_n !== 1'b1) begin
+        return;
+      end
+      if (waited > 80) begin
+        fail($sformatf("no reg_ack for address 0x%0h", address));
+        reg_req <= 0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    err = reg_err;
+    rdata = reg_rdata;
+    if ($isunknown(err) || (!write && !err && $isunknown(rdata))) begin
+      fail($sformatf("unknown reg_err or reg_rdata for address 0x%0h", address));
+    end
+    reg_req <= 0;
+    waited = 0;
+    do begin
+      @(negedge hk_clk);
+      if (hk_rst_n !== 1'b1) begin
+        return;
+      end
+      if (reg_ack === 1'b1 && (reg_err !== err || (!write && reg_rdata !== rdata))) begin
+        fail($sformatf("reg_err or reg_rdata changed while reg_ack was high, address 0x%0h", address));
+      end
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("reg_ack stuck high for address 0x%0h", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    done = 1;
+    if (cycle - transfer_start > longest_transfer) begin
+      longest_transfer = cycle - transfer_start;
+    end
+  endtask
+
+  task automatic write_reg(logic [7:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    transfer(1, address, data, rdata, err, done);
+    if (done && err) begin
+      fail($sformatf("write of 0x%0h to 0x%0h refused", data, address));
+    end
+  endtask
+
+  task automatic write_refused(logic [7:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    transfer(1, address, data, rdata, err, done);
+    if (done && !err) begin
+      fail($sformatf("write of 0x%0h to 0x%0h accepted, expected reg_err", data, address));
+    end
+  endtask
+
+  task automatic read_reg(input logic [7:0] address, output logic [31:0] data);
+    bit err;
+    bit done;
+    transfer(0, address, 0, data, err, done);
+    if (done && err) begin
+      fail($sformatf("read of 0x%0h refused", address));
+    end
+  endtask
+
+  task automatic read_refused(logic [7:0] address);
+    logic [31:0] data;
+    bit err;
+    bit done;
+    transfer(0, address, 0, data, err, done);
+    if (done && !err) begin
+      fail($sformatf("read of 0x%0h accepted, expected reg_err", address));
+    end
+  endtask
+
+  task automatic expect_reg(logic [7:0] address, logic [31:0] value, string what = "");
+    logic [31:0] data;
+    read_reg(address, data);
+    check(what == "" ? $sformatf("register 0x%0h", address) : what, data, value);
+  endtask
+
+  task automatic command(logic [31:0] code);
+    write_reg(CMD, code);
+  endtask
+
+  task automatic command_refused(logic [31:0] code);
+    write_refused(CMD, code);
+  endtask
+
+  task automatic clear_flags();
+    write_reg(FLAGS, 32'h7F);
+  endtask
+
+  task automatic expect_flags(logic [6:0] value, string when);
+    logic [31:0] data;
+    read_reg(FLAGS, data);
+    check($sformatf("FLAGS %s", when), data, {25'd0, value});
+  endtask
+
+  // STATUS against rng_mode, which may move while the read is on its way
+  task automatic read_status(output logic [31:0] data);
+    logic [1:0] mode_before;
+    mode_before = rng_mode;
+    read_reg(STATUS, data);
+    if (data[1:0] !== mode_before && data[1:0] !== rng_mode) begin
+      fail($sformatf("STATUS.MODE %0d while rng_mode went from %0d to %0d", data[1:0], mode_before, rng_mode));
+    end
+    if (data[31:6] !== '0) begin
+      fail($sformatf("STATUS reserved bits set: 0x%0h", data));
+    end
+  endtask
+
+  task automatic expect_status(logic [5:0] value, logic [5:0] mask, string when);
+    logic [31:0] data;
+    read_status(data);
+    check($sformatf("STATUS %s", when), data[5:0] & mask, value & mask);
+  endtask
+
+  task automatic wait_flag(int flag, int limit, string what);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    do begin
+      read_reg(FLAGS, data);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s not seen within %0d cycles", what, limit));
+        return;
+      end
+    end while (!data[flag]);
+  endtask
+
+  task automatic wait_mode(int mode, int limit, string what);
+    int start;
+    start = cycle;
+    while (rng_mode !== 2'(mode)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: rng_mode not %0d within %0d cycles", what, mode, limit));
+        return;
+      end
+    end
+  endtask
+
+  // code table
+  logic [47:0] table_words [0:511];
+  logic [47:0] table_shadow [0:255];
+
+  task automatic write_entry(int entry, logic [47:0] state);
+    write_reg(TBL_ADDR, entry);
+    write_reg(TBL_WLO, state[31:0]);
+    write_reg(TBL_WHI, {16'd0, state[47:32]});
+    table_shadow[entry] = state;
+  endtask
+
+  task automatic load_entries(int first, int count, int source);
+    write_reg(TBL_ADDR, first);
+    for (int i = 0; i < count; i++) begin
+      write_reg(TBL_WLO, table_words[source + i][31:0]);
+      write_reg(TBL_WHI, {16'd0, table_words[source + i][47:32]});
+      table_shadow[first + i] = table_words[source + i];
+    end
+  endtask
+
+  task automatic read_entry(input int entry, output logic [47:0] state);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_reg(TBL_ADDR, entry);
+    read_reg(TBL_RLO, low);
+    read_reg(TBL_RHI, high);
+    if (high[31:16] !== '0) begin
+      fail($sformatf("TBL_RHI reserved bits set: 0x%0h", high));
+    end
+    state = {high[15:0], low};
+  endtask
+
+  task automatic check_entries(int first, int count);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_reg(TBL_ADDR, first);
+    for (int i = first; i < first + count; i++) begin
+      read_reg(TBL_RLO, low);
+      read_reg(TBL_RHI, high);
+      check($sformatf("table entry %0d", i), {high, low}, {16'd0, table_shadow[i]});
+    end
+  endtask
+
+  // scenario files
+  logic [31:0] config_words [0:15];
+  logic [47:0] peak_words [0:15];
+  logic [47:0] final_words [0:63];
+  int correlators;
+
+  task automatic load_scenario(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 16; i++) begin
+      config_words[i] = 'x;
+      peak_words[i] = 'x;
+    end
+    $readmemh({folder, "config.hex"}, config_words);
+    $readmemh({folder, "samples.hex"}, sample_words);
+    $readmemh({folder, "table.hex"}, table_words);
+    if (config_words[10] != 0) begin
+      $readmemh({folder, "peaks.hex"}, peak_words);
+    end
+    if (config_words[9] != 0) begin
+      $readmemh({folder, "track.hex"}, track_expect);
+      $readmemh({folder, "final.hex"}, final_words);
+    end
+    if ($isunknown(config_words[0]) || config_words[0] != 32'(correlators)) begin
+      fail($sformatf("vectors in %s are for %0d correlators, the design has %0d; regenerate them with the model",
+                     folder, config_words[0], correlators));
+    end
+  endtask
+
+  task automatic expect_peak(int index, string what);
+    expect_reg(PEAK_POWER, {16'd0, peak_words[index][47:32]}, {"PEAK_POWER ", what});
+    expect_reg(PEAK_INDEX, peak_words[index][31:0], {"PEAK_INDEX ", what});
+  endtask
+
+  task automatic expect_tracking(int first, int count);
+    @(negedge clk);
+    track_expect_count = first + count;
+    track_expect_next = first;
+  endtask
+
+  // registers of the last update against the expected one
+  task automatic check_update(int index);
+    logic [127:0] row;
+    logic [31:0] status;
+    row = track_expect[index];
+    expect_reg(RNG_EPOCH, {16'd0, row[127:112]}, $sformatf("RNG_EPOCH of update %0d", index));
+    expect_reg(RNG_DELAY, {row[111:96], row[95:80]}, $sformatf("RNG_DELAY of update %0d", index));
+    expect_reg(DLL_EARLY, {16'd0, row[79:64]}, $sformatf("DLL_EARLY of update %0d", index));
+    expect_reg(DLL_PROMPT, {16'd0, row[63:48]}, $sformatf("DLL_PROMPT of update %0d", index));
+    expect_reg(DLL_LATE, {16'd0, row[47:32]}, $sformatf("DLL_LATE of update %0d", index));
+    read_status(status);
+    check($sformatf("STATUS.LOCK of update %0d", index), status[5], row[0]);
+  endtask
+
+  task automatic wait_updates(int count, int limit);
+    int start;
+    start = cycle;
+    while (track_expect_next < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d range updates within %0d cycles, expected %0d", track_expect_next, limit, count));
+        return;
+      end
+    end
+  endtask
+
+  // the table after tracking: the tracked pass moved on by 1023, 1024 or 1025 chips a block
+  task automatic check_final_entries(int first, int count);
+    for (int e = first; e < first + count; e++) begin
+      table_shadow[e] = final_words[e];
+    end
+    check_entries(first, count);
+  endtask
+
+  task automatic wait_blocks(int count, int limit);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    do begin
+      wait_hk(40);
+      read_reg(BLK_COUNT, data);
+      if (cycle - start > limit) begin
+        fail($sformatf("BLK_COUNT not %0d within %0d cycles", count, limit));
+        return;
+      end
+    end while (data < count);
+  endtask
+
+  int pass_cycles_figure;
+  int mbist_cycles_figure;
+
+  task automatic check_pass_cycles(string when);
+    logic [31:0] data;
+    read_reg(PASS_CYCLES, data);
+    if (data > 1088 || data < 1024) begin
+      fail($sformatf("PASS_CYCLES %0d %s, outside 1024 to 1088", data, when));
+    end
+    if (int'(data) > pass_cycles_figure) begin
+      pass_cycles_figure = data;
+    end
+  endtask
+
+  // resets
+  // rst_n moves at the falling edge of clk, like the other bench drives
+  task automatic core_reset_pulse(int cycles);
+    @(negedge clk);
+    rst_n <= 0;
+    repeat (cycles) @(negedge clk);
+    rst_n <= 1;
+  endtask
+
+  // 4 hk_clk cycles in clk cycles, rounded up
+  function automatic int core_reset_cycles();
+    return $rtoi(160.0 / period_ns) + 1;
+  endfunction
+
+  task automatic wait_core_out_of_reset();
+    while (reset_edge !== 1'b0 || reset_sync2 !== 1'b1) begin
+      @(posedge clk);
+    end
+    wait_hk(3);
+  endtask
+
+  // common sequences
+  task automatic commit_table(int block);
+    write_reg(TBL_BLOCK, block);
+    command(TBL_COMMIT);
+  endtask
+
+  // the ingress starts first, so that block 0 is the next one to complete
+  task automatic dwell_on_block_zero(int blocks);
+    write_reg(CTRL, 1);
+    load_entries(0, 64, 0);
+    commit_table(0);
+    write_reg(DWELL_LEN, blocks);
+    command(DWELL_START);
+    expect_status(6'b000101, 6'b001111, "after DWELL_START");
+  endtask
+
+  task automatic run_mbist(logic [14:0] expect_fail, string when);
+    logic [31:0] data;
+    int start;
+    int elapsed;
+    command(MBIST_START);
+    start = cycle;
+    expect_reg(MBIST_STAT, 2, {"MBIST_STAT running ", when});
+    expect_status(6'b001000, 6'b001111, {"during MBIST ", when});
+    do begin
+      wait_hk(20);
+      read_reg(MBIST_STAT, data);
+      if (cycle - start > 30000) begin
+        fail({"MBIST not done within 30000 cycles ", when});
+        return;
+      end
+    end while (data[0] !== 1'b1);
+    elapsed = cycle - start;
+    check({"MBIST_STAT done ", when}, data, 1);
+    expect_reg(MBIST_FAIL, {17'd0, expect_fail}, {"MBIST_FAIL ", when});
+    read_reg(MBIST_CYCLES, data);
+    if (data < 10240 || data > 25000 || int'(data) > elapsed + 40) begin
+      fail($sformatf("MBIST_CYCLES %0d %s, outside 10240 to 25000 or above the %0d cycles seen", data, when, elapsed));
+    end
+    mbist_cycles_figure = data;
+    expect_status(6'b000000, 6'b001111, {"after MBIST ", when});
+  endtask
+
+  // a: sustained acquisition at the stated sample rate, then automatic tracking
+  task automatic test_workload();
+    logic [31:0] data;
+    watchdog_limit = 340000;
+    load_scenario("workload");
+
+    // one block
+    dwell_on_block_zero(1);
+    stream(0, config_words[1] * BLOCK, config_words[2]);
+    wait_flag(ACQ_DONE, 80000, "ACQ_DONE of the one-block dwell");
+    expect_peak(0, "after one block");
+    check_pass_cycles("after one block");
+    expect_reg(TBL_BLOCK, 1, "TBL_BLOCK after one block");
+    expect_status(6'b000100, 6'b011111, "after one block");
+    expect_flags(7'b0010000, "after one block");
+    clear_flags();
+
+    // three more blocks on the table that the first dwell advanced
+    expect_reg(BLK_COUNT, 1, "BLK_COUNT before the second dwell");
+    write_reg(DWELL_LEN, config_words[3]);
+    write_reg(CTRL, 3);
+    expect_tracking(0, config_words[9]);
+    command(DWELL_START);
+    wait_blocks(3, 3 * 40000);
+    expect_peak(0, "while the three-block dwell runs");
+    expect_flags(7'b0000000, "while the three-block dwell runs");
+    wait_flag(ACQ_DONE, 3 * 40000, "ACQ_DONE of the three-block dwell");
+    expect_peak(6, "after three blocks");
+    if (peak_words[6][47:32] <= peak_words[0][47:32] || peak_words[6][31:0] != peak_words[0][31:0]) begin
+      fail("vectors: the longer dwell must grow the same peak");
+    end
+    check_pass_cycles("after three blocks");
+    expect_reg(TBL_BLOCK, config_words[8], "TBL_BLOCK after three blocks");
+    if (rng_mode !== MODE_ARMED && rng_mode !== MODE_TRACK) begin
+      fail($sformatf("rng_mode %0d after a dwell with AUTO_TRACK above LOCK_THRESH", rng_mode));
+    end
+
+    // the tracked blocks
+    for (int i = 0; i < config_words[9]; i++) begin
+      wait_updates(i + 1, 50000);
+      check_update(i);
+    end
+    expect_status(6'b000111, 6'b001111, "while tracking");
+    command(STOP);
+    wait_cycles(2500);
+    expect_status(6'b000000, 6'b001111, "after STOP of tracking");
+    read_reg(FLAGS, data);
+    $display("note: FLAGS after STOP of tracking 0x%0h (TRACK_DONE %b)", data, data[TRACK_DONE]);
+    command_refused(DWELL_START);
+    write_reg(CTRL, 0);
+    check_final_entries(0, 64);
+  endtask
+
+  // b: tracking a code with a rate offset, with window slips
+  task automatic test_tracking();
+    int phase;
+    int pass;
+    logic [31:0] data;
+    logic [47:0] spare;
+    watchdog_limit = 220000;
+    load_scenario("tracking");
+    phase = config_words[7][9:0];
+    pass = phase / (4 * correlators);
+    spare = 48'h5EED_0000_0100;
+    write_entry(100, spare);
+    load_entries(4 * pass, 4, 4 * pass);
+    commit_table(0);
+    write_reg(DLL_GAIN, config_words[6]);
+    write_reg(LOCK_THRESH, config_words[5]);
+    write_reg(TRACK_INDEX, config_words[7]);
+    expect_tracking(0, config_words[9]);
+    command(TRACK_START);
+    expect_status(6'b000101, 6'b001111, "after TRACK_START");
+    write_reg(CTRL, 1);
+    stream(0, config_words[1] * BLOCK, config_words[2]);
+    for (int i = 0; i < config_words[9]; i++) begin
+      wait_updates(i + 1, 4 * BLOCK * config_words[2]);
+      check_update(i);
+      if (i == 2) begin
+        expect_status(6'b000111, 6'b001111, "while tracking");
+        clear_flags();
+        write_reg(TBL_ADDR, 100);
+        write_reg(TBL_WLO, 32'h1234_5678);
+        write_refused(TBL_WHI, 32'h9ABC);
+        read_refused(TBL_RLO);
+        expect_flags(7'b0000000, "after a refused table access in tracking");
+        command_refused(DWELL_START);
+        command_refused(TBL_COMMIT);
+        expect_flags(7'b0000010, "after refused starts in tracking");
+        command_refused(MBIST_START);
+        expect_flags(7'b0000110, "after a refused MBIST_START in tracking");
+        clear_flags();
+      end
+    end
+    command(STOP);
+    wait_cycles(2500);
+    expect_status(6'b000000, 6'b001111, "after STOP of tracking");
+    check_pass_cycles("in tracking");
+    check_entries(100, 1);
+    check_final_entries(4 * pass, 4);
+    read_reg(FLAGS, data);
+    $display("note: FLAGS after STOP of tracking 0x%0h (TRACK_DONE %b)", data, data[TRACK_DONE]);
+    command_refused(TRACK_START);
+  endtask
+
+  // c: reset values, access types, table port, refusals and flags
+  typedef struct {
+    logic [7:0] address;
+    logic [31:0] reset;
+    logic [31:0] mask;
+    bit read_only;
+  } register_t;
+
+  register_t registers [$];
+
+  task automatic add_register(logic [7:0] address, logic [31:0] reset, logic [31:0] mask, bit read_only);
+    register_t entry;
+    entry.address = address;
+    entry.reset = reset;
+    entry.mask = mask;
+    entry.read_only = read_only;
+    registers.push_back(entry);
+  endtask
+
+  task automatic list_registers();
+    registers.delete();
+    add_register(ID, {16'h504F, 8'h01, 8'(correlators)}, 0, 1);
+    add_register(CTRL, 0, 32'h3, 0);
+    add_register(STATUS, 0, 0, 1);
+    add_register(FLAGS, 0, 0, 0);
+    add_register(DWELL_LEN, 1, 32'hFF, 0);
+    add_register(BLK_COUNT, 0, 0, 1);
+    add_register(TBL_BLOCK, 0, 32'hFFFF, 0);
+    add_register(TBL_ADDR, 0, 32'hFF, 0);
+    add_register(TBL_WLO, 0, 32'hFFFF_FFFF, 0);
+    add_register(PEAK_POWER, 0, 0, 1);
+    add_register(PEAK_INDEX, 0, 0, 1);
+    add_register(TRACK_INDEX, 0, 32'h000F_03FF, 0);
+    add_register(LOCK_THRESH, 32'h100, 32'hFFFF, 0);
+    add_register(DLL_GAIN, 32'h62, 32'hFF, 0);
+    add_register(RNG_EPOCH, 0, 0, 1);
+    add_register(RNG_DELAY, 0, 0, 1);
+    add_register(DLL_EARLY, 0, 0, 1);
+    add_register(DLL_PROMPT, 0, 0, 1);
+    add_register(DLL_LATE, 0, 0, 1);
+    add_register(PASS_CYCLES, 0, 0, 1);
+    add_register(MBIST_FAIL, 0, 0, 1);
+    add_register(MBIST_STAT, 0, 0, 1);
+    add_register(MBIST_CYCLES, 0, 0, 1);
+  endtask
+
+  function automatic bit mapped(logic [7:0] address);
+    return address <= 8'h0C || (address >= 8'h10 && address <= 8'h1A) || (address >= 8'h20 && address <= 8'h22);
+  endfunction
+
+  task automatic expect_reset_values(string when);
+    list_registers();
+    foreach (registers[i]) begin
+      expect_reg(registers[i].address, registers[i].reset, $sformatf("reset value of 0x%0h %s", registers[i].address, when));
+    end
+    expect_reg(TBL_WHI, 0, {"reset value of TBL_WHI ", when});
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [47:0] state;
+    watchdog_limit = 150000;
+    load_scenario("workload");
+
+    // reset values and access types
+    expect_reset_values("after power-up");
+    read_refused(CMD);
+    foreach (registers[i]) begin
+      if (registers[i].read_only) begin
+        write_refused(registers[i].address, 32'hFFFF_FFFF);
+        expect_reg(registers[i].address, registers[i].reset, $sformatf("read-only 0x%0h after a write", registers[i].address));
+      end
+    end
+    write_refused(TBL_RLO, 32'hFFFF_FFFF);
+    write_refused(TBL_RHI, 32'hFFFF_FFFF);
+    expect_reg(TBL_ADDR, 0, "TBL_ADDR after writes to the read ports");
+    foreach (registers[i]) begin
+      if (!registers[i].read_only && registers[i].address != FLAGS && registers[i].address != CTRL) begin
+        for (int p = 0; p < 4; p++) begin
+          pattern = (p == 0) ? 32'hFFFF_FFFF : (p == 1) ? 32'hA5A5_5A5A : (p == 2) ? $urandom : 32'h0;
+          write_reg(registers[i].address, pattern);
+          expect_reg(registers[i].address, pattern & registers[i].mask, $sformatf("0x%0h after writing 0x%0h", registers[i].address, pattern));
+        end
+        write_reg(registers[i].address, registers[i].reset);
+      end
+    end
+    write_reg(CTRL, 32'hFFFF_FFFC);
+    expect_reg(CTRL, 0, "CTRL after writing its reserved bits");
+    write_reg(CTRL, 2);
+    expect_reg(CTRL, 2, "CTRL.AUTO_TRACK");
+    write_reg(CTRL, 0);
+    write_reg(TBL_WHI, 32'hFFFF_ABCD);
+    expect_reg(TBL_WHI, 32'h0000_ABCD, "TBL_WHI staging bits");
+    expect_reg(TBL_ADDR, 1, "TBL_ADDR after a TBL_WHI write");
+
+    // every unmapped address
+    for (int a = 0; a < 256; a++) begin
+      if (!mapped(8'(a))) begin
+        read_refused(8'(a));
+        write_refused(8'(a), 32'hFFFF_FFFF);
+      end
+    end
+    expect_reg(LOCK_THRESH, 32'h100, "LOCK_THRESH after unmapped writes");
+    expect_reg(DLL_GAIN, 32'h62, "DLL_GAIN after unmapped writes");
+    expect_reg(FLAGS, 0, "FLAGS after unmapped accesses");
+
+    // all 256 entries, with TBL_ADDR wrapping
+    write_reg(TBL_ADDR, 0);
+    for (int e = 0; e < 256; e++) begin
+      state = (e < 64) ? table_words[e] : {16'($urandom), 32'($urandom)};
+      write_reg(TBL_WLO, state[31:0]);
+      write_reg(TBL_WHI, {16'($urandom), state[47:32]});
+      table_shadow[e] = state;
+      if (e == 0 || e == 77) begin
+        expect_reg(TBL_ADDR, e + 1, "TBL_ADDR after a table write");
+        expect_reg(TBL_WLO, state[31:0], "TBL_WLO staging bits");
+      end
+    end
+    expect_reg(TBL_ADDR, 0, "TBL_ADDR after 256 table writes");
+    expect_status(6'b000000, 6'b001111, "after table writes");
+    check_entries(0, 256);
+    expect_reg(TBL_ADDR, 0, "TBL_ADDR after 256 table reads");
+    write_reg(TBL_ADDR, 9);
+    read_reg(TBL_RLO, data);
+    expect_reg(TBL_ADDR, 9, "TBL_ADDR after TBL_RLO");
+    expect_reg(TBL_RHI, {16'd0, table_shadow[9][47:32]}, "TBL_RHI after TBL_RLO");
+    expect_reg(TBL_RHI, {16'd0, table_shadow[9][47:32]}, "TBL_RHI read twice");
+    expect_reg(TBL_ADDR, 11, "TBL_ADDR after two TBL_RHI reads");
+
+    // commands that are refused or unknown
+    clear_flags();
+    write_reg(DWELL_LEN, 1);
+    command_refused(DWELL_START);
+    expect_flags(7'b0000010, "after DWELL_START with the table invalid");
+    command_refused(TRACK_START);
+    clear_flags();
+    for (int code = 0; code < 16; code++) begin
+      if (code == 0 || code > 5) begin
+        command_refused(code);
+      end
+    end
+    expect_flags(7'b0000000, "after unknown commands");
+    command(STOP);
+    expect_status(6'b000000, 6'b001111, "after STOP while idle");
+    commit_table(0);
+    expect_status(6'b000100, 6'b001111, "after TBL_COMMIT");
+    write_reg(DWELL_LEN, 0);
+    command_refused(DWELL_START);
+    expect_flags(7'b0000010, "after DWELL_START with DWELL_LEN 0");
+    expect_status(6'b000100, 6'b001111, "after a refused DWELL_START");
+    clear_flags();
+    write_reg(TBL_ADDR, 200);
+    write_reg(TBL_WLO, 32'h0);
+    write_reg(TBL_WHI, 32'h0);
+    table_shadow[200] = 0;
+    expect_status(6'b000000, 6'b001111, "after a table write clears TBL_VALID");
+    commit_table(0);
+
+    // a dwell on block 0 with a refused table write in the middle
+    write_reg(DWELL_LEN, 1);
+    command(DWELL_START);
+    write_reg(TBL_ADDR, 201);
+    write_reg(TBL_WLO, 32'hDEAD_BEEF);
+    write_refused(TBL_WHI, 32'h1111);
+    expect_status(6'b000101, 6'b001111, "armed after a refused table write");
+    expect_flags(7'b0000000, "after a refused table write while armed");
+    write_reg(CTRL, 1);
+    stream(0, BLOCK, 1);
+    stream_wait();
+    wait_mode(MODE_ACQUIRE, 200, "dwell on block 0");
+    write_reg(TBL_ADDR, 5);
+    write_refused(TBL_WHI, 32'h2222);
+    read_refused(TBL_RLO);
+    command_refused(TBL_COMMIT);
+    command_refused(DWELL_START);
+    expect_flags(7'b0000010, "after refused starts during a dwell");
+    clear_flags();
+    wait_flag(ACQ_DONE, 25000, "ACQ_DONE of the dwell on block 0");
+    expect_peak(0, "of block 0");
+    check_pass_cycles("of block 0");
+    for (int e = 0; e < 64; e++) begin
+      table_shadow[e] = table_words[64 + e];
+    end
+    write_reg(CTRL, 0);
+    check_entries(0, 66);
+    check_entries(199, 3);
+    expect_reg(TBL_BLOCK, 1, "TBL_BLOCK after the dwell");
+    expect_status(6'b000100, 6'b001111, "after the dwell");
+    clear_flags();
+
+    // stale table, late commit, block count
+    expect_reg(BLK_COUNT, 1, "BLK_COUNT after one block");
+    write_reg(CTRL, 1);
+    expect_reg(BLK_COUNT, 0, "BLK_COUNT after INGRESS_EN");
+    expect_status(6'b000100, 6'b001111, "after INGRESS_EN");
+    stream(0, 2 * BLOCK, 1);
+    stream_wait();
+    expect_reg(BLK_COUNT, 2, "BLK_COUNT after two blocks");
+    expect_flags(7'b0100000, "after block 1 completed unused");
+    expect_status(6'b000000, 6'b001111, "after a stale table");
+    command_refused(DWELL_START);
+    write_reg(TBL_BLOCK, 1);
+    command_refused(TBL_COMMIT);
+    expect_status(6'b000000, 6'b001111, "after TBL_COMMIT for a complete block");
+    expect_flags(7'b0100010, "after TBL_COMMIT for a complete block");
+    write_reg(TBL_BLOCK, 2);
+    command(TBL_COMMIT);
+    expect_status(6'b000100, 6'b001111, "after TBL_COMMIT for the filling block");
+    command_refused(MBIST_START);
+    expect_flags(7'b0100110, "after MBIST_START with the ingress on");
+
+    // write one to clear, bit by bit
+    write_reg(FLAGS, 0);
+    expect_flags(7'b0100110, "after writing 0 to FLAGS");
+    write_reg(FLAGS, 1 << START_REFUSED);
+    expect_flags(7'b0100100, "after clearing START_REFUSED");
+    write_reg(FLAGS, 1 << MBIST_REFUSED);
+    expect_flags(7'b0100000, "after clearing MBIST_REFUSED");
+    write_reg(FLAGS, 32'hFFFF_FF80 | (1 << OVERRUN));
+    expect_flags(7'b0100000, "after writing 1 to clear bits that are 0");
+    write_reg(FLAGS, 1 << TBL_STALE);
+    expect_flags(7'b0000000, "after clearing TBL_STALE");
+
+    // a partly filled block is dropped with the ingress
+    stream(0, 1000, 1);
+    stream_wait();
+    write_reg(CTRL, 0);
+    expect_reg(BLK_COUNT, 2, "BLK_COUNT after stopping the ingress");
+    stream(0, 500, 1);
+    stream_wait();
+    write_reg(CTRL, 1);
+    expect_reg(BLK_COUNT, 0, "BLK_COUNT after restarting the ingress");
+    stream(0, BLOCK - 1, 1);
+    stream_wait();
+    expect_reg(BLK_COUNT, 0, "BLK_COUNT one sample before the block ends");
+    expect_status(6'b000100, 6'b001111, "while block 0 fills");
+    stream(0, 1, 1);
+    stream_wait();
+    wait_cycles(8);
+    expect_reg(BLK_COUNT, 1, "BLK_COUNT when the block ends");
+    write_reg(CTRL, 0);
+    expect_status(6'b000100, 6'b001111, "the table stays valid for block 2");
+  endtask
+
+  // d: MBIST refusals, a full run, and an acquisition after it
+  task automatic test_mbist();
+    logic [31:0] data;
+    int drain_tries;
+    watchdog_limit = 110000;
+    load_scenario("workload");
+
+    write_reg(CTRL, 1);
+    command_refused(MBIST_START);
+    expect_flags(7'b0000100, "after MBIST_START with the ingress on");
+    expect_reg(MBIST_STAT, 0, "MBIST_STAT after a refused start");
+    write_reg(CTRL, 0);
+    clear_flags();
+
+    // refused in a pass and in the drain
+    dwell_on_block_zero(1);
+    stream(0, BLOCK, 1);
+    stream_wait();
+    write_reg(CTRL, 0);
+    wait_mode(MODE_ACQUIRE, 200, "dwell on block 0");
+    wait_cycles(3000);
+    command_refused(MBIST_START);
+    expect_flags(7'b0000100, "after MBIST_START in a pass");
+    clear_flags();
+    drain_tries = 0;
+    do begin
+      read_status(data);
+      if (data[4]) begin
+        command_refused(MBIST_START);
+        drain_tries++;
+      end
+    end while (data[1:0] != MODE_IDLE || data[4]);
+    if (drain_tries == 0) begin
+      fail("STATUS.DRAIN never seen, MBIST_START in the drain not tried");
+    end
+    $display("note: MBIST_START tried %0d times with STATUS.DRAIN set", drain_tries);
+    expect_flags(7'b0010100, "after the dwell with MBIST_START in the drain");
+    expect_peak(0, "of block 0 before MBIST");
+    clear_flags();
+
+    // the run, with starts and table access refused while it runs
+    command(MBIST_START);
+    expect_status(6'b001000, 6'b001111, "while MBIST runs");
+    command_refused(DWELL_START);
+    command_refused(TBL_COMMIT);
+    write_reg(TBL_ADDR, 3);
+    write_refused(TBL_WHI, 32'h1);
+    read_refused(TBL_RLO);
+    expect_flags(7'b0000010, "after refused requests during MBIST");
+    clear_flags();
+    begin
+      int start;
+      start = cycle;
+      do begin
+        wait_hk(20);
+        read_reg(MBIST_STAT, data);
+      end while (data[0] !== 1'b1 && cycle - start < 30000);
+      check("MBIST_STAT at the end", data, 1);
+      expect_reg(MBIST_FAIL, 0, "MBIST_FAIL");
+      read_reg(MBIST_CYCLES, data);
+      if (data < 10240 || data > 25000 || int'(data) > cycle - start + 400) begin
+        fail($sformatf("MBIST_CYCLES %0d, outside 10240 to 25000 or above the %0d cycles seen", data, cycle - start + 400));
+      end
+      mbist_cycles_figure = data;
+    end
+    expect_status(6'b000000, 6'b001111, "after MBIST");
+
+    // the table is invalid: refused, not held
+    command_refused(DWELL_START);
+    expect_flags(7'b0000010, "after DWELL_START with the table invalid after MBIST");
+    clear_flags();
+    write_reg(CTRL, 1);
+    load_entries(0, 64, 0);
+    commit_table(0);
+    wait_cycles(2000);
+    expect_status(6'b000100, 6'b001111, "after reloading, no start was held");
+    write_reg(CTRL, 0);
+    run_mbist(0, "the second time");
+    dwell_on_block_zero(1);
+    stream(0, BLOCK, 10);
+    wait_flag(ACQ_DONE, 45000, "ACQ_DONE after MBIST");
+    expect_peak(0, "of block 0 after MBIST");
+    check_pass_cycles("after MBIST");
+  endtask
+
+  // e: one stuck bit in the macro named by +fault_macro
+  task automatic test_mbist_fault();
+    int fault_expect;
+    watchdog_limit = 40000;
+    if (!$value$plusargs("fault_expect=%d", fault_expect)) begin
+      fail("+fault_expect=N (the MBIST_FAIL bit of the macro) is needed");
+      return;
+    end
+    run_mbist(15'(1 << fault_expect), "with a stuck bit");
+  endtask
+
+  // f: samples on every cycle during a dwell
+  task automatic test_overrun();
+    logic [31:0] data;
+    int start;
+    watchdog_limit = 40000;
+    load_scenario("workload");
+    dwell_on_block_zero(2);
+    stream(0, 2 * BLOCK - 1, 1);
+    stream_wait();
+    wait_cycles(8);
+    if (rng_overrun !== 1'b0) begin
+      fail("rng_overrun before the second block ends");
+    end
+    expect_flags(7'b0000000, "before the overrun");
+    stream(2 * BLOCK - 1, 1, 1);
+    stream_wait();
+    start = cycle;
+    while (rng_overrun !== 1'b1 && cycle - start < 16) begin
+      @(posedge clk);
+    end
+    if (rng_overrun !== 1'b1) begin
+      fail("rng_overrun not set within 16 cycles of the dropped block");
+    end
+    expect_reg(BLK_COUNT, 2, "BLK_COUNT counts the dropped block");
+    wait_mode(MODE_IDLE, 1300, "abort after the current pass");
+    expect_flags(7'b0001001, "after the overrun");
+    expect_status(6'b000000, 6'b001111, "after the overrun");
+    stream(2 * BLOCK, BLOCK, 1);
+    stream_wait();
+    expect_reg(BLK_COUNT, 3, "BLK_COUNT after the next block");
+    expect_reg(PEAK_POWER, 0, "PEAK_POWER after an abort");
+    command_refused(DWELL_START);
+    write_reg(FLAGS, 1 << OVERRUN);
+    wait_cycles(4);
+    if (rng_overrun !== 1'b0) begin
+      fail("rng_overrun not cleared with FLAGS.OVERRUN");
+    end
+    expect_flags(7'b0001010, "after clearing OVERRUN");
+    write_reg(CTRL, 0);
+  endtask
+
+  // g: core reset in each cycle of a table write, mid-dwell, mid-MBIST and held
+  task automatic table_write_with_core_reset(int entry, logic [47:0] state, int offset, ref int refused_new);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    logic [47:0] seen;
+    logic [47:0] old;
+    old = table_shadow[entry];
+    write_reg(TBL_ADDR, entry);
+    write_reg(TBL_WLO, state[31:0]);
+    fork
+      transfer(1, TBL_WHI, {16'd0, state[47:32]}, rdata, err, done);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(posedge clk);
+        core_reset_pulse(core_reset_cycles());
+      end
+    join
+    wait_core_out_of_reset();
+    read_entry(entry, seen);
+    if (seen !== old && seen !== state) begin
+      fail($sformatf("entry %0d is 0x%0h after a core reset %0d cycles into its write, neither old 0x%0h nor new 0x%0h",
+                     entry, seen, offset, old, state));
+    end
+    if (!err && seen !== state) begin
+      fail($sformatf("entry %0d write acknowledged without reg_err but not stored (reset at %0d)", entry, offset));
+    end
+    if (err && seen === state) begin
+      refused_new++;
+    end
+    table_shadow[entry] = seen;
+    check_entries(entry - 1, 1);
+    check_entries(entry + 1, 1);
+    check_entries(0, 1);
+  endtask
+
+  task automatic test_resets_core();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    int refused_new;
+    watchdog_limit = 260000;
+    load_scenario("workload");
+    write_reg(TBL_ADDR, 0);
+    for (int e = 0; e < 256; e++) begin
+      table_shadow[e] = (e < 64) ? table_words[e] : {16'($urandom), 32'($urandom)};
+      write_reg(TBL_WLO, table_shadow[e][31:0]);
+      write_reg(TBL_WHI, {16'd0, table_shadow[e][47:32]});
+    end
+
+    // in each cycle of a table write
+    refused_new = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      table_write_with_core_reset(80 + 2 * offset, {16'($urandom), 32'($urandom)}, offset, refused_new);
+    end
+    if (refused_new != 0) begin
+      $display("note: %0d table writes answered reg_err by the core reset were still stored", refused_new);
+    end
+    check_entries(0, 256);
+
+    // held reset: every request refused, nothing carried out
+    write_reg(LOCK_THRESH, 32'h1234);
+    @(negedge clk);
+    rst_n <= 0;
+    wait_hk(8);
+    read_refused(ID);
+    read_refused(LOCK_THRESH);
+    write_refused(LOCK_THRESH, 32'h4321);
+    write_refused(CTRL, 1);
+    write_refused(TBL_WHI, 32'h7777);
+    @(negedge hk_clk);
+    rst_n <= 1;
+    transfer(0, ID, 0, rdata, err, done, 1);
+    if (!err && rdata !== {16'h504F, 8'h01, 8'(correlators)}) begin
+      fail($sformatf("ID read in the first cycle after the core reset gave 0x%0h", rdata));
+    end
+    $display("note: access in the first hk_clk cycle after rst_n rose answered with reg_err %b", err);
+    wait_core_out_of_reset();
+    expect_reset_values("after a held core reset");
+    check_entries(0, 256);
+
+    // mid-dwell, with samples still coming
+    dwell_on_block_zero(2);
+    stream(0, 2 * BLOCK, 10);
+    while (stream_index < BLOCK + 700) begin
+      @(posedge clk);
+    end
+    core_reset_pulse(core_reset_cycles());
+    stream_stop();
+    wait_core_out_of_reset();
+    expect_reset_values("after a core reset in a dwell");
+    for (int e = 0; e < 64; e++) begin
+      logic [47:0] seen;
+      read_entry(e, seen);
+      if (seen !== table_words[e] && seen !== table_words[64 + e]) begin
+        fail($sformatf("entry %0d is 0x%0h after a core reset in a dwell, neither block 0 nor block 1 state", e, seen));
+      end
+    end
+    check_entries(64, 192);
+
+    // mid-MBIST, then a clean run
+    command(MBIST_START);
+    wait_cycles(4000);
+    core_reset_pulse(core_reset_cycles());
+    wait_core_out_of_reset();
+    expect_reset_values("after a core reset in MBIST");
+    run_mbist(0, "after a core reset in MBIST");
+
+    // an access in the first cycle after a minimum-length reset
+    load_scenario("workload");
+    load_entries(0, 64, 0);
+    commit_table(0);
+    @(negedge hk_clk);
+    rst_n <= 0;
+    repeat (4) @(negedge hk_clk);
+    rst_n <= 1;
+    transfer(1, LOCK_THRESH, 32'h0777, rdata, err, done, 1);
+    wait_core_out_of_reset();
+    expect_reg(LOCK_THRESH, err ? 32'h100 : 32'h0777, "LOCK_THRESH written in the first cycle after the core reset");
+    expect_status(6'b000000, 6'b001111, "after a minimum-length core reset");
+    check_entries(0, 64);
+  endtask
+
+  // g: housekeeping reset in each cycle of a transfer, and both resets together
+  task automatic transfer_with_hk_reset(bit write, logic [7:0] address, logic [31:0] value, int offset,
+                                        output bit err, output bit done);
+                                          logic [31:0] rdata;
+    fork
+      transfer(write, address, value, rdata, err, done);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(negedge hk_clk);
+        hk_rst_n <= 0;
+        reg_req <= 0;
+        repeat (4) @(negedge hk_clk);
+        hk_rst_n <= 1;
+      end
+    join
+  endtask
+
+  task automatic test_resets_hk();
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] first;
+    logic [31:0] rdata;
+    logic [47:0] seen;
+    bit err;
+    bit done;
+    bit first_err;
+    bit first_done;
+    watchdog_limit = 200000;
+    load_scenario("workload");
+    write_reg(TBL_ADDR, 64);
+    for (int e = 64; e < 128; e++) begin
+      table_shadow[e] = {16'($urandom), 32'($urandom)};
+      write_reg(TBL_WLO, table_shadow[e][31:0]);
+      write_reg(TBL_WHI, {16'd0, table_shadow[e][47:32]});
+    end
+
+    // a dwell runs in the core meanwhile
+    dwell_on_block_zero(1);
+    stream(0, BLOCK, 3);
+    old = 32'h100;
+    for (int offset = 0; offset < 14; offset++) begin
+      value = 32'($urandom) & 32'hFFFF;
+      transfer_with_hk_reset(1, LOCK_THRESH, value, offset, err, done);
+      transfer(0, LOCK_THRESH, 0, first, first_err, first_done, 1);
+      if (!first_done || first_err) begin
+        fail($sformatf("read in the first cycle after a housekeeping reset at %0d failed", offset));
+      end
+      if (first !== old && first !== value) begin
+        fail($sformatf("LOCK_THRESH 0x%0h after a housekeeping reset %0d cycles into its write, neither 0x%0h nor 0x%0h",
+                       first, offset, old, value));
+      end
+      if (done && !err && first !== value) begin
+        fail($sformatf("write acknowledged but LOCK_THRESH not written (housekeeping reset at %0d)", offset));
+      end
+      expect_reg(LOCK_THRESH, first, "LOCK_THRESH read again");
+      old = first;
+    end
+    for (int offset = 0; offset < 14; offset++) begin
+      transfer_with_hk_reset(0, DLL_GAIN, 0, offset, err, done);
+      expect_reg(DLL_GAIN, 32'h62, $sformatf("DLL_GAIN after a housekeeping reset %0d cycles into a read", offset));
+    end
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [47:0] state;
+      logic [31:0] address;
+      int entry;
+      entry = 64 + 3 * offset;
+      state = {16'($urandom), 32'($urandom)};
+      wait_mode(MODE_IDLE, 30000, "idle before table writes");
+      write_reg(TBL_ADDR, entry);
+      write_reg(TBL_WLO, state[31:0]);
+      transfer_with_hk_reset(1, TBL_WHI, {16'd0, state[47:32]}, offset, err, done);
+      read_reg(TBL_ADDR, address);
+      read_entry(entry, seen);
+      if (!((seen === state && address == entry + 1) || (seen === table_shadow[entry] && address == entry))) begin
+        fail($sformatf("entry %0d 0x%0h with TBL_ADDR %0d after a housekeeping reset %0d cycles into its write",
+                       entry, seen, address, offset));
+      end
+      table_shadow[entry] = seen;
+    end
+    wait_flag(ACQ_DONE, 30000, "ACQ_DONE of the dwell under housekeeping resets");
+    expect_peak(0, "of block 0 under housekeeping resets");
+    check_entries(64, 64);
+
+    // both together, from random traffic
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(40 + $urandom_range(0, 40));
+      @(negedge hk_clk);
+      rst_n <= 0;
+      hk_rst_n <= 0;
+      reg_req <= 0;
+      repeat (4) @(negedge hk_clk);
+      rst_n <= 1;
+      hk_rst_n <= 1;
+      stream_stop();
+      transfer(0, LOCK_THRESH, 0, rdata, err, done, 1);
+      if (!done || (!err && rdata !== 32'h100)) begin
+        fail($sformatf("LOCK_THRESH read in the first cycle after both resets: done %b err %b data 0x%0h", done, err, rdata));
+      end
+      wait_core_out_of_reset();
+      expect_reset_values($sformatf("after both resets, round %0d", round));
+      check_entries(64, 64);
+    end
+  endtask
+
+  // requests of every kind, for a random start state
+  task automatic random_traffic(int count);
+    logic [7:0] address;
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    for (int i = 0; i < count; i++) begin
+      case ($urandom_range(0, 9))
+        0: write_reg(CTRL, $urandom_range(0, 3));
+        1: begin
+          logic [31:0] code;
+          code = $urandom_range(1, 4);
+          transfer(1, CMD, code, rdata, err, done);
+        end
+        2: write_reg(DWELL_LEN, $urandom_range(1, 3));
+        3: write_reg(TBL_BLOCK, $urandom_range(0, 3));
+        4: begin
+          write_reg(TBL_ADDR, $urandom_range(0, 63));
+          transfer(1, TBL_WLO, $urandom, rdata, err, done);
+          transfer(1, TBL_WHI, $urandom, rdata, err, done);
+        end
+        5: write_reg(TRACK_INDEX, {12'd0, 4'($urandom), 6'd0, 10'($urandom_range(0, 64 * correlators - 1))});
+        6: write_reg(LOCK_THRESH, $urandom);
+        7: if (stream_left == 0) stream($urandom_range(0, 4 * BLOCK), $urandom_range(100, 2 * BLOCK), $urandom_range(1, 3));
+        8: write_reg(FLAGS, $urandom);
+        default: begin
+          // the table port and CMD stay out, so that entries 64 and up keep their values
+          address = $urandom;
+          if (address == CMD || (address >= TBL_ADDR && address <= TBL_RHI)) begin
+            address = PEAK_INDEX;
+          end
+          transfer($urandom_range(0, 1), address, $urandom, rdata, err, done);
+        end
+      endcase
+    end
+  endtask
+
+  // h: stop, starts refused and not held, stale tables and a dwell after idle blocks
+  task automatic test_review();
+    logic [31:0] data;
+    watchdog_limit = 120000;
+    load_scenario("workload");
+
+    // a start with the table invalid is refused, not held
+    command_refused(DWELL_START);
+    command_refused(TRACK_START);
+    expect_flags(7'b0000010, "after starts with the table invalid");
+    expect_status(6'b000000, 6'b001111, "after starts with the table invalid");
+    clear_flags();
+    write_reg(CTRL, 1);
+    stream(0, BLOCK, 1);
+    stream_wait();
+    expect_status(6'b000000, 6'b001111, "block 0 passed, nothing armed");
+
+    // a dwell armed for block 3 while blocks 1 and 2 pass idle
+    load_entries(0, 64, 3 * 64);
+    commit_table(3);
+    expect_status(6'b000100, 6'b001111, "after TBL_COMMIT for block 3");
+    wait_cycles(3000);
+    expect_status(6'b000100, 6'b001111, "no start held from before the commit");
+    write_reg(DWELL_LEN, 1);
+    command(DWELL_START);
+    stream(BLOCK, 2 * BLOCK, 1);
+    stream_wait();
+    expect_status(6'b000101, 6'b001111, "armed while blocks 1 and 2 pass");
+    expect_flags(7'b0000000, "after idle blocks 1 and 2");
+    stream(3 * BLOCK, BLOCK, 1);
+    stream_wait();
+    wait_flag(ACQ_DONE, 25000, "ACQ_DONE of block 3");
+    expect_peak(3, "of block 3 after idle blocks");
+    expect_reg(TBL_BLOCK, 4, "TBL_BLOCK after block 3");
+    clear_flags();
+
+    // block 4 passes unused: the table is stale
+    stream(4 * BLOCK, BLOCK, 1);
+    stream_wait();
+    expect_flags(7'b0100000, "after block 4 passed unused");
+    expect_status(6'b000000, 6'b001111, "after a stale table");
+    command_refused(DWELL_START);
+    clear_flags();
+    write_reg(CTRL, 0);
+
+    // STOP while armed
+    write_reg(CTRL, 1);
+    load_entries(0, 64, 0);
+    commit_table(0);
+    command(DWELL_START);
+    command(STOP);
+    expect_status(6'b000000, 6'b001111, "after STOP while armed");
+    stream(0, BLOCK, 1);
+    stream_wait();
+    wait_cycles(1500);
+    expect_status(6'b000000, 6'b001111, "the disarmed block passed");
+    read_reg(FLAGS, data);
+    check("FLAGS.ACQ_DONE after STOP while armed", data[ACQ_DONE], 0);
+    clear_flags();
+    write_reg(CTRL, 0);
+
+    // STOP in a dwell: no results
+    dwell_on_block_zero(1);
+    stream(0, BLOCK, 1);
+    stream_wait();
+    write_reg(CTRL, 0);
+    wait_mode(MODE_ACQUIRE, 200, "dwell before STOP");
+    wait_cycles(5000);
+    command(STOP);
+    wait_mode(MODE_IDLE, 1300, "STOP in a dwell");
+    wait_cycles(1200);
+    expect_status(6'b000000, 6'b011111, "after STOP in a dwell");
+    read_reg(FLAGS, data);
+    check("FLAGS.ACQ_DONE after STOP in a dwell", data[ACQ_DONE], 0);
+    $display("note: FLAGS after STOP in a dwell 0x%0h", data);
+    expect_peak(3, "kept after STOP in a dwell");
+
+    // tracking on zero samples, from off the window centre, with LOCK_THRESH at 0
+    load_scenario("quiet");
+    begin
+      int pass;
+      pass = config_words[7][9:0] / (4 * correlators);
+      write_reg(CTRL, 1);
+      load_entries(4 * pass, 4, 4 * pass);
+      commit_table(0);
+      write_reg(LOCK_THRESH, config_words[5]);
+      write_reg(TRACK_INDEX, config_words[7]);
+      expect_tracking(0, config_words[9]);
+      command(TRACK_START);
+      for (int i = 0; i < config_words[9]; i++) begin
+        stream(0, BLOCK, config_words[2] + 1);
+        wait_updates(i + 1, 3 * BLOCK * (config_words[2] + 1));
+        check_update(i);
+      end
+      command(STOP);
+      wait_mode(MODE_IDLE, 2500, "STOP of tracking");
+      write_reg(CTRL, 0);
+      check_final_entries(4 * pass, 4);
+    end
+  endtask
+
+  // saturation and the tie order of the peak search
+  task automatic test_saturation();
+    watchdog_limit = 140000;
+    load_scenario("strong");
+    dwell_on_block_zero(config_words[3]);
+    stream(0, config_words[1] * BLOCK, config_words[2]);
+    wait_blocks(2, 3 * 21000);
+    expect_reg(PEAK_POWER, 0, "PEAK_POWER before the last block");
+    expect_reg(PEAK_INDEX, 0, "PEAK_INDEX before the last block");
+    wait_flag(ACQ_DONE, 100000, "ACQ_DONE of the saturating dwell");
+    expect_peak(0, "of the saturating dwell");
+    check_pass_cycles("of the saturating dwell");
+  endtask
+
+  // tests
+  event test_begin;
+  event test_end;
+
+  initial begin
+    @(test_begin);
+    if (test_name == "workload") begin
+      test_workload();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "tracking") begin
+      test_tracking();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "registers") begin
+      test_registers();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "mbist") begin
+      test_mbist();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "mbist_fault") begin
+      test_mbist_fault();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "overrun") begin
+      test_overrun();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "resets_core") begin
+      test_resets_core();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "resets_hk") begin
+      test_resets_hk();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "review") begin
+      test_review();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "saturation") begin
+      test_saturation();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    logic [31:0] id;
+    cycle = 0;
+    failures = 0;
+    max_failures = 1;
+    seed = 1;
+    watchdog_limit = 0;
+    rng_valid_count = 0;
+    track_expect_count = 0;
+    track_expect_next = 0;
+    tlm_clean = 0;
+    tlm_known = 0;
+    tlm_latency = -1;
+    pass_cycles_figure = -1;
+    mbist_cycles_figure = -1;
+    for (int i = 0; i < 16; i++) begin
+      tlm_match[i] = 0;
+    end
+    stream_left = 0;
+    longest_transfer = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("max_fail=%d", max_failures));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    rst_n = 0;
+    hk_rst_n = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    smp_valid = 0;
+    smp_i = 0;
+    smp_q = 0;
+    tlm_in = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    watchdog_limit = 20000;
+
+    // both resets from the start, then the channel's size from ID
+    wait_hk(6);
+    @(negedge hk_clk);
+    rst_n <= 1;
+    hk_rst_n <= 1;
+    wait_hk(4);
+    read_reg(ID, id);
+    correlators = id[7:0];
+    check("ID", id, {16'h504F, 8'h01, 8'(correlators)});
+    if (correlators != 12 && correlators != 14 && correlators != 16) begin
+      fail($sformatf("ID gives %0d correlators, expected 12, 14 or 16", correlators));
+    end
+
+    case (test_name)
+      "workload", "tracking", "registers", "mbist", "mbist_fault", "overrun", "resets_core", "resets_hk", "review",
+      "saturation": begin
+        ->test_begin;
+        @(test_end);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // telemetry latency is measured in every run
+    wait_cycles(100);
+    if (tlm_latency < 0) begin
+      fail("telemetry latency not measured");
+    end else begin
+      $display("FIGURE tlm_cycles %0d", tlm_latency);
+      if (tlm_latency != 6) begin
+        fail($sformatf("telemetry latency %0d cycles, expected exactly 6", tlm_latency));
+      end
+    end
+    $display("note: longest register transfer %0d clk cycles", longest_transfer);
+    if (pass_cycles_figure >= 0) begin
+      $display("FIGURE pass_cycles %0d", pass_cycles_figure);
+    end
+    if (mbist_cycles_figure >= 0) begin
+      $display("FIGURE mbist_cycles %0d", mbist_cycles_figure);
+    end
+    if (track_expect_next != track_expect_count) begin
+      fail($sformatf("%0d range updates seen, %0d expected", track_expect_next, track_expect_count));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
