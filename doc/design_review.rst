@@ -28,13 +28,13 @@ Plan review
     dropped sample words unflagged.                     side of a BIST enable change, with an
                                                         assertion. MBIST clears the table-valid
                                                         flag.
-3   A housekeeping reset between the core's   high      Held address and data have no reset. A    ``resets`` (each reset in
-    sampling of the request and of the held             synchronised core-in-reset status makes   every cycle of a transfer,
-    data wrote a wrong register, and with               the port answer ``reg_err`` at once. A    both together, minimum
-    ``rst_n`` alone the port still accepted             stale acknowledge is ignored until it     length, access right after)
-    requests.                                           falls. Each reset lasts at least 4
+3   A housekeeping reset between the core's   high      Held address and data have no reset. A    ``resets_hk`` and
+    sampling of the request and of the held             synchronised core-in-reset status makes   ``resets_core`` (each reset in
+    data wrote a wrong register, and with               the port answer ``reg_err`` at once. A    every cycle of a transfer,
+    ``rst_n`` alone the port still accepted             stale acknowledge is ignored until it     both together, minimum
+    requests.                                           falls. Each reset lasts at least 4        length, access right after)
                                                         ``hk_clk`` cycles.
-4   An asynchronous reset at the SRAM pins    medium    Pin registers have no asynchronous        ``resets`` (``rst_n`` during
+4   An asynchronous reset at the SRAM pins    medium    Pin registers have no asynchronous        ``resets_core`` (``rst_n`` during
     broke setup and hold of a table write               reset. They clear synchronously, the      a table load and during
     and dropped the BIST enable with a BIST             enables first and the BIST enables one    MBIST, table read back)
     access in flight.                                   cycle later.
@@ -66,7 +66,7 @@ R1  The loop could not move the code that     high      The loop picks early, pr
     prompt after 49 blocks and left the                 advance of 1,023, 1,024 or 1,025 chips
     window within about a second.                       (``ctl_slip``), so the window follows
                                                         the signal.
-R2  ``rst_n`` falling just before a table     high      The core reset is synchronised on both    ``resets`` (``rst_n`` in each
+R2  ``rst_n`` falling just before a table     high      The core reset is synchronised on both    ``resets_core`` (``rst_n`` in each
     write edge cleared some address bits                edges by flops without asynchronous       cycle of a table write,
     and not the enables, so the word went to            reset, and every ``clk`` register uses    table read back)
     a wrong entry.                                      it synchronously.

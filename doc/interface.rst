@@ -137,7 +137,9 @@ corrupts a transfer that the core is carrying out. While the core is in reset
 the port answers at once with ``reg_err`` and carries nothing out. The port
 learns of the core's release through a synchronizer, so it goes on answering
 ``reg_err`` for up to 3 ``hk_clk`` cycles after the core leaves reset (about 6
-``hk_clk`` cycles after ``rst_n`` rises). While ``hk_rst_n`` is low
+``hk_clk`` cycles after ``rst_n`` rises). A write that the core carried out
+just before a core reset may still be answered with ``reg_err``, so after a
+core reset the written register or table entry holds either value. While ``hk_rst_n`` is low
 ``reg_ack``, ``reg_err`` and ``reg_rdata`` are 0.
 
 ``reg_err`` is set for: an unmapped address, a write to a read-only register,
@@ -148,7 +150,8 @@ nothing.
 Registers
 ---------
 
-Reset values are 0 unless given. Addresses are word addresses on ``reg_addr``.
+Reset values are 0 unless given, and bits that no field names read 0.
+Addresses are word addresses on ``reg_addr``.
 
 ======  =================  ======  ================================================
 Addr    Name               Access  Fields
@@ -204,7 +207,7 @@ Code  Name             Accepted when
 1     ``DWELL_START``  ``MODE`` is idle, no MBIST runs, ``TBL_VALID`` is 1 and
                        ``DWELL_LEN`` is not 0
 2     ``TRACK_START``  the same as ``DWELL_START``, ``DWELL_LEN`` included,
-                       with ``TRACK_INDEX`` as the phase
+                       and the phase of ``TRACK_INDEX`` below ``64C`` (768)
 3     ``STOP``         always; it clears ``TBL_VALID`` in every mode
 4     ``TBL_COMMIT``   ``MODE`` is idle, no MBIST runs, and block ``TBL_BLOCK``
                        is not yet complete
@@ -228,7 +231,9 @@ The table has 256 entries of 48 bits. A dwell uses entries 0 to 63: entry
 entries of one pass. The entries hold the generator states for block
 ``TBL_BLOCK``, as the plan's section "Datapath arithmetic" defines.
 
-``TBL_BLOCK`` may be written at any time. A write during a dwell or tracking
+``BLK_COUNT`` keeps its value while the ingress is off, so a table for a
+fresh start is committed after ``INGRESS_EN`` is set. ``TBL_BLOCK`` may be
+written at any time. A write during a dwell or tracking
 changes only the block that the table is taken to belong to from then on.
 ``TBL_WHI`` writes and ``TBL_RLO`` reads are refused (``reg_err``, no access,
 ``START_REFUSED`` unchanged) unless ``MODE`` is idle and no MBIST runs. Any
@@ -265,7 +270,9 @@ phase, and updates the delay-lock loop once per block (plan, section
 1,025 chips, as the loop commands, so the correlator window follows the
 signal. Only the tracked pass's entries advance, so the table is invalid once
 tracking ends. Tracking runs until ``STOP`` or an overrun, and then sets
-``TRACK_DONE``.
+``TRACK_DONE``. Each tracked block's pass, transform and loop update take
+about 2,300 cycles, so a block must take longer than that to fill (the nominal
+rate gives 38,370); a faster stream ends in an overrun.
 
 =========================================  ==========================================
 Requests that meet                         Outcome
@@ -287,7 +294,8 @@ block completes while processing holds     block dropped, ``OVERRUN``; a dwell o
 the other buffer                           tracking ends after its current pass with
                                            ``ABORTED``, no results, table invalid
 ``STOP`` during a dwell or tracking        ends after the current pass, no results,
-                                           table invalid, ``MODE`` idle
+                                           table invalid, ``MODE`` idle,
+                                           ``ABORTED`` not set
 ``STOP`` while armed                       disarms, table invalid
 =========================================  ==========================================
 

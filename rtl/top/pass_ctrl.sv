@@ -1,4 +1,5 @@
 module pass_ctrl
+  import potoo_pkg::*;
   import potoo_regs_pkg::*;
 (
   input  logic             clk,
@@ -131,17 +132,24 @@ module pass_ctrl
   logic             pop;
   logic             tags_clear;
   logic [15:0]      block_distance;
+  logic             track_ok;
+
+  // phases that the sixteen passes of a dwell cover
+  localparam int SEARCH_PHASES = 16 * 4 * CORRELATORS;
 
   // command acceptance
   assign block_distance = blk_count - tbl_block;
   assign block_complete = !block_distance[15] && (block_distance != 16'd0);
   assign start_ok = (mode == MODE_IDLE) && !mbist_busy && tbl_valid && (dwell_len != 8'd0);
+  assign track_ok = start_ok && (track_phase < 10'(SEARCH_PHASES));
   assign commit_ok = (mode == MODE_IDLE) && !mbist_busy && !block_complete;
-  assign start_accept = (cmd_dwell || cmd_track) && start_ok;
+  assign start_accept = (cmd_dwell && start_ok) || (cmd_track && track_ok);
 
   always_comb begin
-    if (cmd_dwell || cmd_track) begin
+    if (cmd_dwell) begin
       cmd_accept = start_ok;
+    end else if (cmd_track) begin
+      cmd_accept = track_ok;
     end else if (cmd_commit) begin
       cmd_accept = commit_ok;
     end else begin
