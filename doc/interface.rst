@@ -137,7 +137,9 @@ corrupts a transfer that the core is carrying out. While the core is in reset
 the port answers at once with ``reg_err`` and carries nothing out. The port
 learns of the core's release through a synchronizer, so it goes on answering
 ``reg_err`` for up to 3 ``hk_clk`` cycles after the core leaves reset (about 6
-``hk_clk`` cycles after ``rst_n`` rises). A write that the core carried out
+``hk_clk`` cycles after ``rst_n`` rises). ``hk_rst_n`` is released through a
+two-flop synchronizer, so the port takes a request from the third ``hk_clk``
+edge after ``hk_rst_n`` rises. A write that the core carried out
 just before a core reset may still be answered with ``reg_err``, so after a
 core reset the written register or table entry holds either value. While ``hk_rst_n`` is low
 ``reg_ack``, ``reg_err`` and ``reg_rdata`` are 0.
@@ -145,7 +147,7 @@ core reset the written register or table entry holds either value. While ``hk_rs
 ``reg_err`` is set for: an unmapped address, a write to a read-only register,
 a read of a write-only register, a command that is refused, a table access that
 is refused, and any request while the core is in reset. A refused write changes
-nothing.
+nothing, and a refused read returns 0 on ``reg_rdata``.
 
 Registers
 ---------
@@ -270,9 +272,9 @@ phase, and updates the delay-lock loop once per block (plan, section
 1,025 chips, as the loop commands, so the correlator window follows the
 signal. Only the tracked pass's entries advance, so the table is invalid once
 tracking ends. Tracking runs until ``STOP`` or an overrun, and then sets
-``TRACK_DONE``. Each tracked block's pass, transform and loop update take
-about 2,300 cycles, so a block must take longer than that to fill (the nominal
-rate gives 38,370); a faster stream ends in an overrun.
+``TRACK_DONE``. A tracked block's pass, transform and loop update take about
+1,700 cycles, less than the 2,048 cycles in which a block fills at one sample
+a cycle, so tracking keeps up at every sample rate.
 
 =========================================  ==========================================
 Requests that meet                         Outcome

@@ -282,7 +282,71 @@ def quiet(args, writer):
     return "slips %s" % slips
 
 
-SCENARIOS = {"workload": workload, "tracking": tracking, "strong": strong, "quiet": quiet}
+def doppler_sessions(c):
+    """(pass, partition, correlator, bin) of the tracked phase of each block."""
+    sessions = []
+    for b in range(32):
+        if b < 16:
+            partition, doppler_bin = 0, b
+        else:
+            partition, doppler_bin = 1 + (b - 16) % 3, b - 16
+        q = (5 * b + 3) % 16
+        k = (7 * b + 4) % c
+        sessions.append((q, partition, k, doppler_bin))
+    # the first and last phases of the search, where the prompt index is clamped
+    sessions[0] = (0, 0, 0, 0)
+    sessions[31] = (15, 3, c - 1, 15)
+    return sessions
+
+
+def doppler(args, writer):
+    """One tracked block in every Doppler bin of partition 0, and each bin once more in partition 1, 2 or 3."""
+    c = args.correlators
+    lock_thresh = 0x300
+    rng = SplitMix(41)
+    all_i = []
+    all_q = []
+    entries = []
+    final = []
+    indices = []
+    results = []
+    for b, (q, partition, k, doppler_bin) in enumerate(doppler_sessions(c)):
+        phase = 4 * c * q + c * partition + k
+        reference = (rng.next() & model.MASK48) | 1
+        # bins 8 to 15 hold negative frequencies, which lose less within a segment
+        tone = doppler_bin if doppler_bin < 8 else doppler_bin - 16
+        signal = Signal(reference, phase + 0.25, 0.0, tone + 0.15, 2.5, 1.5, 100 + b)
+        block_i, block_q = signal.samples(1)
+        all_i.append(block_i)
+        all_q.append(block_q)
+        seeds = model.table_for_block(reference, 0, c)[4 * q:4 * q + 4]
+        loop = model.DelayLockLoop(phase, doppler_bin, c, 2, 6, lock_thresh)
+        tracked_results, tracked = model.run_tracking(seeds, loop, [block_i], [block_q], b)
+        result = tracked_results[0]
+        entries.extend(seeds)
+        final.extend(tracked)
+        indices.append((doppler_bin << 16) | phase)
+        results.append(result)
+    values_i = np.concatenate(all_i)
+    values_q = np.concatenate(all_q)
+
+    write_config(writer, {
+        "correlators": c, "blocks in samples.hex": len(results),
+        "sample interval in cycles, 0 for the nominal rate": 1, "dwell length": 0,
+        "first block of the dwell": 0, "LOCK_THRESH": lock_thresh, "DLL_GAIN": 0x62, "TRACK_INDEX": indices[0],
+        "first tracked block": 0, "tracked blocks in track.hex": len(results), "peaks in peaks.hex": 0,
+        "tables in table.hex": 0})
+    writer.write("samples.hex", sample_words(values_i, values_q), "8 samples a word, sample j in [8j+7:8j], Q above I")
+    writer.write("table.hex", ["%012x" % state for state in entries],
+                 "the four entries of the tracked pass for each of blocks 0 to %d" % (len(results) - 1))
+    writer.write("index.hex", ["%08x" % index for index in indices], "TRACK_INDEX of each block")
+    writer.write("track.hex", [track_line(r) for r in results], TRACK_LAYOUT + "; one update for each block")
+    writer.write("final.hex", ["%012x" % state for state in final], "the four tracked entries after each block")
+    return "prompt %d to %d, %d of %d locked" % (min(r["prompt"] for r in results), max(r["prompt"] for r in results),
+                                                sum(r["lock"] for r in results), len(results))
+
+
+SCENARIOS = {"workload": workload, "tracking": tracking, "strong": strong, "quiet": quiet, "doppler": doppler}
 
 
 def generate_all(args):

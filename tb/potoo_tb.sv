@@ -300,7 +300,7 @@ module potoo_tb;
   end
 
   // samples
-  logic [63:0] sample_words [0:6143];
+  logic [63:0] sample_words [0:8191];
   int stream_left;
   int stream_index;
   int stream_interval;
@@ -412,6 +412,23 @@ module potoo_tb;
   int unsigned transfer_start;
   int unsigned longest_transfer;
 
+  function automatic logic [31:0] named_bits(logic [7:0] address);
+    case (address)
+      ID, TBL_WLO, TBL_RLO, RNG_DELAY: return 32'hFFFF_FFFF;
+      CTRL, MBIST_STAT: return 32'h3;
+      STATUS: return 32'h3F;
+      FLAGS: return 32'h7F;
+      DWELL_LEN, TBL_ADDR, DLL_GAIN: return 32'hFF;
+      BLK_COUNT, TBL_BLOCK, TBL_WHI, TBL_RHI, PEAK_POWER, LOCK_THRESH, RNG_EPOCH, DLL_EARLY, DLL_PROMPT, DLL_LATE:
+        return 32'hFFFF;
+      PEAK_INDEX, TRACK_INDEX: return 32'h000F_03FF;
+      PASS_CYCLES: return 32'h7FF;
+      MBIST_FAIL: return 32'h7FFF;
+      MBIST_CYCLES: return 32'hF_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
   // one process carries out every transfer, and each test runs in a process of its own, because
   // the build inlines tasks at every call and the inlined transfers took half an hour to compile
   event server_start;
@@ -486,6 +503,14 @@ module potoo_tb;
     rdata = reg_rdata;
     if ($isunknown(err) || (!write && !err && $isunknown(rdata))) begin
       fail($sformatf("unknown reg_err or reg_rdata for address 0x%0h", address));
+    end
+
+    // a refused read reads no field and returns 0
+    if (!write && err && rdata !== '0) begin
+      fail($sformatf("read of 0x%0h answered with reg_err and reg_rdata 0x%0h, expected 0", address, rdata));
+    end
+    if (!write && !err && (rdata & ~named_bits(address)) !== '0) begin
+      fail($sformatf("read of 0x%0h gave 0x%0h, set in bits that no field names", address, rdata));
     end
     reg_req <= 0;
     waited = 0;
@@ -662,7 +687,7 @@ module potoo_tb;
   // scenario files
   logic [31:0] config_words [0:15];
   logic [47:0] peak_words [0:15];
-  logic [47:0] final_words [0:63];
+  logic [47:0] final_words [0:127];
   int correlators;
 
   task automatic load_scenario(string name);
@@ -798,7 +823,7 @@ module potoo_tb;
     expect_status(6'b000101, 6'b001111, "after DWELL_START");
   endtask
 
-  task automatic run_mbist(logic [14:0] expect_fail, string when);
+  task automatic run_mbist(logic [14:0] expect_fail, string when, bit restart = 0);
     logic [31:0] data;
     int start;
     int elapsed;
@@ -806,6 +831,16 @@ module potoo_tb;
     start = cycle;
     expect_reg(MBIST_STAT, 2, {"MBIST_STAT running ", when});
     expect_status(6'b001000, 6'b001111, {"during MBIST ", when});
+    // a restart carried out anyway would shorten MBIST_CYCLES
+    if (restart) begin
+      wait_cycles(2000);
+      command_refused(MBIST_START);
+      expect_flags(7'b0000100, {"after MBIST_START while MBIST runs ", when});
+      expect_reg(MBIST_STAT, 2, {"MBIST_STAT after a refused restart ", when});
+      write_reg(TBL_BLOCK, 32'h0005);
+      expect_reg(TBL_BLOCK, 32'h0005, {"TBL_BLOCK written during MBIST ", when});
+      clear_flags();
+    end
     do begin
       wait_hk(20);
       read_reg(MBIST_STAT, data);
@@ -821,13 +856,15 @@ module potoo_tb;
     if (data < 10240 || data > 25000 || int'(data) > elapsed + 40) begin
       fail($sformatf("MBIST_CYCLES %0d %s, outside 10240 to 25000 or above the %0d cycles seen", data, when, elapsed));
     end
+    if (restart && int'(data) + 300 < elapsed) begin
+      fail($sformatf("MBIST_CYCLES %0d %s, short of the %0d cycles since the accepted start", data, when, elapsed));
+    end
     mbist_cycles_figure = data;
     expect_status(6'b000000, 6'b001111, {"after MBIST ", when});
   endtask
 
   // a: sustained acquisition at the stated sample rate, then automatic tracking
   task automatic test_workload();
-    logic [31:0] data;
     watchdog_limit = 340000;
     load_scenario("workload");
 
@@ -871,8 +908,7 @@ module potoo_tb;
     command(STOP);
     wait_cycles(2500);
     expect_status(6'b000000, 6'b001111, "after STOP of tracking");
-    read_reg(FLAGS, data);
-    $display("note: FLAGS after STOP of tracking 0x%0h (TRACK_DONE %b)", data, data[TRACK_DONE]);
+    expect_flags(7'b1010000, "after STOP of tracking");
     command_refused(DWELL_START);
     write_reg(CTRL, 0);
     check_final_entries(0, 64);
@@ -882,7 +918,6 @@ module potoo_tb;
   task automatic test_tracking();
     int phase;
     int pass;
-    logic [31:0] data;
     logic [47:0] spare;
     watchdog_limit = 220000;
     load_scenario("tracking");
@@ -925,8 +960,7 @@ module potoo_tb;
     check_pass_cycles("in tracking");
     check_entries(100, 1);
     check_final_entries(4 * pass, 4);
-    read_reg(FLAGS, data);
-    $display("note: FLAGS after STOP of tracking 0x%0h (TRACK_DONE %b)", data, data[TRACK_DONE]);
+    expect_flags(7'b1000000, "after STOP of tracking");
     command_refused(TRACK_START);
   endtask
 
@@ -1252,12 +1286,22 @@ module potoo_tb;
     wait_cycles(2000);
     expect_status(6'b000100, 6'b001111, "after reloading, no start was held");
     write_reg(CTRL, 0);
-    run_mbist(0, "the second time");
+
+    // a dwell between two runs, so that the second starts with data in every capture register
     dwell_on_block_zero(1);
-    stream(0, BLOCK, 10);
-    wait_flag(ACQ_DONE, 45000, "ACQ_DONE after MBIST");
+    stream(0, BLOCK, 1);
+    stream_wait();
+    wait_mode(MODE_ACQUIRE, 200, "dwell after MBIST");
+    wait_cycles(1000);
+    write_reg(TBL_BLOCK, 32'h7FFE);
+    wait_flag(ACQ_DONE, 25000, "ACQ_DONE after MBIST");
     expect_peak(0, "of block 0 after MBIST");
     check_pass_cycles("after MBIST");
+    expect_reg(TBL_BLOCK, 32'h7FFF, "TBL_BLOCK written during the dwell, after it");
+    write_reg(CTRL, 0);
+    clear_flags();
+    run_mbist(0, "after a dwell", 1);
+    expect_peak(0, "kept through MBIST");
   endtask
 
   // e: one stuck bit in the macro named by +fault_macro
@@ -1373,8 +1417,9 @@ module potoo_tb;
     end
     check_entries(0, 256);
 
-    // held reset: every request refused, nothing carried out
+    // held reset: every request refused, nothing carried out, no data left from the last read
     write_reg(LOCK_THRESH, 32'h1234);
+    expect_reg(LOCK_THRESH, 32'h1234, "LOCK_THRESH before a held core reset");
     @(negedge clk);
     rst_n <= 0;
     wait_hk(8);
@@ -1434,6 +1479,26 @@ module potoo_tb;
     expect_reg(LOCK_THRESH, err ? 32'h100 : 32'h0777, "LOCK_THRESH written in the first cycle after the core reset");
     expect_status(6'b000000, 6'b001111, "after a minimum-length core reset");
     check_entries(0, 64);
+
+    // requests 3 hk_clk cycles after the core leaves reset
+    for (int shift = 0; shift < 10; shift++) begin
+      realtime released;
+      realtime waited;
+      wait_cycles(shift);
+      core_reset_pulse(core_reset_cycles());
+      repeat (3) @(posedge clk);
+      released = $realtime;
+      do begin
+        @(negedge hk_clk);
+      end while ($realtime - released < 120.0);
+      waited = $realtime - released;
+      transfer(0, ID, 0, rdata, err, done, 1);
+      if (!done || err || rdata !== {16'h504F, 8'h01, 8'(correlators)}) begin
+        fail($sformatf("ID read %0.1f ns after the core left reset: done %b, reg_err %b, data 0x%0h",
+                       waited, done, err, rdata));
+      end
+    end
+    expect_reg(LOCK_THRESH, 32'h100, "LOCK_THRESH after the reset window checks");
   endtask
 
   // g: housekeeping reset in each cycle of a transfer, and both resets together
@@ -1538,6 +1603,43 @@ module potoo_tb;
       expect_reset_values($sformatf("after both resets, round %0d", round));
       check_entries(64, 64);
     end
+
+    // with the core held in reset the port answers at once, and the two synchronizer flops hold it
+    // in reset over the first two hk_clk edges after hk_rst_n rises, so reg_ack must rise at the third
+    @(negedge hk_clk);
+    rst_n <= 0;
+    wait_hk(4);
+    for (int round = 0; round < 3; round++) begin
+      int edges;
+      @(negedge hk_clk);
+      hk_rst_n <= 0;
+      reg_req <= 0;
+      repeat (4) @(negedge hk_clk);
+      edges = 0;
+      fork
+        begin
+          hk_rst_n <= 1;
+          transfer(round == 1, round == 2 ? CMD : ID, 32'h1, rdata, err, done, 1);
+        end
+        begin
+          while (reg_ack !== 1'b1 && edges < 8) begin
+            @(posedge hk_clk);
+            #1;
+            edges++;
+          end
+        end
+      join
+      if (edges != 3) begin
+        fail($sformatf("reg_ack after %0d hk_clk edges from the release of hk_rst_n with the core in reset, expected 3", edges));
+      end
+      if (!done || !err) begin
+        fail($sformatf("request with the core in reset: done %b, reg_err %b", done, err));
+      end
+    end
+    @(negedge hk_clk);
+    rst_n <= 1;
+    wait_core_out_of_reset();
+    expect_reset_values("after housekeeping resets with the core in reset");
   endtask
 
   // requests of every kind, for a random start state
@@ -1580,8 +1682,9 @@ module potoo_tb;
   // h: stop, starts refused and not held, stale tables and a dwell after idle blocks
   task automatic test_review();
     logic [31:0] data;
-    watchdog_limit = 120000;
+    watchdog_limit = cycle + 120000;
     load_scenario("workload");
+    clear_flags();
 
     // a start with the table invalid is refused, not held
     command_refused(DWELL_START);
@@ -1649,9 +1752,7 @@ module potoo_tb;
     wait_mode(MODE_IDLE, 1300, "STOP in a dwell");
     wait_cycles(1200);
     expect_status(6'b000000, 6'b011111, "after STOP in a dwell");
-    read_reg(FLAGS, data);
-    check("FLAGS.ACQ_DONE after STOP in a dwell", data[ACQ_DONE], 0);
-    $display("note: FLAGS after STOP in a dwell 0x%0h", data);
+    expect_flags(7'b0000000, "after STOP in a dwell");
     expect_peak(3, "kept after STOP in a dwell");
 
     // tracking on zero samples, from off the window centre, with LOCK_THRESH at 0
@@ -1671,8 +1772,10 @@ module potoo_tb;
         wait_updates(i + 1, 3 * BLOCK * (config_words[2] + 1));
         check_update(i);
       end
+      clear_flags();
       command(STOP);
       wait_mode(MODE_IDLE, 2500, "STOP of tracking");
+      expect_flags(7'b1000000, "after STOP of tracking on zero samples");
       write_reg(CTRL, 0);
       check_final_entries(4 * pass, 4);
     end
@@ -1690,6 +1793,75 @@ module potoo_tb;
     wait_flag(ACQ_DONE, 100000, "ACQ_DONE of the saturating dwell");
     expect_peak(0, "of the saturating dwell");
     check_pass_cycles("of the saturating dwell");
+  endtask
+
+  // every Doppler bin, one tracked block each
+  task automatic test_doppler();
+    logic [31:0] index_words [0:63];
+    int blocks;
+    int pass;
+    int last_pass;
+    logic [9:0] beyond [3] = '{10'd768, 10'd1000, 10'd1023};
+    watchdog_limit = cycle + 220000;
+    load_scenario("doppler");
+    for (int i = 0; i < 64; i++) begin
+      index_words[i] = 'x;
+    end
+    $readmemh("tests/cases/doppler/index.hex", index_words);
+    blocks = config_words[9];
+    if (blocks < 1 || blocks > 32 || $isunknown(index_words[blocks - 1])) begin
+      fail($sformatf("index.hex does not hold %0d TRACK_INDEX words", blocks));
+      return;
+    end
+    write_reg(LOCK_THRESH, config_words[5]);
+    write_reg(DLL_GAIN, config_words[6]);
+    write_reg(CTRL, 1);
+
+    // phases beyond the search
+    pass = index_words[0][9:0] / (4 * correlators);
+    load_entries(4 * pass, 4, 0);
+    commit_table(0);
+    foreach (beyond[i]) begin
+      write_reg(TRACK_INDEX, {12'd0, 4'(i * 7), 6'd0, beyond[i]});
+      command_refused(TRACK_START);
+      expect_flags(7'b0000010, $sformatf("after TRACK_START at phase %0d", beyond[i]));
+      expect_status(6'b000100, 6'b001111, $sformatf("after TRACK_START at phase %0d", beyond[i]));
+      clear_flags();
+    end
+
+    expect_tracking(0, blocks);
+    for (int b = 0; b < blocks; b++) begin
+      pass = index_words[b][9:0] / (4 * correlators);
+
+      // the block fills while the entries are read back and loaded
+      if (b > 0) begin
+        stream(b * BLOCK, BLOCK, config_words[2]);
+        for (int e = 0; e < 4; e++) begin
+          table_shadow[4 * last_pass + e] = final_words[4 * (b - 1) + e];
+        end
+        check_entries(4 * last_pass, 4);
+        load_entries(4 * pass, 4, 4 * b);
+        commit_table(b);
+      end
+      write_reg(TRACK_INDEX, index_words[b]);
+      command(TRACK_START);
+      if (b == 0) begin
+        stream(0, BLOCK, config_words[2]);
+      end
+      wait_updates(b + 1, 3 * BLOCK + 4000);
+      check_update(b);
+      last_pass = pass;
+      command(STOP);
+      wait_mode(MODE_IDLE, 2500, "STOP of a tracked bin");
+      expect_flags(7'b1000000, $sformatf("after STOP of tracking on block %0d", b));
+      expect_status(6'b000000, 6'b000100, "table invalid after tracking");
+      clear_flags();
+    end
+    for (int e = 0; e < 4; e++) begin
+      table_shadow[4 * last_pass + e] = final_words[4 * (blocks - 1) + e];
+    end
+    check_entries(4 * last_pass, 4);
+    write_reg(CTRL, 0);
   endtask
 
   // tests
@@ -1763,7 +1935,16 @@ module potoo_tb;
   initial begin
     @(test_begin);
     if (test_name == "review") begin
+      test_overrun();
       test_review();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_begin);
+    if (test_name == "doppler") begin
+      test_doppler();
       ->test_end;
     end
   end
@@ -1832,7 +2013,7 @@ module potoo_tb;
 
     case (test_name)
       "workload", "tracking", "registers", "mbist", "mbist_fault", "overrun", "resets_core", "resets_hk", "review",
-      "saturation": begin
+      "saturation", "doppler": begin
         ->test_begin;
         @(test_end);
       end
