@@ -404,6 +404,7 @@ module potoo_rng (
     .hk_rst_n  (hk_rst_sync_n),
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_mode (scan_mode),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),

@@ -3,6 +3,7 @@ module reg_port (
   input  logic        hk_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -41,6 +42,7 @@ module reg_port (
 
   core_state_t core_state;
   logic        req_core;
+  logic        req_sync_rst_n;
   logic        ack_core;
   logic        err_core;
   logic [31:0] rdata_core;
@@ -126,10 +128,13 @@ module reg_port (
     end
   end
 
+  // the core reset comes from a scan flop, so scan mode holds it off this synchronizer, or shift data would clear the chain
+  assign req_sync_rst_n = rst_n | scan_mode;
+
   // one core access for each rising request
   sync_2ff u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (req_sync_rst_n),
     .d     (req_hk),
     .q     (req_core)
   );
