@@ -237,6 +237,44 @@ and it gives the input pins up to 0.8 ns of hold against the 1.05 ns that the
 slow corner asks (0.41 ns at the fast corner). Hold buffers cover the rest.
 The input pins pay for it in setup, where about 5 ns are spare.
 
+Floorplan
+---------
+
+The partition's core is sized from its synthesized netlist at 52%
+utilization (cells, taps and macros over the core) and an aspect of 1.3,
+with each flop counted at the size of its scan twin. With 12 correlators the
+cells take 335,236 um2 and the three macros 450,855 um2, so the core is
+1,402.08 x 1,081.08 um and the die, with a 10 um margin, 1,422.24 x
+1,103.76 um.
+
+The three partition macros would be 2,254 um wide in one row, so they form
+one stack at the centre of the north edge. The core is narrower than the
+1,540 um that would let bank 0 and the segment store stand side by side.
+
+=========  ==============================  ===========  ===========================
+From top   Macro                           Orientation  Pins
+=========  ==============================  ===========  ===========================
+1          ``u_bank0`` (784.48 x 191.34)   R0           south, into the channel
+channel    bank logic, 140 um              rows
+2          ``u_bank1`` (784.48 x 191.34)   MX           north, into the channel
+3          ``u_seg`` (685.49 x 219.77)     R0           south, to the logic
+=========  ==============================  ===========  ===========================
+
+The segment store stands one row (3.78 um) below bank 1 rather than abutting
+it, because the two macros' Metal4 supply straps run to their edges at
+different pitches, and touching edges short VDD to VSS. The stack is about
+750 um tall. The correlators and ``corr_ingress`` sit at the middle of the
+south edge under the store, and every port but the telemetry bus lies on the
+south edge over the middle third. ``tlm_in`` and ``tlm_out`` are on Metal3 on
+the west and east edges, at the same heights, below the stack.
+
+The top's core is four partitions, three channels of 30 um and two edge bands
+of 50 um wide (5,879.04 um), and a partition plus a south spine of 360 um tall
+(1,466.64 um). The three top macros stand mirrored at the centre of the
+spine's south edge with their pins facing north, and the top's logic lies in
+the band between them and the partitions. The spine was raised from 300 um,
+where global routing overflowed above the macro row.
+
 Clocks and modes
 ----------------
 
