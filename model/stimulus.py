@@ -167,6 +167,13 @@ def workload(args, writer):
     assert long_peak[0] > peaks[0][0], "the peak did not grow"
     peaks.append(long_peak)
 
+    # the same dwell with the table's halves swapped puts the peak in pass 8 + q, which power bank 1 holds
+    swapped = tables[1][32:] + tables[1][:32]
+    bank_peak, swapped_advanced, _ = model.run_dwell(swapped, blocks_i[1:4], blocks_q[1:4], c)
+    assert swapped_advanced == tables[4][32:] + tables[4][:32]
+    assert bank_peak == (long_peak[0], long_peak[1] + 4 * c * 8, long_peak[2]), bank_peak
+    peaks.append(bank_peak)
+
     # automatic tracking from the longer dwell's peak
     lock_thresh = 0x100
     power, phase, doppler_bin = long_peak
@@ -186,7 +193,8 @@ def workload(args, writer):
     writer.write("samples.hex", sample_words(values_i, values_q), "8 samples a word, sample j in [8j+7:8j], Q above I")
     write_tables(writer, list(enumerate(tables)))
     writer.write("peaks.hex", [peak_line(p) for p in peaks],
-                 PEAK_LAYOUT + "; one-block dwells on blocks 0 to 5, then the dwell of 3 blocks from block 1")
+                 PEAK_LAYOUT + "; one-block dwells on blocks 0 to 5, the dwell of 3 blocks from block 1, "
+                 "then the same dwell with the table's halves swapped")
     writer.write("track.hex", [track_line(r) for r in results], TRACK_LAYOUT)
     writer.write("final.hex", ["%012x" % state for state in final], FINAL_LAYOUT)
     return "peaks %s, tracking %s" % (peaks, [(r["chip"], r["frac"], r["lock"]) for r in results])

@@ -109,6 +109,7 @@ module potoo_tb;
   localparam int MODE_TRACK = 3;
 
   localparam int BLOCK = 2048;
+  localparam int RESET_SETTLE = 3;
 
   // run state
   string test_name;
@@ -187,6 +188,33 @@ module potoo_tb;
     reset_edge <= (reset_sync2 !== 1'b1);
     if (reset_sync2 === 1'b0) begin
       core_was_reset <= 1;
+    end
+  end
+
+  // The SRAM enables clear at the first reset edge, one edge later in a partition, and the BIST
+  // enables one edge after that, so the SRAM models check every enable from the fifth edge on.
+  int reset_edges;
+
+  initial begin
+    reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_edges <= (reset_sync2 === 1'b1) ? 0 : reset_edges + 1;
+    sram_model_pkg::reset_settled <= (reset_sync2 !== 1'b1) && reset_edges >= RESET_SETTLE;
+  end
+
+  // a failure that an SRAM model reports counts as one of the bench's own
+  int model_failures;
+
+  initial begin
+    model_failures = 0;
+  end
+
+  always @(posedge clk) begin
+    if (sram_model_pkg::failures != model_failures) begin
+      model_failures = sram_model_pkg::failures;
+      fail("reported by an SRAM model above");
     end
   end
 
@@ -865,7 +893,7 @@ module potoo_tb;
 
   // a: sustained acquisition at the stated sample rate, then automatic tracking
   task automatic test_workload();
-    watchdog_limit = 340000;
+    watchdog_limit = 420000;
     load_scenario("workload");
 
     // one block
@@ -912,6 +940,30 @@ module potoo_tb;
     command_refused(DWELL_START);
     write_reg(CTRL, 0);
     check_final_entries(0, 64);
+
+    // the three blocks again with the table's halves swapped, so that the peak accumulates in bank 1
+    write_reg(CTRL, 1);
+    load_entries(0, 32, 64 + 32);
+    load_entries(32, 32, 64);
+    commit_table(0);
+    write_reg(DWELL_LEN, config_words[3]);
+    clear_flags();
+    command(DWELL_START);
+
+    // a sample every 10 cycles fills a block in 20,480 cycles, after the 16 passes on the one before
+    stream(BLOCK, config_words[3] * BLOCK, 10);
+    wait_flag(ACQ_DONE, 3 * 21000 + 20000, "ACQ_DONE of the dwell in bank 1");
+    expect_peak(7, "of the dwell in bank 1");
+    if (peak_words[7][47:32] != peak_words[6][47:32] || peak_words[7][9:0] != peak_words[6][9:0] + 8 * 4 * correlators) begin
+      fail("vectors: the swapped table must move the peak by eight passes");
+    end
+    expect_reg(TBL_BLOCK, config_words[3], "TBL_BLOCK after the dwell in bank 1");
+    expect_status(6'b000100, 6'b011111, "after the dwell in bank 1");
+    for (int e = 0; e < 64; e++) begin
+      table_shadow[e] = table_words[4 * 64 + (e + 32) % 64];
+    end
+    write_reg(CTRL, 0);
+    check_entries(0, 64);
   endtask
 
   // b: tracking a code with a rate offset, with window slips

@@ -136,12 +136,12 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   always @(posedge A_CLK) begin
     if (a_quiet >= 4 && (A_BIST_EN !== a_last_en)) begin
       if (a_last_active || A_MEN || A_BIST_MEN) begin
-        $display("BENCH FAIL: %m A_BIST_EN changed next to an access at %0t", $time);
+        sram_model_pkg::report($sformatf("%m A_BIST_EN changed next to an access at %0t", $time));
       end
       a_check_next <= 1;
     end else begin
       if (a_quiet >= 4 && a_check_next && (A_MEN || A_BIST_MEN)) begin
-        $display("BENCH FAIL: %m access on port A in the cycle after A_BIST_EN changed at %0t", $time);
+        sram_model_pkg::report($sformatf("%m access on port A in the cycle after A_BIST_EN changed at %0t", $time));
       end
       a_check_next <= 0;
     end
@@ -151,6 +151,14 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
       a_quiet <= a_quiet + 1;
     end else if (a_quiet < 4) begin
       a_quiet <= 0;
+    end
+  end
+
+  // every enable is low while the core is held in reset
+  always @(posedge A_CLK) begin
+    if (sram_model_pkg::reset_settled && {A_MEN, A_WEN, A_REN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN} !== 7'd0) begin
+      sram_model_pkg::report($sformatf("%m port A enables %b (MEN WEN REN BIST_EN BIST_MEN BIST_WEN BIST_REN) in the core reset at %0t",
+                                       {A_MEN, A_WEN, A_REN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}, $time));
     end
   end
 

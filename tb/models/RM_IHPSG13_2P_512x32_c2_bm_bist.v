@@ -171,12 +171,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge A_CLK) begin
     if (a_quiet >= 4 && (A_BIST_EN !== a_last_en)) begin
       if (a_last_active || A_MEN || A_BIST_MEN) begin
-        $display("BENCH FAIL: %m A_BIST_EN changed next to an access at %0t", $time);
+        sram_model_pkg::report($sformatf("%m A_BIST_EN changed next to an access at %0t", $time));
       end
       a_check_next <= 1;
     end else begin
       if (a_quiet >= 4 && a_check_next && (A_MEN || A_BIST_MEN)) begin
-        $display("BENCH FAIL: %m access on port A in the cycle after A_BIST_EN changed at %0t", $time);
+        sram_model_pkg::report($sformatf("%m access on port A in the cycle after A_BIST_EN changed at %0t", $time));
       end
       a_check_next <= 0;
     end
@@ -249,12 +249,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge B_CLK) begin
     if (b_quiet >= 4 && (B_BIST_EN !== b_last_en)) begin
       if (b_last_active || B_MEN || B_BIST_MEN) begin
-        $display("BENCH FAIL: %m B_BIST_EN changed next to an access at %0t", $time);
+        sram_model_pkg::report($sformatf("%m B_BIST_EN changed next to an access at %0t", $time));
       end
       b_check_next <= 1;
     end else begin
       if (b_quiet >= 4 && b_check_next && (B_MEN || B_BIST_MEN)) begin
-        $display("BENCH FAIL: %m access on port B in the cycle after B_BIST_EN changed at %0t", $time);
+        sram_model_pkg::report($sformatf("%m access on port B in the cycle after B_BIST_EN changed at %0t", $time));
       end
       b_check_next <= 0;
     end
@@ -270,7 +270,22 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // the macro has no conflict handling between its ports
   always @(a_time or b_time) begin
     if (a_time == b_time && a_time != 0 && a_address == b_address && (a_wrote || b_wrote)) begin
-      $display("BENCH FAIL: %m both ports on word %0d with a write at %0t", a_address, $time);
+      sram_model_pkg::report($sformatf("%m both ports on word %0d with a write at %0t", a_address, $time));
+    end
+  end
+
+  // every enable is low while the core is held in reset
+  always @(posedge A_CLK) begin
+    if (sram_model_pkg::reset_settled && {A_MEN, A_WEN, A_REN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN} !== 7'd0) begin
+      sram_model_pkg::report($sformatf("%m port A enables %b (MEN WEN REN BIST_EN BIST_MEN BIST_WEN BIST_REN) in the core reset at %0t",
+                                       {A_MEN, A_WEN, A_REN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN}, $time));
+    end
+  end
+
+  always @(posedge B_CLK) begin
+    if (sram_model_pkg::reset_settled && {B_MEN, B_WEN, B_REN, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN} !== 7'd0) begin
+      sram_model_pkg::report($sformatf("%m port B enables %b (MEN WEN REN BIST_EN BIST_MEN BIST_WEN BIST_REN) in the core reset at %0t",
+                                       {B_MEN, B_WEN, B_REN, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN}, $time));
     end
   end
 

@@ -2,6 +2,17 @@
 
 package sram_model_pkg;
 
+  // set by the bench once the core reset has reached every wrapper
+  bit reset_settled;
+
+  int failures;
+
+  // the bench watches the count, so a failure here ends the run like one of its own
+  function automatic void report(string message);
+    $display("BENCH FAIL: %s", message);
+    failures++;
+  endfunction
+
   // true when every part of the pattern, split at '*', occurs in order in the name
   function automatic bit name_matches(string name, string pattern);
     int from;
