@@ -40,12 +40,16 @@ SRAM's contents unchanged.
 =============================  ==============================================
 Event                          Effect
 =============================  ==============================================
-``rst_n`` alone                Every ``clk`` register is cleared: any dwell,
+``rst_n`` alone                Every ``clk`` control register is cleared: any dwell,
                                tracking or MBIST stops, the table-valid flag
                                and all flags clear, ``CTRL`` returns to 0 and
                                the ingress stops. The SRAM enables are cleared
                                at the first reset edge and the BIST enables
                                one edge later, so no SRAM word is written.
+                               Data registers that are read only with a
+                               strobe (the partitions' ``seed_next`` and
+                               ``res_*`` data, the SRAM address, data and
+                               capture registers) keep their values.
                                While the core is in reset the register port
                                answers every request with ``reg_err``.
 ``hk_rst_n`` alone             The register port's handshake registers clear
@@ -370,7 +374,9 @@ Pass protocol at the partition ports, in ``clk`` cycles:
 #. At least 16 cycles after ``ctl_start``, exactly 1,024 sample pairs, each
    with ``smp_valid``. Gaps between pairs are allowed.
 #. ``seed_next_valid`` with ``seed_next``, the generator state exactly
-   ``1024 - slip`` steps after the load (``slip`` = +1, 0 or -1).
+   ``1024 - slip`` steps after the load (``slip`` = +1, 0 or -1). Because the
+   first ``C/2`` steps fill the delay line, this falls within the pass, after
+   pair ``1024 - slip - C/2``.
 #. The next ``ctl_start`` may follow 16 cycles after the last pair.
 #. During the next pass, or within 1,088 cycles of the last pair, the pass's
    ``16 C`` bins are summed. With ``ctl_last`` each summed bin appears on
