@@ -19,6 +19,12 @@ STEP_HOOKS = {
     "3_3_place_gp": ["PRE_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_TCL"],
     "3_4_place_resized": ["PRE_RESIZE_TCL", "POST_RESIZE_TCL"],
     "3_5_place_dp": ["PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL"],
+    "4_1_cts": ["PRE_CTS_TCL", "POST_CTS_TCL"],
+    "5_1_grt": ["PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"],
+    "5_2_route": ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"],
+    "5_3_fillcell": ["PRE_FILLCELL_TCL", "POST_FILLCELL_TCL"],
+    "6_1_fill": ["PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL"],
+    "6_report": ["PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL"],
 }
 
 # names whose values follow the build, not the design

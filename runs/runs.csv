@@ -9,3 +9,9 @@ top_place_02,2026-12-23,1df47fe+,potoo_rng,detailed placement,0.87,0.00,-0.62,3,
 corr_place_02,2026-12-23,1df47fe+,potoo_corr,detailed placement,0.80,0.00,-0.68,0,,350816,20027
 top_synth_02,2026-12-23,1df47fe+,potoo_rng,synthesis,-0.16,-1.48,,,,161758,9311
 top_place_03,2026-12-23,1df47fe+,potoo_rng,detailed placement,-0.31,-0.31,-0.55,1,,211625,12206
+corr_route_00,2026-12-23,9ac2b58+,potoo_corr,detailed route,1.00,0.00,,0,58,,
+corr_route_01,2026-12-23,9ac2b58+,potoo_corr,sign-off,1.15,0.00,0.066,0,0,364985,21158
+top_route_01,2026-12-23,5bbb881+,potoo_rng,detailed route,0.50,0.00,0.060,35,0,,
+top_route_02,2026-12-23,765adc6+,potoo_rng,sign-off (to LVS),0.36,0.00,0.061,60,0,,
+top_route_03,2026-12-23,765adc6+,potoo_rng,sign-off (to LVS),0.44,0.00,0.051,1,0,,
+top_route_04,2026-12-23,765adc6+,potoo_rng,sign-off (to LVS),1.26,0.00,0.213,15,0,,15148

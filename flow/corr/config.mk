@@ -24,10 +24,14 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/corr/floorplan.tcl
 export TLM_PIN_PITCH = 1.92
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 # macros: the stack of bank 0, the channel, bank 1 and the segment store
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/corr/macros.tcl
 export BANK_CHANNEL = 140
+# the store stands a row below bank 1, because the two macros' Metal4 supply straps reach
+# their edges at different pitches and short VDD to VSS where they abut
+export STORE_GAP = 3.78
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
@@ -43,3 +47,24 @@ export SCAN_MAX_LENGTH = 360
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.65 ns ahead of the registers
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export MACRO_CLOCK_LEAD = 0.65
+export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+export MACRO_CLOCK_BUFFER_DELAY = 0.15
+export MACRO_CLOCK_WIRE_DELAY = 0.0002
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route, with antenna diodes at the input pins, and Metal2 kept the emptiest
+# because it carries most of the pin access
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# fill without decap cells, which break Metal1 spacing beside some cells, and the SRAMs' GDS
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)

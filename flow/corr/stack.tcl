@@ -1,4 +1,4 @@
-# places of the macro stack, from north to south: bank 0, channel, bank 1, segment store
+# places of the macro stack, from north to south: bank 0, channel, bank 1, a row's gap, segment store
 
 proc corr_stack {} {
   lassign [core_box] core_lx core_ly core_ux core_uy
@@ -28,7 +28,7 @@ proc corr_stack {} {
   set store_x [snap_down [expr {$centre_x - $store_width / 2.0}] 0.48]
   set bank0_y [expr {$core_uy - $bank_height}]
   set bank1_y [expr {$bank0_y - $channel - $bank_height}]
-  set store_y [expr {$bank1_y - $store_height}]
+  set store_y [expr {$bank1_y - [snap_up $::env(STORE_GAP) 3.78] - $store_height}]
 
   return [list \
     [list $bank0 $bank_x $bank0_y R0] \

@@ -20,12 +20,15 @@ export CORNERS = slow fast
 # floorplan: four partitions in a row over the south spine
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/top/outline.tcl
 export PARTITION_CHANNEL = 30
-export EDGE_BAND = 40
-export SPINE_HEIGHT = 340
+# edge bands and spine wide enough that global route leaves no overflow at the telemetry
+# stations or between the SRAMs and the partitions
+export EDGE_BAND = 50
+export SPINE_HEIGHT = 360
 export OUTLINE_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top/floorplan.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 # macros: partitions north, SRAMs mirrored at the centre of the south edge
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/macros.tcl
@@ -44,3 +47,33 @@ export SCAN_MAX_LENGTH = 360
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# design rules with room for the extracted wires, which load the spine's long nets a fifth more
+# than the estimates do
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
+
+# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.65 ns ahead of the registers,
+# and the partitions balanced by the insertion delay in their views
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export MACRO_CLOCK_LEAD = 0.65
+export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+export MACRO_CLOCK_BUFFER_DELAY = 0.15
+export MACRO_CLOCK_WIRE_DELAY = 0.0002
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+# Flat timing of both levels, extracted, reads the paths into the partitions about 0.5 ns worse
+# for setup than the views do, and the top's own tree about 0.25 ns earlier at the fast corner
+# than the estimates do, so the top repairs with that in hand.
+export SETUP_SLACK_MARGIN = 0.6
+export HOLD_SLACK_MARGIN = 0.3
+
+# global route, with antenna diodes at the partitions' pins
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
+
+# fill without decap cells, and the GDS of the SRAMs and of the routed partition
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(WORK_HOME)/../corr/final.gds

@@ -1,0 +1,65 @@
+# flat timing of the top with every partition copy as its own netlist and parasitics
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+
+foreach lef [concat $::env(FLAT_TECH_LEF) $::env(FLAT_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# partition first, so that the top's instances of it link to its netlist and not to a black box
+read_verilog $::env(FLAT_CORR_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier potoo_rng
+
+# copies by the top netlist's own text, since a hierarchical link hides them from get_cells
+set handle [open $::env(FLAT_TOP_NETLIST)]
+set copies [lsort [lmap {whole name} [regexp -all -inline -line {^\s*potoo_corr\s+(\S+)\s*\(} [read $handle]] {set name}]]
+close $handle
+if {[llength $copies] != 4} {
+  error "flat timing: expected four partition copies, found [llength $copies]"
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach copy $copies {
+  read_spef -path $copy $::env(FLAT_CORR_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Paths between registers and macros only: each level's sign-off judges its ports against the
+# mean arrival at its own registers, which a flat analysis of both levels does not share.
+proc worst_internal {side} {
+  set path [lindex [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "flat timing: no $side path between registers"
+  }
+  return [get_property $path slack]
+}
+set setup [worst_internal max]
+set hold [worst_internal min]
+set out [open $report w]
+puts $out [format "flat %s %s setup %.3f hold %.3f" $mode $corner $setup $hold]
+close $out
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 10 -format end >> $report
+report_checks -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 3 >> $report
+report_checks -path_delay min -fields {fanout capacitance slew} -digits 3 >> $report
+puts [format "flat %s %s: setup %.3f ns, hold %.3f ns between registers" $mode $corner $setup $hold]
+puts [format "flat %s %s: setup %.3f ns, hold %.3f ns with the ports" $mode $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+if {$setup < 0 || $hold < 0} {
+  puts "flat timing: $mode at $corner misses"
+  exit 1
+}
