@@ -70,9 +70,9 @@
       "+test=tracking",
       "+test=registers",
       "+test=mbist",
-      "+test=mbist_fault +fault_macro=u_corr2.u_bank1 +fault_expect=11",
+      "+test=mbist_fault +fault_macro=u_corr2*u_bank1 +fault_expect=11",
       "+test=mbist_fault +fault_macro=u_code_table +fault_expect=2 +fault_word=200 +fault_bit=47 +fault_value=0",
-      "+test=mbist_fault +fault_macro=u_corr1.u_seg +fault_expect=6 +fault_word=511 +fault_bit=0",
+      "+test=mbist_fault +fault_macro=u_corr1*u_seg +fault_expect=6 +fault_word=511 +fault_bit=0",
       "+test=resets_core",
       "+test=resets_hk +seed=3",
       "+test=review",

@@ -152,6 +152,14 @@ module corr_tb;
     sram_model_pkg::reset_settled <= (rst_n !== 1'b1) && reset_edges >= RESET_SETTLE;
   end
 
+  // the design's assertions and the models' checks wait for the first reset, because a random start state can break them before it
+  initial begin
+    $assertoff;
+    wait (sram_model_pkg::reset_settled === 1'b1);
+    sram_model_pkg::reset_seen = 1;
+    $asserton;
+  end
+
   int model_failures;
 
   initial begin

@@ -178,8 +178,12 @@ module potoo_tb;
   logic reset_edge;
   logic core_was_reset;
 
+  // the mirror starts released, so that a random start state cannot make it judge the outputs before the design's own synchronizer has reset them
   initial begin
     core_was_reset = 0;
+    reset_sync1 = 1'b1;
+    reset_sync2 = 1'b1;
+    reset_edge = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -202,6 +206,14 @@ module potoo_tb;
   always @(posedge clk) begin
     reset_edges <= (reset_sync2 === 1'b1) ? 0 : reset_edges + 1;
     sram_model_pkg::reset_settled <= (reset_sync2 !== 1'b1) && reset_edges >= RESET_SETTLE;
+  end
+
+  // the design's assertions and the models' checks wait for the first reset, because a random start state can break them before it
+  initial begin
+    $assertoff;
+    wait (sram_model_pkg::reset_settled === 1'b1);
+    sram_model_pkg::reset_seen = 1;
+    $asserton;
   end
 
   // a failure that an SRAM model reports counts as one of the bench's own

@@ -269,7 +269,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   // the macro has no conflict handling between its ports
   always @(a_time or b_time) begin
-    if (a_time == b_time && a_time != 0 && a_address == b_address && (a_wrote || b_wrote)) begin
+    if (sram_model_pkg::reset_seen && a_time == b_time && a_time != 0 && a_address == b_address && (a_wrote || b_wrote)) begin
       sram_model_pkg::report($sformatf("%m both ports on word %0d with a write at %0t", a_address, $time));
     end
   end

@@ -5,6 +5,9 @@ package sram_model_pkg;
   // set by the bench once the core reset has reached every wrapper
   bit reset_settled;
 
+  // set by the bench once the core reset has been applied, since a random start state means nothing before it
+  bit reset_seen;
+
   int failures;
 
   // the bench watches the count, so a failure here ends the run like one of its own
