@@ -39,13 +39,15 @@ leave as it is.
 
 ## Status
 
-Neither level is signed off. Each miss stands in `signoff/pending`:
-gate simulation from random start states fails at both levels, because
-design assertions and the bench's SRAM models judge before the core reset
-has acted, the top's DRC run did not finish (its main rules and four of six
-extra rule groups were clean), and the top's `levels` and `record` checks
-wait for whole runs. The partition's whole sign-off run was made with an
-earlier bench and must be run again.
+Neither level is signed off. Each miss stands in `signoff/pending`. The
+top's gate simulation failed from random start states on a design assertion
+that judged before the core reset had acted; the bench now holds assertions
+off until the reset has reached every wrapper, which made the partition's
+gate simulation pass from every start, and the top's is to be run again. The
+top's DRC run did not finish (its main rules and four of six extra rule
+groups were clean), and the top's `levels` and `record` checks wait for
+whole runs. The partition's whole sign-off run was made with an earlier
+bench and must be run again.
 
 Closed: the specification, the reference model, the full RTL of both
 levels (12 correlators a partition), the testbench and the partition's own
@@ -55,7 +57,7 @@ items above, the RTL freeze, and an index guard in `seg_store` that would
 let equivalence run without treating an RTL unknown as free.
 
 The figures in this README come from the runs named in the table, and the
-status from commit `bd04542` and its successors on this date.
+status from commit `ee7601d` and its successors on this date.
 
 ## Using the repository
 
