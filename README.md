@@ -40,14 +40,13 @@ leave as it is.
 ## Status
 
 Neither level is signed off. Each miss stands in `signoff/pending`. The
-top's gate simulation failed from random start states on a design assertion
-that judged before the core reset had acted; the bench now holds assertions
-off until the reset has reached every wrapper, which made the partition's
-gate simulation pass from every start, and the top's is to be run again. The
 top's DRC run did not finish (its main rules and four of six extra rule
 groups were clean), and the top's `levels` and `record` checks wait for
 whole runs. The partition's whole sign-off run was made with an earlier
-bench and must be run again.
+bench and must be run again. Gate simulation, which failed from random start
+states on assertions that judged before the core reset had acted, passes at
+both levels since the bench holds assertions off until the reset has reached
+every wrapper (24 of 24 items at each level).
 
 Closed: the specification, the reference model, the full RTL of both
 levels (12 correlators a partition), the testbench and the partition's own
