@@ -15,3 +15,4 @@ top_route_01,2026-12-23,5bbb881+,potoo_rng,detailed route,0.50,0.00,0.060,35,0,,
 top_route_02,2026-12-23,765adc6+,potoo_rng,sign-off (to LVS),0.36,0.00,0.061,60,0,,
 top_route_03,2026-12-23,765adc6+,potoo_rng,sign-off (to LVS),0.44,0.00,0.051,1,0,,
 top_route_04,2026-12-23,765adc6+,potoo_rng,sign-off (to LVS),1.26,0.00,0.213,15,0,,15148
+gatesim_01,2026-12-23,ee7601d,both,gate simulation,,,,,,,
