@@ -275,7 +275,7 @@ early: place-corr views-corr synth-top
 	exit $$status
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad \
-  check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad
+  check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
@@ -286,7 +286,10 @@ ci: $(CI_STEPS)
 # every level to GDS, sign-off of each, then the project's own checks across the levels
 SIGNOFF_corr := build/signoff_full_corr
 SIGNOFF_top := build/signoff_full_top
-LEVEL_CHECKS := flat-timing ir-sum partition-shape flat-timing-bad ir-sum-bad partition-shape-bad
+LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack check-scan scan-shift \
+  check-broadcast check-xprop drc-extras-top \
+  flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
+  check-broadcast-bad check-xprop-bad
 
 signoff: route-corr views-corr route-top
 	@status=0; \
@@ -365,6 +368,35 @@ partition-shape-bad:
 	cat $(BUILD)/corr/partition_shape_bad.txt; grep -q "FAIL" $(BUILD)/corr/partition_shape_bad.txt || \
 	  { echo "partition-shape-bad: the check failed, but not on the shape"; exit 1; }; \
 	echo "partition-shape-bad: failed as it must"
+
+# the kit's extra DRC rules on the top's GDS, which the top's whole run leaves out as a release does
+.PHONY: drc-extras-top
+DRC_EXTRAS := $(BUILD)/drc_extras_top
+drc-extras-top:
+	@mkdir -p $(DRC_EXTRAS)
+	{ echo "patience = 4"; sed -e '/^\[decks\]$$/d' -e '/^extra_rules = false$$/d' signoff/potoo_rng.toml; } \
+	  > $(DRC_EXTRAS)/potoo_rng_extras.toml
+	$(SIGNOFF) run $(DRC_EXTRAS)/potoo_rng_extras.toml --only drc -j $(THREADS) --out $(BUILD)/signoff_drc_extras_top
+
+# antennas that a diode joined only by a higher metal leaves open, in both levels' GDS
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict --gds $(BUILD)/corr/final.gds --top $(DESIGN_corr) --work $(BUILD)/corr/antenna_strict
+	$(PYTHON) scripts/antenna_strict --gds $(BUILD)/top/final.gds --top $(DESIGN_top) --work $(BUILD)/top/antenna_strict
+
+# one gate on a long Metal1 wire must fail, and the same gate with a diode on the wire must pass
+antenna-strict-bad:
+	@mkdir -p $(BUILD)/antenna_bad
+	@$(PYTHON) tests/cases/antenna_bad.py $(BUILD)/antenna_bad/bad.gds
+	@$(PYTHON) tests/cases/antenna_bad.py $(BUILD)/antenna_bad/diode.gds --diode
+	@if $(PYTHON) scripts/antenna_strict --gds $(BUILD)/antenna_bad/bad.gds --top antenna_bad \
+	  --work $(BUILD)/antenna_bad/bad > $(BUILD)/antenna_bad/bad.txt 2>&1; then cat $(BUILD)/antenna_bad/bad.txt; \
+	  echo "antenna-strict-bad: the check passed an open gate"; exit 1; fi; \
+	cat $(BUILD)/antenna_bad/bad.txt; grep -q "Ant.b_Metal1" $(BUILD)/antenna_bad/bad.txt || \
+	  { echo "antenna-strict-bad: the check failed, but not on Ant.b"; exit 1; }
+	@$(PYTHON) scripts/antenna_strict --gds $(BUILD)/antenna_bad/diode.gds --top antenna_bad --work $(BUILD)/antenna_bad/diode || \
+	  { echo "antenna-strict-bad: the check failed a protected gate"; exit 1; }
+	@echo "antenna-strict-bad: failed as it must, and passed the protected gate"
 
 clean:
 	rm -rf $(BUILD)/corr $(BUILD)/top $(BUILD)/signoff_*
