@@ -10,6 +10,12 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# The top holds over 10,000 cells, so its whole run leaves out the kit's extra DRC rules, as a
+# release does. They run on the same GDS in `make drc-extras-top`, whose configuration is this one
+# without the next two lines and with more patience.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/potoo_rng_func.sdc"]
@@ -42,6 +48,7 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 name = "potoo_corr"
 lef = "$corr_views/potoo_corr.lef"
 gds = "build/corr/final.gds"
+report = "build/signoff_full_corr/report.json"
 lib = { slow = "$corr_views/potoo_corr_slow.lib", typical = "$corr_views/potoo_corr_typ.lib", fast = "$corr_views/potoo_corr_fast.lib" }
 
 # functional ports in shift keep their functional budgets
