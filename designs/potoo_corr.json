@@ -31,53 +31,28 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "potoo_tb",
+    "top": "corr_tb",
     "files": [
-      "rtl/common/sram_512x32.sv",
-      "rtl/common/sram_256x48.sv",
-      "rtl/common/sync_2ff.sv",
-      "rtl/common/reset_sync_core.sv",
-      "rtl/common/reset_sync_hk.sv",
-      "rtl/top/potoo_regs_pkg.sv",
-      "rtl/top/smp_ingress.sv",
-      "rtl/top/smp_buffer.sv",
-      "rtl/top/smp_bcast.sv",
-      "rtl/top/code_table.sv",
-      "rtl/top/pass_ctrl.sv",
-      "rtl/top/res_capture.sv",
-      "rtl/top/peak_search.sv",
-      "rtl/top/code_dll.sv",
-      "rtl/top/reg_port.sv",
-      "rtl/top/reg_file.sv",
-      "rtl/top/mbist_ctrl.sv",
-      "rtl/top/potoo_rng.sv",
       "tb/models/sram_model_pkg.sv",
-      "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-      "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
       "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
       "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-      "tb/potoo_tb.sv"
+      "tb/corr_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/corr"
     ],
-    "instance": "dut.u_corr0",
     "plusargs": [
       "+test=workload",
-      "+test=tracking",
-      "+test=registers",
+      "+test=passes",
+      "+test=passes +seed=2",
+      "+test=doppler",
       "+test=mbist",
-      "+test=mbist_fault +fault_macro=u_corr2*u_bank1 +fault_expect=11",
-      "+test=mbist_fault +fault_macro=u_code_table +fault_expect=2 +fault_word=200 +fault_bit=47 +fault_value=0",
-      "+test=mbist_fault +fault_macro=u_corr1*u_seg +fault_expect=6 +fault_word=511 +fault_bit=0",
-      "+test=resets_core",
-      "+test=resets_hk +seed=3",
-      "+test=review",
-      "+test=saturation",
-      "+test=doppler"
+      "+test=mbist_fault +fault_macro=u_seg +fault_expect=0 +fault_word=511 +fault_bit=0",
+      "+test=mbist_fault +fault_macro=u_bank0 +fault_expect=1 +fault_word=200 +fault_bit=47 +fault_value=0",
+      "+test=mbist_fault +fault_macro=u_bank1 +fault_expect=2",
+      "+test=resets",
+      "+test=open_gates"
     ]
   },
   "spec": "doc/interface.rst",

@@ -11,6 +11,8 @@ from stimulus import Signal, SplitMix, Writer, split_blocks
 
 REFERENCE = 0x6D2E91A4C35B
 BLOCKS = 4
+DOPPLER_REFERENCE = 0x35A7C04E19D3
+DOPPLER_BLOCKS = 8
 SLIP_STEPS = {0: 0, 1: 1, 3: -1}
 
 NO_GAPS = 0
@@ -40,6 +42,29 @@ def block_samples(c):
     values_i[last] = strong_i[last]
     values_q[last] = strong_q[last]
     return split_blocks(values_i, BLOCKS), split_blocks(values_q, BLOCKS)
+
+
+def doppler_samples(c):
+    """Block d carries +d cycles a block in bin d and -(d + 1) in bin 15 - d, in pass 2d + 1."""
+    blocks_i = []
+    blocks_q = []
+    for d in range(DOPPLER_BLOCKS):
+        q = 2 * d + 1
+        rising = Signal(DOPPLER_REFERENCE, 4 * c * q + 1.5 + 0.5 * d, 0.0, float(d), 3.0, 1.0, 51 + d)
+        falling = Signal(DOPPLER_REFERENCE, 4 * c * q + c - 2.7 - 0.5 * d, 0.0, -(d + 1.0), 2.5, 1.0, 71 + d)
+        rising_i, rising_q = rising.samples(d + 1)
+        falling_i, falling_q = falling.samples(d + 1)
+        last = slice(d * model.BLOCK_SAMPLES, (d + 1) * model.BLOCK_SAMPLES)
+        blocks_i.append(np.clip(rising_i[last] + falling_i[last], -8, 7))
+        blocks_q.append(np.clip(rising_q[last] + falling_q[last], -8, 7))
+    return blocks_i, blocks_q
+
+
+def doppler_schedule():
+    """One-block dwells, one for each Doppler block, alternating slips and gaps."""
+    slips = (0, 1, 3)
+    return [(BLOCKS + d, 2 * d + 1, 1, 1, slips[d % 3], RANDOM_GAPS if d % 2 else NO_GAPS, 0)
+            for d in range(DOPPLER_BLOCKS)]
 
 
 def schedule():
@@ -79,13 +104,19 @@ def seed_for(states, block, q, c):
 def generate(args):
     c = args.correlators
     blocks_i, blocks_q = block_samples(c)
+    doppler_i, doppler_q = doppler_samples(c)
+    blocks_i = blocks_i + doppler_i
+    blocks_q = blocks_q + doppler_q
     states = {}
     banks = np.zeros((model.PASSES, c, model.BINS), dtype=np.int64)
     pass_lines = []
     results = []
     saturated = 0
-    for block, q, first, last, slip, gaps, event in schedule():
-        seed = seed_for(states, block, q, c)
+    for block, q, first, last, slip, gaps, event in schedule() + doppler_schedule():
+        if block < BLOCKS:
+            seed = seed_for(states, block, q, c)
+        else:
+            seed = model.table_for_block(DOPPLER_REFERENCE, block - BLOCKS, c)[4 * q]
         seed_next = model.lfsr_advance(seed, model.BLOCK_CHIPS - SLIP_STEPS[slip])
         if event != RESET_IN_PASS:
             # the written-back state seeds the same pass of the next block
@@ -101,7 +132,7 @@ def generate(args):
         pass_lines.append("%028x" % word)
 
     pairs = []
-    for block in range(BLOCKS):
+    for block in range(BLOCKS + DOPPLER_BLOCKS):
         for n in range(model.BLOCK_SAMPLES // 2):
             i0, q0 = blocks_i[block][2 * n], blocks_q[block][2 * n]
             i1, q1 = blocks_i[block][2 * n + 1], blocks_q[block][2 * n + 1]
@@ -110,9 +141,10 @@ def generate(args):
 
     command = "python3 model/corr_vectors.py --correlators %d --out %s" % (c, args.out)
     writer = Writer(args.out, command)
-    writer.write("config.hex", ["%08x // correlators" % c, "%08x // blocks in pairs.hex" % BLOCKS,
+    writer.write("config.hex", ["%08x // correlators" % c, "%08x // blocks in pairs.hex" % (BLOCKS + DOPPLER_BLOCKS),
                                 "%08x // passes in passes.hex" % len(pass_lines),
-                                "%08x // powers in results.hex" % len(results)], "one value a line")
+                                "%08x // powers in results.hex" % len(results),
+                                "%08x // Doppler passes, last in passes.hex" % DOPPLER_BLOCKS], "one value a line")
     writer.write("pairs.hex", pairs, "1024 pairs a block, [15:12] q1, [11:8] i1, [7:4] q0, [3:0] i0")
     writer.write("passes.hex", pass_lines,
                  "[111:108] block, [107:104] ctl_pass, [103] ctl_first, [102] ctl_last, [101:100] ctl_slip, "

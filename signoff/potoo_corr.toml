@@ -57,14 +57,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
-
-# the partition at its own ports
-[[extra_bench]]
-top = "corr_tb"
-files = [
-  "tb/models/sram_model_pkg.sv",
-  "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-  "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-  "tb/corr_tb.sv",
-]
-plusargs = ["+test=passes"]

@@ -82,6 +82,9 @@ module corr_tb;
   localparam int RESET_SETTLE = 3;
   localparam int BIST_GRACE = 4;
   localparam int MBIST_LIMIT = 60000;
+  localparam int MBIST_MIN = 10240;
+  localparam int MBIST_MAX = 10304;
+  localparam int WORKLOAD_PASSES = 12;
 
   localparam int RANDOM_GAPS = 1;
   localparam int RESET_IN_PASS = 1;
@@ -90,6 +93,7 @@ module corr_tb;
   // run state
   string test_name;
   string vectors;
+  int seed;
   int unsigned cycle;
   int unsigned watchdog_limit;
   int failures;
@@ -174,12 +178,14 @@ module corr_tb;
   end
 
   // vectors
-  logic [31:0] config_words [0:3];
+  logic [31:0] config_words [0:4];
   logic [15:0] pairs [0:MAX_BLOCKS*PAIRS-1];
   logic [111:0] passes [0:MAX_PASSES-1];
   logic [15:0] results [0:MAX_RESULTS-1];
   int pass_count;
   int result_count;
+  int main_count;
+  int result_base [0:MAX_PASSES];
 
   task automatic load_vectors();
     $readmemh({vectors, "/config.hex"}, config_words);
@@ -191,9 +197,11 @@ module corr_tb;
     end
     pass_count = config_words[2];
     result_count = config_words[3];
-    if (config_words[1] > MAX_BLOCKS || pass_count > MAX_PASSES || result_count > MAX_RESULTS) begin
+    if (config_words[1] > MAX_BLOCKS || pass_count > MAX_PASSES || result_count > MAX_RESULTS
+        || config_words[4] > pass_count) begin
       fail("vectors larger than the bench's memories");
     end
+    main_count = pass_count - config_words[4];
 
     // A two-state simulator reads a missing word as 0, so the memories are filled with ones first
     // and a short file shows as ones in its last word.
@@ -206,6 +214,18 @@ module corr_tb;
     if ((&pairs[config_words[1] * PAIRS - 1]) !== 1'b0 || (&passes[pass_count - 1]) !== 1'b0
         || (&results[result_count - 1]) !== 1'b0) begin
       fail($sformatf("vector files in %s are short", vectors));
+    end
+
+    // where each pass's bins start in results.hex
+    result_base[0] = 0;
+    for (int index = 0; index < pass_count; index++) begin
+      result_base[index + 1] = result_base[index];
+      if (passes[index][102] && passes[index][97:96] != RESET_IN_PASS) begin
+        result_base[index + 1] += BINS_PER_PASS;
+      end
+    end
+    if (result_base[pass_count] != result_count) begin
+      fail($sformatf("passes.hex asks for %0d powers, results.hex holds %0d", result_base[pass_count], result_count));
     end
   endtask
 
@@ -221,6 +241,7 @@ module corr_tb;
   bit pending_last[$];
   int pending_base[$];
   int unsigned pending_deadline[$];
+  int unsigned pending_end[$];
   int bin_count;
   int result_total;
   int done_total;
@@ -239,6 +260,7 @@ module corr_tb;
     pending_last.delete();
     pending_base.delete();
     pending_deadline.delete();
+    pending_end.delete();
     bin_count = 0;
   endtask
 
@@ -288,6 +310,9 @@ module corr_tb;
                            bin_count, pending_pass[0], res_pass, res_corr, res_bin, res_power,
                            pending_pass[0], bin_count / 16, bin_count % 16, results[pending_base[0] + bin_count]));
           end
+          if (result_total == 0) begin
+            $display("note: first res_valid %0d cycles after the last pair", cycle - pending_end[0]);
+          end
           bin_count++;
           result_total++;
         end
@@ -301,8 +326,12 @@ module corr_tb;
           end
           void'(pending_pass.pop_front());
           void'(pending_last.pop_front());
+          if (done_total == 0) begin
+            $display("note: first res_done %0d cycles after the last pair", cycle - pending_end[0]);
+          end
           void'(pending_base.pop_front());
           void'(pending_deadline.pop_front());
+          void'(pending_end.pop_front());
           bin_count = 0;
           done_total++;
         end
@@ -318,6 +347,8 @@ module corr_tb;
   int bist_grace;
   int unsigned bist_start_cycle;
   int unsigned bist_cycles;
+  logic [2:0] bist_expected;
+  logic [2:0] bist_seen;
 
   always @(posedge clk) begin
     if (in_reset) begin
@@ -337,17 +368,24 @@ module corr_tb;
             end
           end
           BIST_RUNNING: begin
+            if ((bist_fail & ~bist_expected) != 0) begin
+              fail($sformatf("bist_fail %b during MBIST, where only %b may be set", bist_fail, bist_expected));
+            end else if ((bist_seen & ~bist_fail) != 0) begin
+              fail($sformatf("bist_fail went from %b to %b during MBIST", bist_seen, bist_fail));
+            end
+            bist_seen = bist_fail;
             if (bist_done) begin
               bist_cycles = cycle - bist_start_cycle;
-              if (bist_fail != 0) begin
-                fail($sformatf("MBIST failed, bist_fail %b", bist_fail));
+              if (bist_fail != bist_expected) begin
+                fail($sformatf("MBIST done with bist_fail %b, expected %b", bist_fail, bist_expected));
               end
               bist_phase = BIST_DONE;
             end
           end
           BIST_DONE: begin
-            if (!bist_done || bist_fail != 0) begin
-              fail($sformatf("bist_done %b, bist_fail %b not held after MBIST", bist_done, bist_fail));
+            if (!bist_done || bist_fail != bist_expected) begin
+              fail($sformatf("bist_done %b, bist_fail %b not held after MBIST, expected 1 and %b",
+                             bist_done, bist_fail, bist_expected));
             end
           end
         endcase
@@ -366,14 +404,11 @@ module corr_tb;
     end
   end
 
-  // telemetry station and scan outputs
+  // telemetry station
   logic [71:0] tlm_previous;
 
   always @(posedge clk) begin
     tlm_previous <= tlm_in;
-    if (scan_out !== '0) begin
-      fail($sformatf("scan_out %h", scan_out));
-    end
     if (reset_seen && rst_history[0] !== 1'bx) begin
       if (rst_history[1:0] === 2'b00) begin
         if (tlm_out !== '0) begin
@@ -404,12 +439,17 @@ module corr_tb;
     bist_start = 0;
   endtask
 
+  // a reset that cuts a pass or an MBIST run at a given cycle
+  int unsigned cut_cycle;
+  bit cut_done;
+  int reset_cycles;
+
   task automatic reset_partition();
     @(negedge clk);
     rst_n = 0;
     flush_expected();
     seed_loaded_early = 0;
-    repeat (RESET_CYCLES) begin
+    repeat (reset_cycles) begin
       idle_inputs();
       @(negedge clk);
     end
@@ -418,6 +458,23 @@ module corr_tb;
 
     // the boundary register holds the partition in reset for one more edge
     repeat (RESET_SETTLE) begin
+      @(negedge clk);
+      idle_inputs();
+    end
+  endtask
+
+  task automatic next_cycle();
+    @(negedge clk);
+    idle_inputs();
+    if (cut_cycle != 0 && cycle >= cut_cycle) begin
+      cut_cycle = 0;
+      reset_partition();
+      cut_done = 1;
+    end
+  endtask
+
+  task automatic idle_cycles(int count);
+    repeat (count) begin
       @(negedge clk);
       idle_inputs();
     end
@@ -435,47 +492,51 @@ module corr_tb;
     end
   endtask
 
-  task automatic run_mbist();
+  task automatic run_mbist(logic [2:0] expected = 3'b000, int unsigned cut = 0);
     wait_drained();
-    repeat (PASS_GAP) begin
-      @(negedge clk);
-      idle_inputs();
-    end
+    idle_cycles(PASS_GAP);
     bist_start = 1;
     bist_start_cycle = cycle;
     bist_phase = BIST_RUNNING;
     bist_grace = BIST_GRACE;
-    @(negedge clk);
-    idle_inputs();
-    repeat (BIST_GRACE + 1) begin
-      @(negedge clk);
-      idle_inputs();
+    bist_expected = expected;
+    bist_seen = 3'b000;
+    cut_done = 0;
+    if (cut != 0) begin
+      cut_cycle = cycle + cut;
     end
-    if (bist_done !== 1'b0) begin
-      fail("bist_done not cleared by bist_start");
+    repeat (BIST_GRACE + 2) begin
+      next_cycle();
     end
-    while (bist_phase != BIST_DONE) begin
+    if (!cut_done && {bist_done, bist_fail} !== 4'b0000) begin
+      fail($sformatf("bist_done %b, bist_fail %b not cleared by bist_start", bist_done, bist_fail));
+    end
+    while (!cut_done && bist_phase != BIST_DONE) begin
       if (cycle > bist_start_cycle + MBIST_LIMIT) begin
         fail($sformatf("MBIST not done in %0d cycles", MBIST_LIMIT));
       end
-      @(negedge clk);
-      idle_inputs();
+      next_cycle();
     end
-    $display("note: MBIST done after %0d cycles", bist_cycles);
-    repeat (PASS_GAP) begin
-      @(negedge clk);
-      idle_inputs();
+    if (cut_done) begin
+      $display("note: MBIST cut by a reset %0d cycles after bist_start", cut);
+    end else begin
+      $display("note: MBIST done after %0d cycles, bist_fail %b", bist_cycles, bist_fail);
+      if (bist_cycles < MBIST_MIN || bist_cycles > MBIST_MAX) begin
+        fail($sformatf("MBIST took %0d cycles, expected %0d to %0d", bist_cycles, MBIST_MIN, MBIST_MAX));
+      end
     end
+    idle_cycles(PASS_GAP);
   endtask
 
   bit seed_loaded_early;
   int early_loads;
 
   function automatic bit loads_early(int index);
-    return index < pass_count && index % 3 == 2 && passes[index][97:96] == 0;
+    return index >= 0 && index < pass_count && index % 3 == 2 && passes[index][97:96] == 0;
   endfunction
 
-  task automatic run_pass(int index, inout int result_base);
+  // one line of passes.hex, optionally cut by a reset some cycles after ctl_start
+  task automatic run_pass(int index, int next_index = -1, int unsigned cut = 0);
     logic [111:0] line;
     int block;
     bit gaps;
@@ -498,10 +559,7 @@ module corr_tb;
       end
       seed_load = 1;
       seed_state = line[95:48];
-      repeat ($urandom_range(1, 3)) begin
-        @(negedge clk);
-        idle_inputs();
-      end
+      idle_cycles($urandom_range(1, 3));
     end
     seed_loaded_early = 0;
 
@@ -517,36 +575,43 @@ module corr_tb;
     seed_deadline = 0;
     seed_pending = 1;
     seed_start_cycle = cycle;
+    cut_done = 0;
+    if (cut != 0) begin
+      cut_cycle = cycle + cut;
+    end
     repeat (PASS_GAP + (gaps ? $urandom_range(0, 4) : 0)) begin
-      @(negedge clk);
-      idle_inputs();
+      next_cycle();
+      if (cut_done) break;
     end
 
     // the pairs, with gaps of up to 3 cycles and now and then a long one
-    for (int n = 0; n < PAIRS; n++) begin
+    for (int n = 0; n < PAIRS && !cut_done; n++) begin
       if (gaps) begin
         int idle;
         idle = ($urandom_range(0, 99) < 3) ? $urandom_range(8, 40) : $urandom_range(0, 1) * $urandom_range(1, 3);
         repeat (idle) begin
-          @(negedge clk);
-          idle_inputs();
+          next_cycle();
+          if (cut_done) break;
         end
+        if (cut_done) break;
       end
       smp_valid = 1;
       {smp_q1, smp_i1, smp_q0, smp_i0} = pairs[block * PAIRS + n];
-      if (n == PAIRS / 2 && loads_early(index + 1)) begin
+      if (n == PAIRS / 2 && loads_early(next_index)) begin
         seed_load = 1;
-        seed_state = passes[index + 1][95:48];
+        seed_state = passes[next_index][95:48];
         seed_loaded_early = 1;
         early_loads++;
       end
-      @(negedge clk);
-      idle_inputs();
+      next_cycle();
       if (event_code == RESET_IN_PASS && n == RESET_PAIR) begin
         reset_partition();
-        last_pair_cycle = cycle;
-        return;
+        cut_done = 1;
       end
+    end
+    if (cut_done) begin
+      last_pair_cycle = cycle;
+      return;
     end
     last_pair_cycle = cycle - 1;
     seed_deadline = last_pair_cycle + SEED_DEADLINE;
@@ -559,33 +624,125 @@ module corr_tb;
     end
     pending_pass.push_back(line[107:104]);
     pending_last.push_back(line[102]);
-    pending_base.push_back(result_base);
+    pending_base.push_back(result_base[index]);
     pending_deadline.push_back(last_pair_cycle + RESULT_DEADLINE);
-    if (line[102]) begin
-      result_base += BINS_PER_PASS;
+    pending_end.push_back(last_pair_cycle);
+
+    // a cut after the last pair falls in the transform or the result stream
+    if (cut != 0) begin
+      while (!cut_done) begin
+        next_cycle();
+      end
+      last_pair_cycle = cycle;
+    end
+  endtask
+
+  task automatic run_passes(int first, int last);
+    for (int index = first; index <= last; index++) begin
+      run_pass(index, index < last ? index + 1 : -1);
+    end
+  endtask
+
+  task automatic expect_totals(int bin_total, int done_count);
+    if (result_total != bin_total || done_total != done_count) begin
+      fail($sformatf("%0d bins and %0d res_done, expected %0d and %0d", result_total, done_total, bin_total, done_count));
     end
   endtask
 
   // passes from the vectors, two MBIST runs, resets at the start, in a pass and at the end
   task automatic passes_test();
-    int result_base;
     load_vectors();
-    result_base = 0;
-    for (int index = 0; index < pass_count; index++) begin
-      run_pass(index, result_base);
-    end
+    run_passes(0, main_count - 1);
     wait_drained();
-    if (result_base != result_count || result_total + bins_dropped != result_count) begin
-      fail($sformatf("%0d bins checked and %0d dropped of %0d in results.hex", result_total, bins_dropped, result_count));
+    if (result_total + bins_dropped != result_base[main_count]) begin
+      fail($sformatf("%0d bins checked and %0d dropped of %0d", result_total, bins_dropped, result_base[main_count]));
     end
     run_mbist();
     reset_partition();
-    repeat (RESULT_DEADLINE) begin
-      @(negedge clk);
-      idle_inputs();
-    end
+    idle_cycles(RESULT_DEADLINE);
     $display("note: %0d passes, %0d seeds loaded in the pass before, %0d res_done, %0d seed_next_valid, %0d bins checked, %0d dropped by the reset",
-             pass_count, early_loads, done_total, seed_pulses, result_total, bins_dropped);
+             main_count, early_loads, done_total, seed_pulses, result_total, bins_dropped);
+  endtask
+
+  // the three-block dwell on passes 3, 8, 13 and 0
+  task automatic workload_test();
+    load_vectors();
+    run_passes(0, WORKLOAD_PASSES - 1);
+    wait_drained();
+    expect_totals(result_base[WORKLOAD_PASSES], WORKLOAD_PASSES);
+    if (seed_pulses != WORKLOAD_PASSES) begin
+      fail($sformatf("%0d seed_next_valid for %0d passes", seed_pulses, WORKLOAD_PASSES));
+    end
+    $display("note: %0d passes, %0d bins checked", WORKLOAD_PASSES, result_total);
+  endtask
+
+  // one-block dwells with a tone in every Doppler bin
+  task automatic doppler_test();
+    load_vectors();
+    run_passes(main_count, pass_count - 1);
+    wait_drained();
+    expect_totals(result_count - result_base[main_count], pass_count - main_count);
+    $display("note: %0d Doppler passes, %0d bins checked", pass_count - main_count, result_total);
+  endtask
+
+  // MBIST before the banks were ever written, at once again, between one-block dwells on both banks
+  task automatic mbist_test();
+    load_vectors();
+    run_mbist();
+    run_mbist();
+    run_pass(main_count);
+    run_pass(main_count + 4);
+    run_mbist();
+    run_pass(main_count + 2);
+    wait_drained();
+    expect_totals(3 * BINS_PER_PASS, 3);
+    idle_cycles(RESULT_DEADLINE);
+    reset_partition();
+    idle_cycles(PASS_GAP);
+  endtask
+
+  // one stuck bit in the macro named by +fault_macro, found by two runs in a row
+  task automatic mbist_fault_test();
+    int fault_bit;
+    if (!$value$plusargs("fault_expect=%d", fault_bit) || fault_bit < 0 || fault_bit > 2) begin
+      fail("+fault_expect=N (the bist_fail bit of the macro) is needed");
+    end
+    run_mbist(3'(1 << fault_bit));
+    run_mbist(3'(1 << fault_bit));
+    reset_partition();
+    idle_cycles(PASS_GAP);
+  endtask
+
+  // MBIST cut in its two sweeps and its drain, and a one-block dwell cut from its start to its last bin
+  localparam int MBIST_CUTS = 3;
+  localparam int PASS_CUTS = 16;
+  localparam int unsigned MBIST_CUT_AT [MBIST_CUTS] = '{3000, 7000, 10248};
+  localparam int unsigned PASS_CUT_AT [PASS_CUTS] = '{1, 2, 9, 17, 20, 600, 1034, 1036, 1041, 1045, 1070, 1100, 1250, 1400,
+                                                      1458, 1500};
+  localparam int RESET_LENGTHS [3] = '{4, 12, 19};
+
+  task automatic resets_test();
+    load_vectors();
+    for (int i = 0; i < MBIST_CUTS; i++) begin
+      reset_cycles = RESET_LENGTHS[i % 3];
+      run_mbist(3'b000, MBIST_CUT_AT[i]);
+    end
+    reset_cycles = RESET_CYCLES;
+    run_mbist();
+    for (int i = 0; i < PASS_CUTS; i++) begin
+      int checked;
+      reset_cycles = RESET_LENGTHS[i % 3];
+      run_pass(main_count + (i % 2) * 4, -1, PASS_CUT_AT[i]);
+      checked = result_total;
+      run_pass(main_count + (i % 3 == 0 ? (i % 2) * 4 : 4 - (i % 2) * 4));
+      wait_drained();
+      if (result_total != checked + BINS_PER_PASS) begin
+        fail($sformatf("%0d bins after the reset %0d cycles into a pass", result_total - checked, PASS_CUT_AT[i]));
+      end
+    end
+    reset_cycles = RESET_CYCLES;
+    $display("note: %0d MBIST runs and %0d passes cut, %0d bins checked, %0d dropped", MBIST_CUTS, PASS_CUTS,
+             result_total, bins_dropped);
   endtask
 
   initial begin
@@ -599,26 +756,41 @@ module corr_tb;
     last_pair_cycle = 0;
     bist_phase = BIST_CLEAR;
     bist_grace = 0;
+    bist_expected = 3'b000;
+    bist_seen = 3'b000;
     seed_loaded_early = 0;
     early_loads = 0;
+    cut_cycle = 0;
+    cut_done = 0;
+    reset_cycles = RESET_CYCLES;
     flush_expected();
-    rst_n = 0;
-    scan_en = 0;
-    scan_mode = 0;
-    scan_in = '0;
-    idle_inputs();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "passes";
     end
     if (!$value$plusargs("vectors=%s", vectors)) begin
       vectors = "tests/cases/corr";
     end
-    repeat (RESET_CYCLES) @(negedge clk);
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    // open_gates runs the workload with every clock gate held open by its test enable
+    rst_n = 0;
+    scan_en = 0;
+    scan_mode = test_name == "open_gates";
+    scan_in = '0;
+    idle_inputs();
+    idle_cycles(RESET_CYCLES);
     rst_n = 1;
-    repeat (RESET_SETTLE) @(negedge clk);
+    idle_cycles(RESET_SETTLE);
 
     case (test_name)
       "passes": passes_test();
+      "workload", "open_gates": workload_test();
+      "doppler": doppler_test();
+      "mbist": mbist_test();
+      "mbist_fault": mbist_fault_test();
+      "resets": resets_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
