@@ -1,7 +1,4 @@
 name,figure,value
-potoo_corr,bench_mbist_cycles,10256
-potoo_corr,bench_pass_cycles,1055
-potoo_corr,bench_tlm_cycles,6
 potoo_corr,cell_area_um2,364985
 potoo_corr,core_area_um2,1.51576e+06
 potoo_corr,die_area_um2,1.56981e+06
@@ -9,8 +6,24 @@ potoo_corr,excepted_endpoints,0
 potoo_corr,exceptions,7
 potoo_corr,hold_slack_ns,0.06576
 potoo_corr,period_ns,8.695
-potoo_corr,power_mw,12.6154
+potoo_corr,power_mw,17.1473
 potoo_corr,setup_slack_ns,1.1498
 potoo_corr,synth_cells,17627
 potoo_corr,timed_endpoints,20670
 potoo_corr,wire_length_um,984031
+potoo_rng,bench_mbist_cycles,10256
+potoo_rng,bench_pass_cycles,1055
+potoo_rng,bench_tlm_cycles,6
+potoo_rng,cell_area_um2,262362
+potoo_rng,core_area_um2,8.62244e+06
+potoo_rng,die_area_um2,8.7858e+06
+potoo_rng,excepted_endpoints,2166
+potoo_rng,exceptions,13
+potoo_rng,hold_slack_ns,0.213337
+potoo_rng,max_delays_ns,8.695
+potoo_rng,period_ns,8.695
+potoo_rng,power_mw,81.7248
+potoo_rng,setup_slack_ns,1.26304
+potoo_rng,synth_cells,9321
+potoo_rng,timed_endpoints,15336
+potoo_rng,wire_length_um,1.94625e+06

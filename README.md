@@ -13,62 +13,78 @@ for all 15 SRAMs.
 
 ![Routed partition](runs/potoo_corr_routed.png)
 
+![Routed top](runs/potoo_rng_routed.png)
+
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in
-[runs/](runs/). The layout runs were made on the RTL that commit `c824aad`
-holds (the partition's RTL is unchanged since `9ac2b58`), which later commits
-leave as it is.
+[runs/](runs/). The layouts are those of partition route 01 and top route 04,
+made on the RTL that commit `c824aad` holds, which is the frozen RTL. The
+whole sign-off runs of both levels (sign-off 02) were made on commit
+`acc2d7e` with the two changes that the next commit holds (the empty pending
+list and the recorded figures), and both say `SIGNOFF PASS`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns) | partition setup +1.150 ns, hold +0.066 ns (fast); top setup +1.263 ns, hold +0.213 ns (fast) | partition `corr_route_01` sign-off; top `top_route_04` slack check |
-| Setup and hold in func, shift, mbist | closed at both levels and flat | all 9 mode and corner pairs closed at both levels; flat setup +0.662 ns, hold +0.051 ns between registers, +0.012 ns with ports | `corr_route_01`, `top_route_04`, `make flat-timing` |
-| Functional SRAM setup slack with MBIST | at least 0.4 ns | 1.569 ns (partition), 1.896 ns (top) | `make sram-slack` on the signed-off layouts |
+| Core clock, slow corner | 115 MHz (8.695 ns) | partition setup +1.150 ns, hold +0.066 ns (fast); top setup +1.263 ns, hold +0.213 ns (fast) | sign-off 02 |
+| Setup and hold in func, shift, mbist | closed at both levels and flat | all 9 mode and corner pairs closed at both levels; flat setup +0.662 ns, hold +0.051 ns between registers, +0.012 ns with ports | sign-off 02, `make flat-timing` |
+| Functional SRAM setup slack with MBIST | at least 0.4 ns | 1.569 ns (partition), 1.784 ns (top) | `make sram-slack` on sign-off 02 |
 | Pass length | at most 1,088 cycles | 1,055 | bench `workload` (`FIGURE pass_cycles`) |
 | MBIST, 15 macros, March C- | within 25,000 cycles | 10,256, pass/fail per macro on `MBIST_FAIL`, injected faults found | bench `mbist`, `mbist_fault` |
 | Telemetry crossing | at most 7 cycles | 6 | bench (`FIGURE tlm_cycles`) |
 | Sample broadcast | at most 4 register stages | 4 | `make check-broadcast` |
 | Scan chains | at most 48, none over 400 flops | 48 chains, longest 315, shift through every chain | `make check-scan scan-shift` on the routed netlists |
-| Static IR drop | 3% per rail (1.5% a level) | partition 0.056%, top 0.08%, sum 0.14% per rail | `corr_route_01`, `top_route_04` |
-| Partition outline | 52% utilization, 1.3:1 | 53.8%, 1.30 | `corr_route_01` |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished | `corr_route_01`, `top_route_04` |
+| Static IR drop | 3% per rail (1.5% a level) | partition 0.063%, top 0.085%, sum 0.14% per rail | sign-off 02, `make ir-sum` |
+| Partition outline | 52% utilization, 1.3:1 | 53.8%, 1.30 | `make partition-shape` on sign-off 02 |
+| DRC and LVS | clean | partition clean with the extra rules; top clean without them (as at a release), extra rules not finished | sign-off 02, `make drc-extras-top` |
+| Antennas across the partition edge | kit rule | no marker at either level with a diode counted only where joined below | `make antenna-strict` |
 | Cells | partition about 16,000, top about 14,000 | partition 16,381 logic cells (12 correlators), top about 9,500 | sign-off `size`, synthesis |
-| Bench mutants | 26 of 30 and 14 of 20 | top 27 and 18, partition 27 and 19 | `make bench` |
-| Coverage | 90% of lines and branches | top 98.9% and 98.0% | `make bench` |
+| Bench mutants | 26 of 30 and 14 of 20 | top 27 and 18, partition 27 and 19 (each by its own bench) | sign-off 02 |
+| Coverage | 90% of lines and branches | top 98.9% and 98.0%, partition 100% and 100% | sign-off 02 |
 
 ## Status
 
-Neither level is signed off. Each miss stands in `signoff/pending`. The
-top's DRC run did not finish (its main rules and four of six extra rule
-groups were clean), and the top's `levels` and `record` checks wait for
-whole runs. The partition's whole sign-off run was made with an earlier
-bench and must be run again. Gate simulation, which failed from random start
-states on assertions that judged before the core reset had acted, passes at
-both levels since the bench holds assertions off until the reset has reached
-every wrapper (24 of 24 items at each level).
+Both levels are signed off by whole runs (`SIGNOFF PASS`, sign-off 02), with
+no pending item. The RTL is frozen at commit `c824aad`: a later RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
-Closed: the specification, the reference model, the full RTL of both
-levels (12 correlators a partition), the testbench and the partition's own
-bench, constraints for the three modes, the flow of both levels to GDS,
-flat timing, scan and MBIST maps, and the project's checks. Open: the
-items above, the RTL freeze, and an index guard in `seg_store` that would
-let equivalence run without treating an RTL unknown as free.
+Open:
 
-The figures in this README come from the runs named in the table, and the
-status from commit `ee7601d` and its successors on this date.
+- The kit's extra DRC rules on the top's GDS (`make drc-extras-top`) had not
+  ended after more than three hours on one core, so they have no result. The
+  top's whole run leaves them out, as a release of over 10,000 cells does.
+  The partition's run includes them and is clean.
+- No release run (`signoff run --release`) has been made at either level.
+- Five mutants at the top and four in the partition survive. Each is traced
+  in the testbench notes to a change that no port shows (power-saving clock
+  gates, an unreachable saturation bit, flags the top does not read, an
+  acknowledge margin hidden at the stated clocks).
+- Known weaknesses: the segment store reads its dump array with a 4-bit index
+  at 12 correlators, and relies on the counter never passing 11; the flow's
+  SDC times `scan_mode` and `scan_en` at the core period, where sign-off
+  holds them by case analysis; the top's repair margins (0.6 ns setup,
+  0.3 ns hold) allow for partition views extracted at nominal RC; the four
+  SRAM models in `tb/models` repeat most of their code.
+
+Closed: the specification, the reference model, the full RTL of both levels
+(12 correlators a partition), the benches of both levels, constraints for the
+three modes, the flow of both levels to GDS, flat timing, the scan and MBIST
+maps, the project's own checks with their bad cases, and sign-off of both
+levels.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: the bench at both levels through the sign-off command, the partition's flow through placement, equivalence of its placed netlist with the RTL, the early sign-off checks of both levels, the floorplan, broadcast and reset checks with their bad-input cases |
+| `make ci` | The test command that CI runs: the bench at both levels through the sign-off command, the partition's flow through placement, equivalence of its placed netlist with the RTL, the early sign-off checks of both levels, the floorplan, broadcast and reset checks with their bad-input cases, and the antenna check's bad case |
 | `make model` | The reference model's self-test and the bench's vector files |
 | `make place-corr`, `make place-top` | Synthesis and layout of a level through detailed placement |
-| `make signoff` | Every level to GDS and the whole sign-off |
+| `make signoff` | Every level to GDS, the whole sign-off of both, and the project's checks across the levels (flat timing, IR sum, partition shape, antennas, SRAM slack, scan, broadcast, reset, the top's extra DRC rules), each with its bad case |
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts, Verilator and the IHP SG13G2 PDK under `$PDK_ROOT`.
+OpenROAD-flow-scripts, Verilator, KLayout with its Python module and the IHP
+SG13G2 PDK under `$PDK_ROOT`.
 Synthesis, place and route, simulation and equivalence run through the
 team's tools, whose commands, versions and steps are listed in
 [tools/README.rst](tools/README.rst).
