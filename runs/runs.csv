@@ -18,3 +18,5 @@ top_route_04,2026-12-23,765adc6+,potoo_rng,sign-off (to LVS),1.26,0.00,0.213,15,
 gatesim_01,2026-12-23,ee7601d,both,gate simulation,,,,,,,
 signoff_02_corr,2026-12-23,acc2d7e+,potoo_corr,whole sign-off (PASS),1.15,0.00,0.066,,0,364985,
 signoff_02_top,2026-12-23,acc2d7e+,potoo_rng,whole sign-off (PASS),1.26,0.00,0.213,,0,262362,
+release_01_corr,2026-12-23,7bf1243,potoo_corr,release sign-off (PASS),1.15,0.00,0.066,,0,364985,
+release_01_top,2026-12-23,7bf1243,potoo_rng,release sign-off (PASS),1.26,0.00,0.213,,0,262362,

@@ -75,5 +75,10 @@ slack is 1.569 ns in the partition and 1.784 ns at the top. The stricter
 antenna check found no marker at either level. Each of these checks failed on
 its bad input in the same session.
 
-Not run: the top's extra DRC rules to their end, and a release run of either
-level.
+Release runs (``--release``) were made afterwards on commit ``7bf1243``,
+which holds the same inputs. Both say ``SIGNOFF PASS``: the partition in
+6 minutes (29 checks) and the top in 24 minutes (31 checks), each leaving out
+the extra DRC rules as a release of over 10,000 cells does
+(``runs/release_01_corr.txt``, ``runs/release_01_top.txt``).
+
+Not run to its end: the top's extra DRC rules.

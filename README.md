@@ -45,7 +45,9 @@ list and the recorded figures), and both say `SIGNOFF PASS`.
 ## Status
 
 Both levels are signed off by whole runs (`SIGNOFF PASS`, sign-off 02), with
-no pending item. The RTL is frozen at commit `c824aad`: a later RTL change
+no pending item, and both pass a release run (`signoff run --release`,
+`SIGNOFF PASS`, runs/release_01_corr.txt and runs/release_01_top.txt, made on
+commit `7bf1243`). The RTL is frozen at commit `c824aad`: a later RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
@@ -55,7 +57,6 @@ Open:
   ended after more than three hours on one core, so they have no result. The
   top's whole run leaves them out, as a release of over 10,000 cells does.
   The partition's run includes them and is clean.
-- No release run (`signoff run --release`) has been made at either level.
 - Five mutants at the top and four in the partition survive. Each is traced
   in the testbench notes to a change that no port shows (power-saving clock
   gates, an unreachable saturation bit, flags the top does not read, an
