@@ -22,16 +22,26 @@ proc worst_internal {side} {
 }
 set setup [worst_internal max]
 set hold [worst_internal min]
-set out [open $report w]
-puts $out [format "flat %s %s setup %.3f hold %.3f" $mode $corner $setup $hold]
-close $out
+proc heading {report text} {
+  set out [open $report a]
+  puts $out $text
+  close $out
+}
+close [open $report w]
+heading $report [format "flat %s %s setup %.3f hold %.3f" $mode $corner $setup $hold]
+heading $report "worst setup endpoints, between registers"
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -group_path_count 10 -format end >> $report
+heading $report "worst hold endpoints, between registers"
 report_checks -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -group_path_count 10 -format end >> $report
+heading $report "worst setup endpoints, with the ports"
 report_checks -path_delay max -group_path_count 10 -format end >> $report
+heading $report "worst hold endpoints, with the ports"
 report_checks -path_delay min -group_path_count 10 -format end >> $report
+heading $report "worst setup path, with the ports"
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 3 >> $report
+heading $report "worst hold path, with the ports"
 report_checks -path_delay min -fields {fanout capacitance slew} -digits 3 >> $report
 puts [format "flat %s %s: setup %.3f ns, hold %.3f ns between registers" $mode $corner $setup $hold]
 puts [format "flat %s %s: setup %.3f ns, hold %.3f ns with the ports" $mode $corner \
