@@ -172,6 +172,17 @@ just before a core reset may still be answered with ``reg_err``, so after a
 core reset the written register or table entry holds either value. While ``hk_rst_n`` is low
 ``reg_ack``, ``reg_err`` and ``reg_rdata`` are 0.
 
+After ``hk_rst_n`` rises, the first request is taken at the first ``hk_clk``
+edge that sees ``reg_req`` high, but no earlier than the third edge after the
+release. ``reg_ack`` then rises no later than the fourth ``hk_clk`` edge
+after the one that took the request, so a request raised before the third edge
+is acknowledged by the seventh edge after the release. The bound holds at every
+phase of ``hk_clk`` against ``clk``, while both clocks run at their stated
+frequencies and no core reset comes during the transfer. A transfer that a
+housekeeping reset of the minimum length cut off has ended in the core, and its
+acknowledge has left the synchronizer, before the port leaves reset, so it does
+not delay the first transfer.
+
 ``reg_err`` is set for: an unmapped address, a write to a read-only register,
 a read of a write-only register, a command that is refused, a table access that
 is refused, and any request while the core is in reset. A refused write changes

@@ -2136,6 +2136,146 @@ module potoo_tb;
     expect_reset_values("after housekeeping resets with the core in reset");
   endtask
 
+  // g: first transfer after hk_rst_n, at each request cycle and clk phase
+  localparam int RELEASE_CASES = 60;
+  localparam int RELEASE_PHASES = 8;
+
+  // with releases 42 hk_clk cycles apart, each case comes back 1.135 ns earlier against clk,
+  // so its 8 passes span the clk period
+  localparam int RELEASE_SPACING = 42;
+
+  int unsigned hk_rises;
+  realtime clk_rise;
+
+  task automatic test_first_transfer();
+    real phases [0:RELEASE_CASES-1][0:RELEASE_PHASES-1];
+    logic [47:0] entry_state;
+    logic [31:0] lock_value;
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    int unsigned release_rise;
+    real largest_gap;
+    int fewest;
+    int most;
+    watchdog_limit = cycle + 150000;
+    entry_state = {16'($urandom), 32'($urandom)};
+    write_entry(5, entry_state);
+    lock_value = 32'h100;
+    release_rise = hk_rises + 8;
+    largest_gap = 0;
+    fewest = 99;
+    most = 0;
+
+    for (int round = 0; round < RELEASE_CASES * RELEASE_PHASES; round++) begin
+      int case_index;
+      int offset;
+      int kind;
+      int cut;
+      int taking_edge;
+      int ack_edge;
+      logic [31:0] value;
+
+      // request 0 to 4 cycles after the release, write, read or table read, and no cut or a cut
+      case_index = round % RELEASE_CASES;
+      offset = case_index % 5;
+      kind = (case_index / 5) % 3;
+      cut = case_index / 15;
+      value = 32'($urandom) & 32'hFFFF;
+      taking_edge = (offset + 1 > 3) ? offset + 1 : 3;
+      release_rise = release_rise + RELEASE_SPACING;
+
+      // entry 5 for the table reads, the cut one and the first
+      if (kind == 2 || cut > 0) begin
+        write_reg(TBL_ADDR, 5);
+      end
+      if (hk_rises >= release_rise - 5 - cut) begin
+        fail($sformatf("round %0d set up too late for its release", round));
+        return;
+      end
+
+      // The cut request is a table read, whose core access is the longest, raised 1 to 3 cycles
+      // before the minimum reset, so the core acknowledge may still rise and fall in the reset.
+      fork
+        if (cut > 0) begin
+          while (hk_rises < release_rise - 4 - cut) @(negedge hk_clk);
+          transfer(0, TBL_RLO, 0, rdata, err, done, 1);
+          if (done) begin
+            fail($sformatf("table read %0d cycles before a housekeeping reset was not cut off", cut));
+          end
+        end
+        begin
+          while (hk_rises < release_rise - 4) @(negedge hk_clk);
+          hk_rst_n <= 0;
+          reg_req <= 0;
+          while (hk_rises < release_rise) @(negedge hk_clk);
+          hk_rst_n <= 1;
+        end
+        // the edge that takes the request, and the clk phase there
+        begin
+          while (hk_rises < release_rise + offset) @(negedge hk_clk);
+          fork
+            transfer(kind == 0, (kind == 2) ? TBL_RLO : LOCK_THRESH, value, rdata, err, done, 1);
+            begin
+              ack_edge = 0;
+              while (reg_ack !== 1'b1 && ack_edge < 16) begin
+                realtime edge_time;
+                realtime last_clk_rise;
+                @(posedge hk_clk);
+                edge_time = $realtime;
+                last_clk_rise = clk_rise;
+                #1;
+                ack_edge = hk_rises - release_rise;
+                if (ack_edge == taking_edge) begin
+                  phases[case_index][round / RELEASE_CASES] = period_ns - (edge_time - last_clk_rise);
+                end
+              end
+            end
+          join
+        end
+      join
+
+      // reg_ack at the third edge after the edge that takes the request, the fourth for a table read
+      if (ack_edge != taking_edge + ((kind == 2) ? 4 : 3)) begin
+        fail($sformatf("first %s after hk_rst_n, raised %0d cycles after the release (cut %0d, clk phase %0.3f ns): reg_ack at edge %0d, expected %0d",
+                       (kind == 0) ? "write" : "read", offset, cut, phases[case_index][round / RELEASE_CASES],
+                       ack_edge, taking_edge + ((kind == 2) ? 4 : 3)));
+      end
+      fewest = (ack_edge - taking_edge < fewest) ? ack_edge - taking_edge : fewest;
+      most = (ack_edge - taking_edge > most) ? ack_edge - taking_edge : most;
+      if (!done || err) begin
+        fail($sformatf("first transfer after hk_rst_n, round %0d: done %b, reg_err %b", round, done, err));
+      end else if (kind == 0) begin
+        lock_value = value;
+      end else if (kind == 1) begin
+        check("LOCK_THRESH in the first read after hk_rst_n", rdata, lock_value);
+      end else begin
+        check("entry 5 in the first read after hk_rst_n", rdata, entry_state[31:0]);
+      end
+    end
+
+    // every case must have met the whole clk period
+    for (int c = 0; c < RELEASE_CASES; c++) begin
+      real sorted [0:RELEASE_PHASES-1];
+      real gap;
+      sorted = phases[c];
+      sorted.sort();
+      gap = sorted[0] + period_ns - sorted[RELEASE_PHASES-1];
+      for (int p = 1; p < RELEASE_PHASES; p++) begin
+        if (sorted[p] - sorted[p-1] > gap) begin
+          gap = sorted[p] - sorted[p-1];
+        end
+      end
+      largest_gap = (gap > largest_gap) ? gap : largest_gap;
+    end
+    if (largest_gap > period_ns / 4.0) begin
+      fail($sformatf("first transfers after hk_rst_n left a clk phase gap of %0.3f ns", largest_gap));
+    end
+    $display("note: %0d first transfers after hk_rst_n, reg_ack %0d to %0d edges after the taking edge, largest clk phase gap %0.3f ns",
+             RELEASE_CASES * RELEASE_PHASES, fewest, most, largest_gap);
+    expect_reg(LOCK_THRESH, lock_value, "LOCK_THRESH after the first transfers");
+  endtask
+
   // requests of every kind, for a random start state
   task automatic random_traffic(int count);
     logic [7:0] address;
@@ -2502,6 +2642,10 @@ module potoo_tb;
     @(test_begin);
     if (test_name == "registers") begin
       test_registers();
+      // the first transfer after each housekeeping reset, in the same run
+      if ($test$plusargs("first_transfer")) begin
+        test_first_transfer();
+      end
       ->test_end;
     end
   end
@@ -2628,8 +2772,8 @@ module potoo_tb;
     end
 
     case (test_name)
-      "workload", "tracking", "registers", "mbist", "mbist_fault", "overrun", "resets_core", "resets_hk", "review",
-      "saturation", "doppler": begin
+      "workload", "tracking", "registers", "mbist", "mbist_fault", "overrun", "resets_core", "resets_hk",
+      "review", "saturation", "doppler": begin
         ->test_begin;
         @(test_end);
       end
@@ -2661,5 +2805,16 @@ module potoo_tb;
     end
     $finish;
   end
+
+  // These processes stay after all the others, because a simulator that seeds each process's
+  // random numbers in the order of declaration would otherwise give the other runs new traffic.
+  always @(posedge hk_clk) begin
+    hk_rises <= hk_rises + 1;
+  end
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
 
 endmodule
