@@ -326,7 +326,7 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad
 
-signoff: route-corr views-corr route-top
+signoff: route-corr views-corr route-top release-1-0
 	@status=0; \
 	$(SIGNOFF) run signoff/potoo_corr.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
 	$(SIGNOFF) run signoff/potoo_rng.toml -j $(THREADS) --out $(SIGNOFF_top) || status=1; \
@@ -501,6 +501,26 @@ fill-top: $(BUILD)/top/final.gds
 	$(SIGNOFF) run $(FILL)/potoo_rng_fill.toml --only drc,lvs -j $(THREADS) --out build/signoff_fill_top
 
 # antennas that a diode joined only by a higher metal leaves open, in both levels' GDS
+# release 1.0, rebuilt from its commit in a worktree of its own: the routed layouts and the
+# hand-off views of both levels, into build/release_1_0/ (the start of the frozen check)
+RELEASE_1_0_COMMIT := d1b8e65
+RELEASE_1_0 := $(BUILD)/release_1_0
+.PHONY: release-1-0
+release-1-0: $(RELEASE_1_0)/top/final.def
+
+$(RELEASE_1_0)/top/final.def:
+	rm -rf $(RELEASE_1_0)
+	git -C $(REPO) worktree prune
+	git -C $(REPO) worktree add --detach $(RELEASE_1_0)/src $(RELEASE_1_0_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0)/src route-corr views-corr route-top THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0)/src handoff THREADS=$(THREADS) HANDOFF_RUN=release_1_0
+	for level in corr top; do mkdir -p $(RELEASE_1_0)/$$level && \
+	  cp $(RELEASE_1_0)/src/build/$$level/final.gds $(RELEASE_1_0)/src/build/$$level/final.v \
+	    $(RELEASE_1_0)/$$level/ && \
+	  cp $(RELEASE_1_0)/src/build/$$level/final.def $(RELEASE_1_0)/$$level/final.def.part && \
+	  mv $(RELEASE_1_0)/$$level/final.def.part $(RELEASE_1_0)/$$level/final.def || exit 1; done
+	cp -r $(RELEASE_1_0)/src/build/handoff $(RELEASE_1_0)/handoff
+
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
 	$(PYTHON) scripts/antenna_strict --gds $(BUILD)/corr/final.gds --top $(DESIGN_corr) --work $(BUILD)/corr/antenna_strict

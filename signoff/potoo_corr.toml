@@ -57,3 +57,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+
+[frozen]
+start = "build/release_1_0/corr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds spare cells and metal fill to release 1.0 and keeps its ports, pin shapes, pin order and outline, so that it replaces 1.0 in the chip unchanged"

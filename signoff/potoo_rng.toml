@@ -130,3 +130,8 @@ scheme = "other"
 from = ["hk_rst_n"]
 modes = ["shift"]
 reason = "in shift scan_mode bypasses u_rst_hk, so hk_rst_n clears the housekeeping registers directly from the tester, which holds it steady while the chains shift and capture"
+
+[frozen]
+start = "build/release_1_0/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds spare cells and metal fill to release 1.0 and keeps its ports, pin shapes, pin order and outline, so that it replaces 1.0 in the chip unchanged"

@@ -28,6 +28,8 @@ export OUTLINE_MARGIN = 10
 # south ports in groups by interface, each port on four Metal2 tracks of the edge
 export PIN_TRACKS = 4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top/floorplan.tcl
+# the ports where release 1.0 has them (generated from its layout by scripts/pin_positions)
+export PIN_POSITIONS = $(FLOW_DIR)/top/pins_release_1_0.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

@@ -149,6 +149,11 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 \
   -exclude top:* -exclude left:* -exclude right:* \
   -exclude [format "bottom:%.2f-%.2f" $row_lx $row_ux]
 
+# release 1.0's positions, which a release that replaces it must keep
+if {[info exists ::env(PIN_POSITIONS)]} {
+  source $::env(PIN_POSITIONS)
+}
+
 # fixed, so that the flow's own pin placement after the first global placement leaves them
 foreach bterm [[ord::get_db_block] getBTerms] {
   foreach bpin [$bterm getBPins] {
