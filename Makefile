@@ -60,7 +60,8 @@ KEYS_$(1) := $(BUILD)/$(1)/keys
 NETLIST_$(1) := $(BUILD)/$(1)/synth/$(DESIGN_$(1)).v
 FLOW_$(1) = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REPO)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=base \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(REPO)/$$(SDC_$(1))
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(REPO)/$$(SDC_$(1)) \
+  FILL_CONFIG=$(REPO)/flow/fill.json
 
 $$(KEYS_$(1))/synth.key: FORCE
 	@cd $(REPO) && $(PYTHON) flow/stage_key.py --out $$@ \
@@ -310,7 +311,7 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
@@ -322,9 +323,10 @@ ci: $(CI_STEPS)
 SIGNOFF_corr := build/signoff_full_corr
 SIGNOFF_top := build/signoff_full_top
 LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack check-scan scan-shift \
-  check-broadcast check-xprop check-probes check-views \
+  check-broadcast check-xprop check-probes check-views spare-check fill-timing \
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
-  check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad
+  check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
+  spare-check-bad fill-timing-bad
 
 signoff: route-corr views-corr route-top release-1-0
 	@status=0; \
@@ -411,7 +413,7 @@ drc-extras-top:
 	@[ -s $(SIGNOFF_corr)/report.json ] || \
 	  { echo "drc-extras-top: the top reads the partition's whole run, $(SIGNOFF_corr)/report.json, which is missing"; exit 1; }
 	@mkdir -p $(DRC_EXTRAS)
-	{ echo "patience = 4"; sed -e '/^\[decks\]$$/d' -e '/^extra_rules = false$$/d' signoff/potoo_rng.toml; } \
+	{ echo "patience = 4"; sed -e '/^extra_rules = false$$/d' signoff/potoo_rng.toml; } \
 	  > $(DRC_EXTRAS)/potoo_rng_extras.toml
 	$(SIGNOFF) run $(DRC_EXTRAS)/potoo_rng_extras.toml --only drc -j $(THREADS) --out $(BUILD)/signoff_drc_extras_top
 
@@ -477,30 +479,6 @@ density: $(BUILD)/corr/final.gds $(BUILD)/top/final.gds
 	  echo "density: $$top: $$(grep -m1 -o "Violated rules are.*\|no DRC violations.*" $(DENSITY)/$$dir.log || echo "the deck names no rule")"; \
 	done; exit $$status
 
-# a trial of metal fill: each level's GDS filled by flow/metal_fill.py into build/fill, the top's
-# with the filled partition inside, and checked by the sign-off command's drc and lvs with the kit's
-# density rules on; the signed-off GDS stay as they are
-.PHONY: fill-corr fill-top
-FILL := $(BUILD)/fill
-
-fill-corr: $(BUILD)/corr/final.gds
-	@mkdir -p $(FILL)
-	$(PYTHON) flow/metal_fill.py --gds $(BUILD)/corr/final.gds --out $(FILL)/corr_filled.gds
-	{ sed -e 's#^gds = .*#gds = "build/fill/corr_filled.gds"#' signoff/potoo_corr.toml; printf '\n[decks]\ndensity = true\n'; } \
-	  > $(FILL)/potoo_corr_fill.toml
-	$(SIGNOFF) run $(FILL)/potoo_corr_fill.toml --only drc,lvs -j $(THREADS) --out build/signoff_fill_corr
-
-fill-top: $(BUILD)/top/final.gds
-	@[ -s build/signoff_fill_corr/report.json ] || { echo "fill-top: run make fill-corr first"; exit 1; }
-	$(PYTHON) flow/metal_fill.py --gds $(BUILD)/top/final.gds --partition $(DESIGN_corr)=$(FILL)/corr_filled.gds \
-	  --out $(FILL)/top_filled.gds
-	sed -e 's#^gds = "build/top/final.gds"#gds = "build/fill/top_filled.gds"#' \
-	  -e 's#^gds = "build/corr/final.gds"#gds = "build/fill/corr_filled.gds"#' \
-	  -e 's#^report = "build/signoff_full_corr/report.json"#report = "build/signoff_fill_corr/report.json"#' \
-	  -e 's#^extra_rules = false#extra_rules = false\ndensity = true#' signoff/potoo_rng.toml > $(FILL)/potoo_rng_fill.toml
-	$(SIGNOFF) run $(FILL)/potoo_rng_fill.toml --only drc,lvs -j $(THREADS) --out build/signoff_fill_top
-
-# antennas that a diode joined only by a higher metal leaves open, in both levels' GDS
 # release 1.0, rebuilt from its commit in a worktree of its own: the routed layouts and the
 # hand-off views of both levels, into build/release_1_0/ (the start of the frozen check)
 RELEASE_1_0_COMMIT := d1b8e65
@@ -521,6 +499,7 @@ $(RELEASE_1_0)/top/final.def:
 	  mv $(RELEASE_1_0)/$$level/final.def.part $(RELEASE_1_0)/$$level/final.def || exit 1; done
 	cp -r $(RELEASE_1_0)/src/build/handoff $(RELEASE_1_0)/handoff
 
+# antennas that a diode joined only by a higher metal leaves open, in both levels' GDS
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
 	$(PYTHON) scripts/antenna_strict --gds $(BUILD)/corr/final.gds --top $(DESIGN_corr) --work $(BUILD)/corr/antenna_strict
@@ -541,6 +520,7 @@ antenna-strict-bad:
 	@echo "antenna-strict-bad: failed as it must, and passed the protected gate"
 
 include $(REPO)/flow/handoff.mk
+include $(REPO)/flow/fill.mk
 
 clean:
 	rm -rf $(BUILD)/corr $(BUILD)/top $(BUILD)/signoff_*

@@ -30,7 +30,8 @@ STEP_HOOKS = {
 # names whose values follow the build, not the design
 IGNORED = re.compile(r"^(RESULTS_|LOG_DIR|REPORTS_DIR|OBJECTS_DIR|WORK_HOME|FLOW_VARIANT|NUM_CORES|YOSYS_DEPENDENCIES)")
 
-SOURCED = re.compile(r"source\s+\$(?:::)?env\(FLOW_DIR\)/(\S+)")
+# files that a hook names in the flow folder: scripts it sources and programs it runs
+SOURCED = re.compile(r"\$(?:::)?env\(FLOW_DIR\)/([\w./-]+)")
 
 
 def file_digest(path):
@@ -42,10 +43,12 @@ def file_digest(path):
 
 
 def sourced_scripts(path, flow_dir, seen):
-    """Scripts that a hook sources from the flow folder, followed down."""
-    if path in seen or not path.endswith(".tcl"):
+    """Files that a hook names in the flow folder, with the scripts followed down."""
+    if path in seen:
         return
     seen.add(path)
+    if not path.endswith(".tcl"):
+        return
     with open(path, errors="replace") as handle:
         for name in SOURCED.findall(handle.read()):
             sourced = os.path.join(flow_dir, name)

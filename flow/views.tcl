@@ -35,5 +35,20 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $stem.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The partition's TopMetal2 holds only fill, in lanes between the top's straps. An obstruction
+  # there would stop the top's grid from reaching the TopMetal1 pins, so TopMetal2 stays open.
+  if {[info exists ::env(FILL_TM2_BANDS)]} {
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    if {[regsub {\n\s*LAYER TopMetal2 ;(\n\s*RECT[^;]*;)+} $text "" text] != 1} {
+      error "views: no TopMetal2 obstruction in $lef"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle $text
+    close $handle
+  }
 }

@@ -58,6 +58,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
 
+[decks]
+density = true
+
 [frozen]
 start = "build/release_1_0/corr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

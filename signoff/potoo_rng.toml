@@ -12,8 +12,9 @@ gds = "build/top/final.gds"
 
 # The top holds over 10,000 cells, so its whole run leaves out the kit's extra DRC rules, as a
 # release does. They run on the same GDS in `make drc-extras-top`, whose configuration is this one
-# without the next two lines and with more patience.
+# without its extra_rules line and with more patience.
 [decks]
+density = true
 extra_rules = false
 
 [[mode]]

@@ -49,6 +49,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk 7 hk_clk 1
 export SCAN_MAX_LENGTH = 360
 export PLACE_DENSITY = 0.45
+
+# spare cells for a metal-only fix, in groups placed with the rest at detailed placement: every standard
+# cell within SPARE_RADIUS um of a group on the routed layout (doc/plan.rst, "Spare cells")
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_RADIUS = 200
+export SPARE_PLACE_RADIUS = 175
+export SPARE_TIE_FANOUT = 7
+export SPARE_CLOCK = clk
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -82,3 +90,9 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 # fill with decap cells first, as in the partition, and the GDS of the SRAMs and of the routed partition
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(WORK_HOME)/../corr/final.gds
+
+# metal fill in the routed database, Metal2 to TopMetal2 on the kit's filler datatype, before the
+# final extraction and the GDS (doc/plan.rst, "Metal fill"); the rules, flow/fill.json, go to
+# FILL_CONFIG on the flow's command line, since the platform's settings would replace them here
+export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_keepout.tcl

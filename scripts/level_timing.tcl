@@ -1,0 +1,46 @@
+# one level's timing in one mode at one corner, from given parasitics
+
+foreach lef [concat $::env(LEVEL_TECH_LEF) $::env(LEVEL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LEVEL_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(LEVEL_NETLIST)
+link_design $::env(LEVEL_DESIGN)
+read_spef $::env(LEVEL_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# paths out of the SRAMs' clocks and into their inputs
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set sram "none"
+if {[llength $macros] > 0} {
+  set clocks [get_pins -of_objects $macros -filter "name =~ *CLK"]
+  set inputs [get_pins -of_objects $macros -filter "direction == input && name !~ *CLK"]
+  foreach path [concat [find_timing_paths -from $clocks -path_delay max -sort_by_slack -group_path_count 1] \
+      [find_timing_paths -to $inputs -path_delay max -sort_by_slack -group_path_count 1]] {
+    set slack [get_property $path slack]
+    if {$sram eq "none" || $slack < $sram} {
+      set sram [format %.3f $slack]
+    }
+  }
+}
+
+set out [open $::env(LEVEL_REPORT) w]
+puts $out [format "level %s %s %s %s setup %.3f hold %.3f sram %s" $::env(LEVEL_DESIGN) $::env(LEVEL_MODE) \
+  $::env(LEVEL_CORNER) $::env(LEVEL_VARIANT) $setup $hold $sram]
+puts $out "worst setup endpoints, with the ports"
+close $out
+report_checks -path_delay max -group_path_count 5 -format end >> $::env(LEVEL_REPORT)
+set out [open $::env(LEVEL_REPORT) a]
+puts $out "worst hold endpoints, with the ports"
+close $out
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(LEVEL_REPORT)
+puts [format "level %s %s %s %s: setup %.3f ns, hold %.3f ns, SRAM inputs %s ns" $::env(LEVEL_DESIGN) \
+  $::env(LEVEL_MODE) $::env(LEVEL_CORNER) $::env(LEVEL_VARIANT) $setup $hold $sram]
