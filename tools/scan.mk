@@ -48,6 +48,7 @@ check-scan-bad:
 	@cd $(REPO); \
 	$(call scan_check_bad,tests/cases/scan_bad/long_chain.v,more than 400); \
 	$(call scan_check_bad,tests/cases/scan_bad/many_chains.v,more than 48); \
+	$(call scan_check_bad,tests/cases/scan_bad/spare_enabled.v,scan enable is not tied low); \
 	echo "check-scan-bad: failed as it must"
 
 # shift simulation, from X, with the kit's cell models and the bench's SRAM models
