@@ -113,3 +113,12 @@ fill-extraction: $(FILL_TIMING)/corr_with.spef
 	  echo; echo "router extraction, without fill against with fill"; grep "^fill extract" $(FILL_TIMING)/corr_extract.log; \
 	  $(PYTHON) scripts/spef_compare $(FILL_TIMING)/corr_without.spef $(FILL_TIMING)/corr_with.spef; } \
 	  | tee $(FILL_TIMING)/extraction.txt
+
+# the spare groups of both routed layouts, with the radius that the spread rule holds
+.PHONY: spare-map
+SRAM_LEFS = $(foreach sram,$(SRAMS_corr) $(SRAMS_top),--lef $(SRAM_DIR)/lef/$(sram).lef)
+spare-map: $(BUILD)/corr/final.def $(BUILD)/top/final.def
+	$(PYTHON) scripts/spare_map --def $(BUILD)/corr/final.def $(SRAM_LEFS) --radius $(call spare_radius,corr) \
+	  --width 700 --out runs/potoo_corr_spares.svg
+	$(PYTHON) scripts/spare_map --def $(BUILD)/top/final.def $(SRAM_LEFS) --lef $(VIEWS)/potoo_corr.lef \
+	  --radius $(call spare_radius,top) --width 1400 --out runs/potoo_rng_spares.svg
