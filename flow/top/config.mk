@@ -83,8 +83,9 @@ export TIMING_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.3
 
-# global route, with antenna diodes at the partitions' pins
+# global route, with antenna diodes at the partitions' pins, and a design repair after its timing repair
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 
 # fill with decap cells first, as in the partition, and the GDS of the SRAMs and of the routed partition
