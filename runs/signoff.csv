@@ -1,29 +1,29 @@
 name,figure,value
-potoo_corr,cell_area_um2,367363
+potoo_corr,cell_area_um2,373275
 potoo_corr,core_area_um2,1.51524e+06
 potoo_corr,die_area_um2,1.56928e+06
 potoo_corr,excepted_endpoints,0
 potoo_corr,exceptions,6
-potoo_corr,hold_slack_ns,0.074831
+potoo_corr,hold_slack_ns,0.060336
 potoo_corr,period_ns,8.695
-potoo_corr,power_mw,17.305
-potoo_corr,setup_slack_ns,1.30861
+potoo_corr,power_mw,17.7488
+potoo_corr,setup_slack_ns,1.10151
 potoo_corr,synth_cells,17570
 potoo_corr,timed_endpoints,23812
-potoo_corr,wire_length_um,1.01207e+06
+potoo_corr,wire_length_um,1.02097e+06
 potoo_rng,bench_mbist_cycles,10256
 potoo_rng,bench_pass_cycles,1055
 potoo_rng,bench_tlm_cycles,6
-potoo_rng,cell_area_um2,257574
+potoo_rng,cell_area_um2,269237
 potoo_rng,core_area_um2,8.61962e+06
 potoo_rng,die_area_um2,8.78294e+06
 potoo_rng,excepted_endpoints,2346
 potoo_rng,exceptions,12
-potoo_rng,hold_slack_ns,0.183166
+potoo_rng,hold_slack_ns,0.218394
 potoo_rng,max_delays_ns,8.695
 potoo_rng,period_ns,8.695
-potoo_rng,power_mw,81.756
-potoo_rng,setup_slack_ns,1.13722
+potoo_rng,power_mw,84.3113
+potoo_rng,setup_slack_ns,0.564084
 potoo_rng,synth_cells,9524
 potoo_rng,timed_endpoints,17412
-potoo_rng,wire_length_um,1.99534e+06
+potoo_rng,wire_length_um,1.97274e+06
