@@ -38,18 +38,20 @@ Size
 
 The requirements estimate about 78,000 cells as placed, 16,000 for a
 partition and 14,000 for the top. The placed layouts hold more, counted
-without macros and fill, decap and antenna cells:
+without macros and fill, decap and antenna cells, and with the spare groups
+(400 cells in a partition and 704 at the top, ties included):
 
-==============  ======  ======  ======================  ========  ========
-Level           Copies  Placed  Buffers, delays, ties   Logic     Estimate
-==============  ======  ======  ======================  ========  ========
-``potoo_corr``  4       20,963  6,695                   14,268    16,000
-``potoo_rng``   1       15,049  7,778                   7,271     14,000
-Total                   98,901  34,558                  64,343    78,000
-==============  ======  ======  ======================  ========  ========
+==============  ======  =======  ======================  ========  ========
+Level           Copies  Placed   Buffers, delays, ties   Logic     Estimate
+==============  ======  =======  ======================  ========  ========
+``potoo_corr``  4       21,376   6,907                   14,469    16,000
+``potoo_rng``   1       15,878   8,251                   7,627     14,000
+Total                   101,382  35,879                  65,503    78,000
+==============  ======  =======  ======================  ========  ========
 
 The planned size is therefore about 21,000 cells for a partition and
-15,000 for the top, 99,000 in all. The logic itself stays below the
+16,000 for the top, 101,000 in all. Without the spare groups it was 98,901
+in release 1.0. The logic itself stays below the
 estimate, since 12 correlators is the smallest setting and the next adds
 about 300 cells a correlator. The difference lies in the cells that the
 layout adds: hold buffers and delay cells at the fast corner, repair
@@ -428,3 +430,115 @@ Power
 
 The static IR drop limit of 3% per rail is shared, 1.5% to the partition and
 1.5% to the top, because the drops of the two levels add.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a functional fix after the
+base layers are made needs new metal masks only. A group holds one cell of
+each kind below, which together cover the fixes that such a block usually
+needs: a gate in a condition, an inverted or delayed signal, a stronger
+driver for a longer ECO wire, a select, a compare, a register and a gated
+clock.
+
+==============  =====================  ==========================================
+Kind            Cell                   Use
+==============  =====================  ==========================================
+``nand2``       ``sg13g2_nand2_1``     AND and OR terms with an inverter
+``nor2``        ``sg13g2_nor2_1``      As ``nand2``
+``aoi21``       ``sg13g2_a21oi_1``     A two-level term in one cell
+``oai21``       ``sg13g2_o21ai_1``     As ``aoi21``
+``inv``         ``sg13g2_inv_1``       Polarity
+``invx4``       ``sg13g2_inv_4``       Drive for a long ECO wire
+``bufx4``       ``sg13g2_buf_4``       Drive, or a delay on a hold fix
+``mux2``        ``sg13g2_mux2_1``      A select or a bypass
+``xor2``        ``sg13g2_xor2_1``      A compare or a parity bit
+``sdff``        ``sg13g2_sdfrbpq_1``   A register, the design's own scan flop
+``icg``         ``sg13g2_slgcp_1``     A clock gate, the design's own
+==============  =====================  ==========================================
+
+The cells of group ``NN`` are named ``spare_gNN_<kind>_0``, and their tie
+cells ``spare_gNN_tielo_<k>`` and ``spare_gNN_tiehi_0``. Every input is tied
+through a tie cell of its own group, at most 7 inputs to a tie cell against
+the library's fanout limit of 8, and every output is left open. The
+register's reset is tied high and its data, scan data and scan enable low,
+and its clock is on the core clock's tree, so it is ready to take a data net
+and joins no scan chain. The clock gate's clock is tied low with its
+enables. Every spare except the register, and every tie cell and tie net,
+is marked do-not-touch so that repair and resizing leave them alone. The
+register is left free because a do-not-touch register stops the clock tree
+builder. With its output open and its inputs constant, no repair finds a
+path through it.
+
+The groups are placed at detailed placement. Their sites cover the placed
+cells greedily, each site at the centre of a 10 um bucket that holds cells,
+so that every group lands in the standard-cell area and outside the macros'
+halos. In the partition the groups stand around the macro stack, and at the
+top in the band under the partitions and beside the spine's macros. Sites are
+chosen so that every cell is within 175 um of one, which leaves room for
+legalization and for the buffers that the clock tree and repair add later.
+
+The rule that the routed layout must meet is that every standard cell lies
+within 200 um of the centre of a group. A fix that takes a spare at that
+distance adds two wires of at most about 280 um (the diagonal, routed
+Manhattan), out to the group and back, about 50 fF each at the wire
+capacitance of 0.17 fF/um. At the slow corner such a wire adds about 0.35 ns
+to a ``nand2_1`` that drives it and 0.06 ns to the group's ``buf_4``
+(Liberty tables of the slow corner). A fix through a group at the full
+distance therefore fits on most paths, and a fix on the few paths with less
+than about 0.8 ns of slack takes the nearest group or the buffer. ``make spare-check`` holds the rule, the group content and the ties
+on both routed layouts, and ``spare-check-bad`` sees it fail on the
+partition's layout with ten groups removed.
+
+Metal fill
+----------
+
+Both levels are filled with metal in the routed database, ahead of the final
+extraction and the GDS, so that the delivered block meets the kit's density
+rules on its own. The abstract obstructs every layer up to TopMetal1 over
+the partition, and every layer over the top, so no fill of the chip enters
+either block. Metal1, Activ and GatPoly meet their densities without fill
+and are not filled.
+
+==============  ===========================  ==========  ==========  ==========
+Layers          Squares, in passes (um)      Apart (um)  From metal  From edge
+==============  ===========================  ==========  ==========  ==========
+Metal2-Metal5   3.0, 1.6, 1.0                0.6         0.6         2.0
+TopMetal1       8.0, 5.0                     3.4         3.2         2.0
+TopMetal2       8.0, 5.0 (top); lanes        3.4         3.2         2.0
+                (partition)
+==============  ===========================  ==========  ==========  ==========
+
+The kit allows filler of 1 to 5 um on Metal2 to Metal5, 0.42 um apart and
+from the metal, and of 5 to 10 um on the top metals, 3 um apart and from the
+metal. The keep-out of 0.6 um on the lower metals is set by timing (see
+below); a wider one leaves Metal2 short of its 35% around the pin-dense
+logic. Each pass fills what the pass before left, so the squares fall in
+size toward the wires.
+
+The top's TopMetal2 straps run over the partitions, 2.2 um wide at a pitch
+of 37.8 um (VDD and VSS alternate), with centres at 24.94 um + k x 37.8 um
+of the top's die. A partition copy stands at y = 374.22 um, so in the
+partition they fall at 28.72 um + k x 37.8 um. The partition fills
+TopMetal2 only in the lanes between bands of 4.3 um each side of those
+centres (3.2 um from a strap's edge), with rows of 8 um squares and a row of
+5 um where 8 does not fit. The partition's abstract leaves TopMetal2 open,
+as in release 1.0, because an obstruction there stops the top's grid from
+reaching the TopMetal1 supply pins. The top keeps its own fill 3.2 um clear
+of every partition copy on every layer, and the partition's fill stands 2 um
+inside its edge.
+
+The sign-off command's extraction does not count fill shapes, whose
+parasitics it gives unchanged with and without 365,162 of them in the
+partition. The router's extraction counts them as floating metal. It adds
+8.6% to the partition's total net capacitance (144.7 to 157.1 pF), and 4 to
+9% to its largest nets. ``make fill-timing`` times both levels and the flat
+design on that extraction, with the fill and without it, in every mode at
+every corner, and fails on a miss or on SRAM paths under 0.4 ns. The fill
+costs the most setup at the slow corner: 0.09 ns in the partition and 0.15
+to 0.16 ns at the top and flat, where the worst path is the sample broadcast
+into a partition's ingress registers. Hold gains 0.02 to 0.09 ns everywhere,
+including at the SRAM inputs that bind it at the fast corner. A keep-out of
+1.0 um on the lower metals cost the partition 0.08 ns rather than 0.12 ns in
+a trial on an earlier placement, but left Metal2 at 35.8% against its
+minimum of 35%, so the keep-out stays at 0.6 um, for clock nets too.
