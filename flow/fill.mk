@@ -122,3 +122,10 @@ spare-map: $(BUILD)/corr/final.def $(BUILD)/top/final.def
 	  --width 700 --out runs/potoo_corr_spares.svg
 	$(PYTHON) scripts/spare_map --def $(BUILD)/top/final.def $(SRAM_LEFS) --lef $(VIEWS)/potoo_corr.lef \
 	  --radius $(call spare_radius,top) --width 1400 --out runs/potoo_rng_spares.svg
+
+# the hand-off abstracts against release 1.0's: size, pins and their data, obstructions
+.PHONY: compare-1-0
+compare-1-0: $(RELEASE_1_0)/top/final.def
+	@for design in potoo_corr potoo_rng; do echo "$$design, release 1.0 against this build:"; \
+	  $(PYTHON) scripts/lef_compare $(RELEASE_1_0)/handoff/$$design/$$design.lef $(HANDOFF)/$$design/$$design.lef || exit 1; \
+	done
