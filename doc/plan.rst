@@ -525,8 +525,8 @@ centres (3.2 um from a strap's edge), with rows of 8 um squares and a row of
 5 um where 8 does not fit. The partition's abstract leaves TopMetal2 open,
 as in release 1.0, because an obstruction there stops the top's grid from
 reaching the TopMetal1 supply pins. The top keeps its own fill 3.2 um clear
-of every partition copy on every layer, and the partition's fill stands 2 um
-inside its edge.
+of every partition copy on every layer and fills only its core, 10 um inside
+the die, and the partition's fill stands 2 um inside its edge.
 
 The sign-off command's extraction does not count fill shapes, whose
 parasitics it gives unchanged with and without 365,162 of them in the
