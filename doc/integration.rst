@@ -9,8 +9,10 @@ telemetry bus, scan and MBIST. The ports and registers are specified in the
 interface specification, and the timing budgets in the timing budgets
 document.
 
-Figures marked "release 1.0" were measured on the layouts and in the runs of
-release 1.0 (runs record "Release 1.0").
+Figures marked "release 1.1" were measured on the layouts and in the runs of
+release 1.1 (runs record "Release 1.1"), those marked "release 1.0" on release
+1.0's (runs record "Release 1.0"). Release 1.1 adds spare cells and metal
+fill to release 1.0 and keeps its ports, pins and outline.
 
 Views
 -----
@@ -42,8 +44,9 @@ File                                  Contents
 
 The corners are those of sign-off, slow (1.08 V, 125 C) with maximum RC,
 typical (1.2 V, 25 C) with nominal RC and fast (1.32 V, -40 C) with minimum
-RC. Parasitics come from the kit's extraction rules, which are nominal, with
-the capacitance scaled by 1.12 at slow and 0.88 at fast.
+RC. Parasitics come from the router's extraction with the kit's rules, which
+are nominal, with the capacitance scaled by 1.12 at slow and 0.88 at fast.
+That extraction counts the metal fill, so the views carry its coupling.
 
 Each Liberty view is written in a session with its corner alone loaded, since
 with several loaded the fast view takes the slow clock-to-output and hides
@@ -80,17 +83,18 @@ The four partitions stand in a row along the north side of the core, at x
 orientation N. The top's three SRAMs stand at the centre of the south edge,
 11.34 um above it, with the top's logic between them and the partitions.
 
-The block places 98,901 cells without fill, decap and antenna cells or
-macros (release 1.0, ``make cell-plan``), against the estimate of about
-78,000. The plan, section "Size", gives the corrected planned size:
+The block places 101,382 cells without fill, decap and antenna cells or
+macros, the spare groups included (release 1.1, ``make cell-plan``), against
+the estimate of about 78,000. The plan, section "Size", gives the corrected
+planned size:
 
-==============  ======  ======  ======================  =========  ========
-Level           Copies  Placed  Buffers, delays, ties   Estimate   Ratio
-==============  ======  ======  ======================  =========  ========
-``potoo_corr``  4       20,963  6,695                   16,000     1.31
-``potoo_rng``   1       15,049  7,778                   14,000     1.07
-Total                   98,901  34,558                  78,000     1.27
-==============  ======  ======  ======================  =========  ========
+==============  ======  =======  ======================  =========  ========
+Level           Copies  Placed   Buffers, delays, ties   Estimate   Ratio
+==============  ======  =======  ======================  =========  ========
+``potoo_corr``  4       21,376   6,907                   16,000     1.34
+``potoo_rng``   1       15,878   8,251                   14,000     1.13
+Total                   101,382  35,879                  78,000     1.30
+==============  ======  =======  ======================  =========  ========
 
 Pins
 ----
@@ -102,7 +106,7 @@ in the generated document "Pins of potoo_rng" (and "Pins of potoo_corr" for
 the partition), which ``make pin-tables`` writes from the final DEF.
 
 =====  ======  ====  ===========================  ===============================
-Side   Layer   Pins  Span (um, release 1.0)       Ports
+Side   Layer   Pins  Span (um, release 1.1)       Ports
 =====  ======  ====  ===========================  ===============================
 south  Metal2  240   x = 914.40 to 4,491.36       clocks, resets, samples, range,
                                                   register port, scan
@@ -156,27 +160,29 @@ as driven by ``sg13g2_buf_4``.
 Insertion delay and skew are measured by ``make clock-tree`` on the netlists
 and parasitics of both levels together, at the clock pin of every register
 (the SRAMs, whose clocks lead their registers on purpose, left out), on the
-rising edge, in ``func``, without the SDC's on-chip derates (release 1.0).
-Sign-off's own figures count one level at a time.
+rising edge, in ``func``, without the SDC's on-chip derates (release 1.1).
+The counts include the spare registers, 44 at the top and 25 in each
+partition. Sign-off's own figures count one level at a time.
 
 ==========  ==================  =======  ======  ======  =======  =======
 Clock       Registers           Corner   Min ns  Max ns  Mean ns  Skew ns
 ==========  ==================  =======  ======  ======  =======  =======
-``clk``     top, 1,898          slow     1.980   2.202   2.111    0.221
-``clk``     partitions, 12,568  slow     1.943   2.128   2.051    0.185
-``clk``     all, 14,466         slow     1.943   2.202   2.059    0.259
-``clk``     all, 14,466         typical  1.262   1.425   1.337    0.163
-``clk``     all, 14,466         fast     0.868   0.990   0.925    0.122
-``hk_clk``  top, 84             slow     0.761   0.805   0.778    0.043
-``hk_clk``  top, 84             typical  0.465   0.498   0.477    0.034
-``hk_clk``  top, 84             fast     0.294   0.323   0.304    0.030
+``clk``     top, 1,942          slow     1.978   2.236   2.134    0.258
+``clk``     partitions, 12,668  slow     1.947   2.126   2.057    0.179
+``clk``     all, 14,610         slow     1.947   2.236   2.067    0.289
+``clk``     all, 14,610         typical  1.270   1.476   1.358    0.206
+``clk``     all, 14,610         fast     0.880   1.045   0.954    0.165
+``hk_clk``  top, 84             slow     0.444   0.480   0.460    0.036
+``hk_clk``  top, 84             typical  0.285   0.305   0.295    0.020
+``hk_clk``  top, 84             fast     0.195   0.207   0.201    0.013
 ==========  ==================  =======  ======  ======  =======  =======
 
-The partitions' registers are clocked within 0.06 ns of the top's on average
+The partitions' registers are clocked within 0.08 ns of the top's on average
 at the slow corner, since the top's tree is balanced against partition views
 written at each corner's parasitics. Flat timing of both levels closes with
-setup +1.124 ns and hold +0.081 ns between registers (release 1.0, ``make
-flat-timing``).
+setup +0.594 ns and hold +0.060 ns between registers (release 1.1, ``make
+flat-timing``), and with the fill seen, +0.421 ns and +0.067 ns (section
+"Metal fill").
 
 Resets
 ------
@@ -246,7 +252,7 @@ edge) exactly 6 ``clk`` cycles later. The modulator's framing allows 7. The
 two buses stand at the same heights, so a frame crosses the block on a
 straight line. The stations are cleared by the core reset, and a partition's
 station may clear one edge after the top's. The bench measures 6 cycles
-(release 1.0, ``FIGURE tlm_cycles``).
+(release 1.1, ``FIGURE tlm_cycles``).
 
 Static IR drop
 --------------
@@ -254,19 +260,19 @@ Static IR drop
 The specification allows 3% of the supply per rail. The plan, section
 "Power", shares it as 1.5% to each level of the block. Sign-off's static
 analysis takes each supply as ideal at the block's own supply pins, so the
-block's drop is counted from those pins (release 1.0, ``make ir-sum``).
+block's drop is counted from those pins (release 1.1, ``make ir-sum``).
 
 =====  ===============  ===============  ===============  ==========================
 Rail   Partition        Top              Block            Left to the chip's grid
 =====  ===============  ===============  ===============  ==========================
-VDD    0.10%            0.07%            0.17%            2.83% (34.0 mV)
-VSS    0.07%            0.06%            0.12%            2.88% (34.6 mV)
+VDD    0.12%            0.12%            0.24%            2.76% (33.1 mV)
+VSS    0.06%            0.10%            0.16%            2.84% (34.1 mV)
 =====  ===============  ===============  ===============  ==========================
 
-The chip's grid may therefore drop up to 2.83% (34 mV at 1.2 V) on each
+The chip's grid may therefore drop up to 2.76% (33 mV at 1.2 V) on each
 rail between its supply and the block's TopMetal2 straps. The block draws
-81.8 mW in the bench's workload at the typical corner (release 1.0), about
-68 mA.
+84.3 mW in the bench's workload at the typical corner (release 1.1), about
+70 mA.
 
 Scan
 ----
@@ -275,8 +281,9 @@ The block has 48 scan chains, none longer than 400 flops. Chains 0 to 7 are
 the top's, chain 7 on ``hk_clk`` and the rest on ``clk``. Chains
 ``8 + 10p`` to ``17 + 10p`` are those of partition ``u_corr<p>``. Chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The routed netlists hold
-14,550 scan flops, and the longest chain holds 315 (release 1.0,
-``make check-scan``). The chain map, with each chain's level, copy, clock,
+14,550 scan flops, and the longest chain holds 315 (release 1.1,
+``make check-scan``). The 144 spare registers are on no chain, with their
+scan enable tied low. The chain map, with each chain's level, copy, clock,
 length and first and last flop, is generated by ``make scan-map`` from the
 routed netlists and kept beside these documents as a table.
 
@@ -294,7 +301,7 @@ A test holds ``scan_mode`` at 1, shifts with ``scan_en`` at 1 on both clocks
 at 25 MHz (40 ns), then drops ``scan_en`` for the capture cycles and raises
 it again to shift out. The chains of both clocks shift together, and a full
 load takes 315 shift cycles. The shift simulation of the routed netlists
-passes every chain (release 1.0, ``make scan-shift`` after ``make scan-map``).
+passes every chain (release 1.1, ``make scan-shift``).
 
 In the ``shift`` mode only ``scan_mode`` is held at 1, and ``scan_en`` is
 timed as a port with its shift budget of 16 ns at the top (18 ns at the
@@ -328,7 +335,7 @@ Bit     Macro
 ======  =========================================
 
 A run takes 10,256 ``clk`` cycles, within the 25,000 allowed, and each of
-the bench's three injected faults sets exactly its own bit (release 1.0,
+the bench's three injected faults sets exactly its own bit (release 1.1,
 bench runs ``mbist`` and ``mbist_fault``). The MBIST map gives the engines'
 ports, sweeps and cycle counts.
 
@@ -336,53 +343,118 @@ Antennas at the pins
 --------------------
 
 The abstract carries the antenna data of every pin. Each of the 177 inputs
-gives its gate area (0.18 um2 for most, up to 1.93 um2 on ``scan_en`` and
-``scan_mode``), and each of the 207 outputs its driver's diffusion area.
-8 inputs also have a diode inside the block. The other 169 have none, so the
-chip's wire to each of them must meet the kit's ratio on its own or get a
-diode (release 1.0 abstract).
+gives its gate area (0.18 um2 for most, up to 1.93 um2 on ``clk``,
+``hk_clk`` and ``scan_en``), and each of the 207 outputs its driver's
+diffusion area. 10 inputs also have a diode inside the block. The other 167
+have none, so the chip's wire to each of them must meet the kit's ratio on
+its own or get a diode (release 1.1 abstract). These figures differ from
+release 1.0's, since the block's own wiring to the pins changed.
 
-Inside the block no net breaks an antenna rule at either level (release 1.0,
+Inside the block no net breaks an antenna rule at either level (release 1.1,
 check ``antenna``), and the stricter check, which counts a diode only where
-a lower metal joins it, finds no marker in either level's GDS (release 1.0,
+a lower metal joins it, finds no marker in either level's GDS (release 1.1,
 ``make antenna-strict``).
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a fix in metal only. Each group
+holds one ``sg13g2_nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+``inv_1``, ``inv_4``, ``buf_4``, ``mux2_1``, ``xor2_1``, ``sdfrbpq_1`` and
+``slgcp_1``, named ``spare_gNN_<kind>_0``. The plan, section "Spare cells",
+gives the content and the rule. Inputs are tied through the group's own
+``spare_gNN_tielo_<k>`` and ``spare_gNN_tiehi_0`` cells, and outputs are
+open. The register's clock is already on the core clock's tree, with its
+data, scan data and scan enable tied low and its reset tied high, so it is
+on no scan chain. The clock gate's clock is tied low. A fix cuts a spare's
+input from its tie net, joins the spare's pins to the nets it needs and
+leaves the other cells of the group as they are.
+
+==============  ======  ======  ==========  =========  ============  ================
+Level           Groups  Spares  Tie cells   Area um2   Share of      Farthest cell
+                                                       other cells   from a group
+==============  ======  ======  ==========  =========  ============  ================
+``potoo_corr``  25      275     125         5,670      1.31%         187.0 um
+``potoo_rng``   44      484     220         9,979      3.19%         197.0 um
+==============  ======  ======  ==========  =========  ============  ================
+
+Every standard cell of the routed layout lies within 200 um of a group's
+centre (release 1.1, ``make spare-check``). The top needs more groups than
+its share of cells would suggest, because its cells lie thinly along a
+5.9 mm band, at the ports and in the channels between the partitions. The
+spare maps, ``runs/potoo_corr_spares.svg`` and ``runs/potoo_rng_spares.svg``
+(``make spare-map``), draw each group's centre with its 200 um circle over
+the cells' density.
+
+Metal fill
+----------
+
+Both levels are filled on Metal2 to TopMetal2 in the routed database, on
+the kit's filler datatype (22), before the final extraction (plan, section
+"Metal fill"). The abstract obstructs every layer, so the chip's own fill
+must not enter the block. TopMetal2 over each partition holds the top's
+supply straps and, between them, the partition's fill in lanes that keep
+3.2 um from the straps. At the top, the top's fill keeps 3.2 um from every partition and stays
+inside the core, 10 um from the die's edge, and the partition's fill stands
+2 um inside its own edge.
+
+Densities from the kit's density deck (release 1.1, ``make density``):
+
+=========  ==============  ==============  ===========
+Layer      ``potoo_corr``  ``potoo_rng``   Limits
+=========  ==============  ==============  ===========
+Metal1     39.01           38.69           35 to 60%
+Metal2     39.44           41.97           35 to 60%
+Metal3     41.38           42.78           35 to 60%
+Metal4     47.99           48.61           35 to 60%
+Metal5     51.39           50.73           35 to 60%
+TopMetal1  41.90           41.04           25 to 70%
+TopMetal2  38.69           42.91           25 to 70%
+=========  ==============  ==============  ===========
+
+The sign-off command's extraction does not see fill, so its timing is that
+of the block without it. The router's extraction counts the fill as
+floating metal, and ``make fill-timing`` times both levels and the flat
+design on it with the fill and without it. The change is below (release
+1.1, worst slack in ns, the flat design between registers):
+
+==============  ===========  ================  ================  ================  ==============
+Scope           Modes        Setup slow        Setup typical     Setup fast        Hold fast
+==============  ===========  ================  ================  ================  ==============
+``potoo_corr``  func, mbist  1.033 to 0.940    1.819 to 1.763    2.257 to 2.224    0.045 to 0.067
+``potoo_corr``  shift        18.178 to 18.122  18.827 to 18.796  19.195 to 19.178  0.045 to 0.067
+``potoo_rng``   func, mbist  0.552 to 0.404    2.565 to 2.573    2.931 to 2.937    0.201 to 0.231
+``potoo_rng``   shift        3.345 to 3.311    5.497 to 5.479    6.681 to 6.670    0.201 to 0.231
+flat            func, mbist  0.583 to 0.421    3.943 to 3.853    5.553 to 5.519    0.045 to 0.067
+flat            shift        3.345 to 3.311    5.497 to 5.479    6.681 to 6.670    0.045 to 0.067
+==============  ===========  ================  ================  ================  ==============
 
 DRC and LVS
 -----------
 
 ==============  =================================================  ==============
-Level           DRC (release 1.0)                                  LVS (release 1.0)
+Level           DRC with density (release 1.1)                     LVS (release 1.1)
 ==============  =================================================  ==============
 ``potoo_corr``  clean, main rules and the kit's extra rules        clean
-``potoo_rng``   clean, main rules; extra rules clean in a run of   clean
-                their own on the same layouts rebuilt (runs
-                record "DRC extras, top 03")
+``potoo_rng``   clean, main rules; extra rules EXTRAS_TOP          clean
 ==============  =================================================  ==============
 
 Each level checks the SRAMs as the kit's black boxes, and the top checks each
-partition as a black box that its own run has passed.
-
-The block holds no metal fill, and sign-off does not judge density. ``make
-density`` measures it with the kit's density deck (runs record "Density
-01"): the front end and Metal1 meet their limits at both levels (Activ about
-37%, GatPoly about 26%, Metal1 about 39%), while Metal2 to Metal5 stand at 10
-to 17% against a minimum of 35%, and TopMetal1 and TopMetal2 at about 6%
-against 25%. The chip's fill step has to fill those layers over the block,
-from the block's shapes in the merged GDS, since the abstract obstructs
-every layer. ``flow/metal_fill.py`` is one way: ``make fill-corr fill-top``
-fills copies of both levels within the kit's filler rules and brings every
-layer within its limits, and the sign-off command's DRC with density and its
-LVS pass on both copies (runs record "Fill 01"). The coupling that the fill
-adds was not timed.
+partition as a black box that its own run has passed. The fill is on the
+filler datatype in the GDS and in the DEF's fill section, and the DRC's
+check that the GDS is the database's holds it too.
 
 Open items
 ----------
 
-* The hand-off GDS has no metal fill: Metal2 to TopMetal2 lie below the
-  kit's minimum densities (runs record "Density 01"), and the chip's fill
-  has to bring them up. A trial fill of the block's own passes DRC, density
-  and LVS at both levels (runs record "Fill 01"), but its coupling is
-  untimed.
+* The sign-off command's extraction does not count fill, so its timing is
+  that of the block without fill. The router's extraction, which counts it,
+  closes the block with the fill in (section "Metal fill"). The hand-off
+  SPEF and Liberty views of both levels come from the router's extraction,
+  so the chip's timing of the block sees the fill.
+* The hand-off abstracts differ from release 1.0's only in the pins'
+  antenna figures (``make compare-1-0``), so the chip's antenna check must
+  read the 1.1 abstract.
 * The top's timing model leaves out the bounds between ``clk`` and
   ``hk_clk``, so it is tighter than the SDC there. The chip times
   crossings into the block with the SDC.
