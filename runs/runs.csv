@@ -35,3 +35,8 @@ rebuild_01_top,2026-12-23,84a38df,potoo_rng,whole sign-off on a replaced machine
 drc_extras_top_03,2026-12-23,84a38df,potoo_rng,DRC with the extra rules (PASS),,,,,0,,
 fill_01_corr,2026-12-24,d4ba067,potoo_corr,metal fill trial: DRC with density and LVS (PASS),,,,,0,,
 fill_01_top,2026-12-24,d4ba067,potoo_rng,metal fill trial: DRC with density and LVS (PASS),,,,,0,,
+spares_fill_01_corr,2026-12-24,935c6ef,potoo_corr,whole sign-off with spares and fill (PASS),1.10,0.00,0.060,,0,373275,21376
+spares_fill_01_top,2026-12-24,935c6ef,potoo_rng,whole sign-off with spares and fill (PASS),0.56,0.00,0.218,,0,269237,15878
+release_1_1_corr,2026-12-24,0771400,potoo_corr,release sign-off with density and frozen (PASS),1.10,0.00,0.060,,0,373275,21376
+release_1_1_top,2026-12-24,0771400,potoo_rng,release sign-off with density and frozen (PASS),0.56,0.00,0.218,,0,269237,15878
+drc_extras_top_04,2026-12-24,935c6ef,potoo_rng,DRC with the extra rules and density (PASS),,,,,0,,
