@@ -53,9 +53,9 @@ with several loaded the fast view takes the slow clock-to-output and hides
 hold misses. ``make check-views`` (the partition's views) and ``make
 handoff`` (the top's) hold the three against each other: each has its
 corner's operating point, and every clock-to-output and clock-tree delay of
-the fast view lies below the typical and of the typical below the slow. On
-the rebuilt layouts (runs record "Rebuild 01") the top's mean clock-to-output
-is 1.266 ns fast, 1.946 ns typical and 3.144 ns slow.
+the fast view lies below the typical and of the typical below the slow. The
+top's mean clock-to-output is 1.274 ns fast, 1.940 ns typical and 3.116 ns
+slow (release 1.1).
 
 Each SDC is the mode's file as sign-off reads it, written out again by the
 timer on the final database. Port delays count from a reference pin, the
@@ -436,7 +436,8 @@ DRC and LVS
 Level           DRC with density (release 1.1)                     LVS (release 1.1)
 ==============  =================================================  ==============
 ``potoo_corr``  clean, main rules and the kit's extra rules        clean
-``potoo_rng``   clean, main rules; extra rules EXTRAS_TOP          clean
+``potoo_rng``   clean, main rules; extra rules clean in a run of   clean
+                their own on the same GDS
 ==============  =================================================  ==============
 
 Each level checks the SRAMs as the kit's black boxes, and the top checks each

@@ -15,53 +15,82 @@ for all 15 SRAMs.
 
 The routed partition is pictured in [runs/potoo_corr_routed.png](runs/potoo_corr_routed.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `d1b8e65`. Its layouts and figures come from one
-run on a fresh clone of commit `ee71526` with an empty `build/`: `make
-signoff` (both levels to GDS, the whole sign-off of both and the project's
-checks across the levels, 86 minutes), then `signoff run --release` at both
-levels and `make handoff`. The run is recorded in
-[runs/release_1_0.rst](runs/release_1_0.rst). Both levels say `SIGNOFF PASS` in their release runs (partition 30 checks, top 31 checks), with no pending item. The layouts were built on `ee71526`; `d1b8e65` adds only the regenerated chain map and the recorded figures, and the release runs were made on it.
+Release 1.1 is commit `0771400`. It adds spare cells and metal fill to both
+levels and changes neither the function, the ports, the pin shapes nor the
+outline, so it replaces release 1.0 in the chip with nothing else changed.
+Its layouts and figures come from one run on a fresh clone with an empty
+`build/`: `make signoff`, then `signoff run --release` at both levels and
+`make handoff` (runs record [runs/release_1_1.rst](runs/release_1_1.rst)).
+The layouts were built on `9d2cd76`, and `0771400` adds only a check,
+documents and tools notes; the release runs were made on it.
+Both levels say `SIGNOFF PASS` in their whole and release runs (partition
+30 and 31 checks, top 31 and 32), with the kit's density rules and the
+frozen check against release 1.0 in.
+
+What changed since release 1.0:
+
+- Spare cells: groups of eleven cells (NAND2, NOR2, AOI21, OAI21, two
+  inverters, a buffer, MUX2, XOR2, the scan flop with reset and the clock
+  gate), inputs tied, outputs open, off the scan chains, every standard cell
+  within 200 um of a group (`make spare-check`). The plan, section "Spare
+  cells", gives the content and the rule.
+- Metal fill on Metal2 to TopMetal2 in the routed database of both levels,
+  before the final extraction, and density checked at sign-off. The plan,
+  section "Metal fill", gives the rules and the timing it costs.
+- The first register transfer after a housekeeping reset is bounded in the
+  interface specification and tested.
+- The top places its ports from release 1.0's positions, and a design repair
+  follows the timing repair at the top's global route.
+- `make release-1-0` rebuilds release 1.0 from its commit, and each level's
+  frozen check starts from that build.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns) | partition setup +1.309 ns, hold +0.075 ns (fast); top setup +1.137 ns, hold +0.183 ns (fast) | release 1.0, whole sign-off |
-| Setup and hold in func, shift, mbist | closed at both levels and flat | all 9 mode and corner pairs closed at both levels; flat setup +1.124 ns (func, mbist) and +2.178 ns (shift), hold +0.081 ns | release 1.0, `make flat-timing` |
-| Functional SRAM setup slack with MBIST | at least 0.4 ns | 1.309 ns (partition), 1.137 ns (top) | release 1.0, `make sram-slack` |
+| Core clock, slow corner | 115 MHz (8.695 ns) | partition setup +1.101 ns, hold +0.060 ns (fast); top setup +0.564 ns, hold +0.218 ns (fast) | release 1.1, whole sign-off |
+| Setup and hold in func, shift, mbist | closed at both levels and flat | all 9 mode and corner pairs closed at both levels; flat setup +0.594 ns (func, mbist) and +3.396 ns (shift), hold +0.060 ns | release 1.1, `make flat-timing` |
+| The same with the fill seen | closed | worst setup +0.404 ns (top), +0.421 ns (flat), hold +0.067 ns, by the router's extraction; the sign-off extraction does not see fill | release 1.1, `make fill-timing` |
+| Functional SRAM setup slack with MBIST | at least 0.4 ns | 1.382 ns (partition), 1.403 ns (top); with the fill seen 1.332 and 1.451 ns | release 1.1, `make sram-slack`, `make fill-timing` |
+| Metal density | kit limits | every layer within them at both levels; Metal2, nearest its minimum of 35%, at 39.4% (partition) and 42.0% (top) | release 1.1, `make density` and the sign-off DRC |
+| Spare cells | about 1 to 2% of cells, within reach | partition 25 groups, 275 spares (1.31%), farthest cell 187.0 um; top 44 groups, 484 spares (3.19%), 197.0 um | release 1.1, `make spare-check` |
+| Drop-in for release 1.0 | same ports, pins, pin order, outline | frozen check passes at both levels; the abstracts differ only in pin antenna figures | release 1.1, `make compare-1-0` |
 | Pass length | at most 1,088 cycles | 1,055 | bench `workload` (`FIGURE pass_cycles`) |
-| MBIST, 15 macros, March C- | within 25,000 cycles | 10,256, pass/fail per macro on `MBIST_FAIL`, injected faults found | bench `mbist`, `mbist_fault` |
+| MBIST, 15 macros, March C- | within 25,000 cycles | 10,256 | bench `mbist`, `mbist_fault` |
 | Telemetry crossing | at most 7 cycles | 6 | bench (`FIGURE tlm_cycles`) |
-| Sample broadcast | at most 4 register stages | 4 | release 1.0, `make check-broadcast` |
-| Scan chains | at most 48, none over 400 flops | 48 chains, longest 315, 14,550 scan flops, shift through every chain | release 1.0, `make check-scan scan-shift` |
-| Static IR drop | 3% per rail (1.5% a level) | partition 0.10%, top 0.07%, sum 0.17% (VDD) and 0.12% (VSS) | release 1.0, `make ir-sum` |
-| Partition outline | at most 1,624,000 um2 (52%, 1.3:1) | 1,569,282 um2, 54.0%, 1.30 | release 1.0, goals and `make partition-shape` |
-| Top outline | at most 9,046,000 um2 | 8,782,937 um2 | release 1.0, goals |
-| DRC and LVS | clean | partition clean with the extra rules; top clean without them (as at a release) and, in a run of their own, with them; LVS passes at both | release 1.0; top extra rules: drc extras top 03 on rebuild 01 |
-| Antennas across the partition edge | kit rule | no marker at either level with a diode counted only where joined below | release 1.0, `make antenna-strict` |
-| Cells | about 78,000 (partition 16,000, top 14,000) | 98,901 placed (4 x 20,963 and 15,049); the plan gives the corrected planned size of about 99,000 and why | release 1.0, `make cell-plan` |
-| Bench mutants | 26 of 30 and 14 of 20 | top 27 and 18, partition 27 and 19 (each by its own bench) | release 1.0 |
-| Coverage | 90% of lines and branches | top 99.0% and 98.2%, partition 100% and 100% | release 1.0 |
+| Sample broadcast | at most 4 register stages | 4 | release 1.1, `make check-broadcast` |
+| Scan chains | at most 48, none over 400 flops | 48 chains, longest 315, 14,550 scan flops, shift through every chain, 144 spare registers off the chains | release 1.1, `make check-scan scan-shift` |
+| Static IR drop | 3% per rail (1.5% a level) | partition 0.12%, top 0.12%, sum 0.24% (VDD) and 0.16% (VSS) | release 1.1, `make ir-sum` |
+| Partition outline | at most 1,624,000 um2 (52%, 1.3:1) | 1,569,282 um2, 54.4%, 1.30 | release 1.1, goals and `make partition-shape` |
+| Top outline | at most 9,046,000 um2 | 8,782,937 um2 | release 1.1, goals |
+| DRC and LVS | clean | clean at both levels with density; the top's extra rules clean in a run of their own on the same GDS | release 1.1; drc extras top 04 |
+| Antennas across the partition edge | kit rule | no marker at either level with a diode counted only where joined below | release 1.1, `make antenna-strict` |
+| Cells | about 78,000 | 101,382 placed with the spares (4 x 21,376 and 15,878); the plan gives the corrected size | release 1.1, `make cell-plan` |
+| Bench mutants | 26 of 30 and 14 of 20 | top 27 and 18, partition 27 and 19 | release 1.1 |
+| Coverage | 90% of lines and branches | top 99.0% and 98.2%, partition 100% and 100% | release 1.1 |
 
-A rebuild of both levels from the committed files on a replaced machine,
-with an empty `build/`, gave every release figure again to the last digit
-and `SIGNOFF PASS` at both levels
-([runs/rebuild_01.rst](runs/rebuild_01.rst)).
+## Release 1.0
+
+Release 1.0 is commit `d1b8e65`, recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst) with excerpts in
+[runs/release_1_0_corr.txt](runs/release_1_0_corr.txt),
+[runs/release_1_0_top.txt](runs/release_1_0_top.txt) and
+[runs/flat_timing_release_1_0.txt](runs/flat_timing_release_1_0.txt). It has
+no spare cells and no metal fill. `make release-1-0` rebuilds its routed
+layouts and hand-off views from a worktree of that commit into
+`build/release_1_0/` (about 2.5 minutes on 4 threads). Its DEF and netlists
+equal those of the release, and the frozen checks of release 1.1 start from
+them.
 
 ## Status
 
-The design is signed off: release 1.0's whole runs and release runs pass at
-both levels, and every project check across the levels passes, each with its
-bad case failing. The figures in this file are from release 1.0 (commit
-`d1b8e65`), [runs/release_1_0.rst](runs/release_1_0.rst), with excerpts in
-[runs/release_1_0_corr.txt](runs/release_1_0_corr.txt),
-[runs/release_1_0_top.txt](runs/release_1_0_top.txt) and
-[runs/flat_timing_release_1_0.txt](runs/flat_timing_release_1_0.txt). The
-hand-off views are built by `make handoff`, and the integration notes quote
-the same run. Commits after the release add probes, the views check, the
-density report, a fill trial on copies of the GDS and a shared SRAM bench
-model; none of them changes an input of the layouts, and rebuild 01,
-density 01 and fill 01 ran on the release's layouts.
+The design is signed off as release 1.1: its whole runs and release runs
+pass at both levels, and every project check across the levels passes, each
+with its bad case failing. The figures in this file are from release 1.1,
+with excerpts in [runs/release_1_1_corr.txt](runs/release_1_1_corr.txt),
+[runs/release_1_1_top.txt](runs/release_1_1_top.txt) and
+[runs/flat_timing_release_1_1.txt](runs/flat_timing_release_1_1.txt). The
+integration notes quote the same run.
 
 The RTL was frozen at commit `c824aad`. It changed after that only for the
 review of the specification (cases N1 to N5 in the design review, and the
@@ -69,26 +98,34 @@ segment store's index), each commit naming its case.
 
 Open:
 
-- The signed-off block holds no metal fill. `make density` finds Metal2 to
-  Metal5 at 10 to 17% and TopMetal1 and TopMetal2 at about 6% at both
-  levels, below the kit's minimums of 35% and 25%; the front end and Metal1
-  meet theirs ([runs/density_01.rst](runs/density_01.rst)). A trial fill of
-  copies of both levels (`make fill-corr fill-top`) brings every layer
-  within its limits, and DRC with density and LVS pass on both copies
-  ([runs/fill_01.rst](runs/fill_01.rst)); the coupling that the fill adds
-  has not been timed, so the hand-off GDS stays unfilled.
+- The sign-off command's extraction does not count metal fill: its
+  parasitics are the same with and without the 365,162 fill shapes of the
+  partition (`make fill-extraction`). Its timing is therefore that of the
+  block without fill. The project's own timing on the router's extraction,
+  which counts the fill, stands in (`make fill-timing`), and closes with
+  the figures above. This is a limit of the sign-off command's extraction,
+  so its timing of the filled block is not a sign-off of the fill.
+- The top's worst setup at the slow corner fell from +1.137 ns in release
+  1.0 to +0.564 ns. The path is the sample broadcast to `u_corr0`, the
+  farthest partition, whose last stages drive about 0.2 pF each through
+  `inv_2` cells placed by the timing repair. It is closed, but a fix near
+  it has less room than in release 1.0.
+- The top's spare cells come to 3.19% of its other cells, above the aim of 1
+  to 2%, because its cells lie thinly along a 5.9 mm band, at the ports and
+  in the channels between the partitions, and every one must be within
+  200 um of a group.
 - Surviving mutants: partition 12, 26, 29 and 100, top 18, 26, 28, 109 and
   110. The clock-gate mutants, bit 30 of the saturation test, the bank
   capture register in reset (110) and the twiddle index counting between
   sets (100) each fail a probe of `make check-probes`, which the sign-off
   bench may not hold. The late `first` load (109) cannot show, since a
   probe finds the pass flags never move during a pass at the top. The late
-  register-port acknowledge (18) cannot show in an ordinary transfer, where
-  the acknowledge probe finds at least 13.9 ns from each fall to the next
-  `hk_clk` edge against the 8.695 ns that the mutant takes. After a
-  housekeeping reset it counts 2 falls closer than that; there, by
-  reasoning and not by a run, the mutant would take the next request one
-  `hk_clk` cycle later, which the specification does not bound.
+  register-port acknowledge (18) cannot show: in ordinary transfers the
+  acknowledge falls at least 13.9 ns before the next `hk_clk` edge, and after
+  a housekeeping reset of the minimum length its late fall always comes while
+  the port is still in reset. `first_transfer` asserts the bound that the
+  interface specification now gives for the first transfer after the reset,
+  and passes on the mutant as on the design (tb/README.rst, "Probes").
 - In `shift` the reset input `hk_rst_n` bypasses its synchronizer, and the
   crossings check takes that entry on its reason without verifying it.
 - Known weaknesses: the flow's SDC times `scan_mode` and `scan_en` at the
@@ -96,19 +133,21 @@ Open:
   exists mainly so that a test can reach the loop's wrap in a few blocks;
   the top's timing model leaves out the bounds between `clk` and `hk_clk`;
   the abstract obstructs every layer up to TopMetal2, so the chip joins the
-  supply straps on TopMetal2, untried with a chip router; the probes' and
-  the four-state check's domain lists are written by hand.
+  supply straps on TopMetal2, untried with a chip router; the partition's
+  TopMetal2 lanes follow the top's strap pitch and offset, which
+  `FILL_TM2_BANDS` repeats by hand; the probes' and the four-state check's
+  domain lists are written by hand.
 
 Closed: the specification and its review cases N1 to N5 with their tests,
-the reference model, the RTL of both levels, the benches of both levels with
-their probes (clock gates, energy, multiplier operands, capture registers,
-pass flags and the register port's acknowledge), constraints for the three
-modes with `scan_en` timed in `shift`, partition views at each corner's
-parasitics, each written alone and held against the others, the
-flow of both levels to GDS with decap fill and the top's ports in groups by
-interface, flat timing, the scan and MBIST maps, the hand-off views and the
-integration notes, the kit's extra DRC rules on the top's GDS (clean,
-[runs/drc_extras_top_03.rst](runs/drc_extras_top_03.rst)), and the project's
+the bound on the first register transfer after a housekeeping reset, the
+reference model, the RTL of both levels, the benches of both levels with
+their probes, constraints for the three modes, partition views at each
+corner's parasitics, the flow of both levels to GDS with decap fill, spare
+cells and metal fill, flat timing with and without the fill seen, the scan
+and MBIST maps, the hand-off views and the integration notes, the kit's
+extra DRC rules on the top's GDS of both releases (clean, runs
+[runs/drc_extras_top_03.rst](runs/drc_extras_top_03.rst) and
+[runs/drc_extras_top_04.txt](runs/drc_extras_top_04.txt)), and the project's
 own checks with their bad cases.
 
 ## Using the repository
@@ -119,14 +158,16 @@ own checks with their bad cases.
 | `make model` | The reference model's self-test and the bench's vector files |
 | `make place-corr`, `make place-top` | Synthesis and layout of a level through detailed placement |
 | `make route-corr`, `make views-corr`, `make route-top` | Each level to GDS, and the partition's abstract, Liberty and SPEF at each corner |
-| `make signoff` | Every level to GDS, the whole sign-off of both, and the project's checks across the levels (flat timing, IR sum, partition shape, antennas, SRAM slack, scan, broadcast, reset, probes, views), each with its bad case |
+| `make signoff` | Every level to GDS, the whole sign-off of both, and the project's checks across the levels (flat timing, IR sum, partition shape, antennas, SRAM slack, scan, broadcast, reset, probes, views, spares, fill timing), each with its bad case, after rebuilding release 1.0 for the frozen check |
 | `make handoff` | The views for chip integration of both levels into `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, standalone SDC of each mode and a manifest |
 | `make pin-tables`, `make clock-tree`, `make cell-plan`, `make scan-map` | The pin tables, the clock trees across both levels, the placed cells against the plan, and the chain map |
 | `make check-probes` | Every run of both benches with the probes bound: clock gates, energy, multiplier operands, capture registers, and at the top the pass flags and the register port's acknowledge margin |
 | `make check-views` | The partition's three timing views against each other: each corner's operating point, and every clock-to-output and clock-tree delay below the next slower corner's |
-| `make density` | Each layer's density in both levels' GDS by the kit's density deck, for the chip's fill |
-| `make fill-corr`, `make fill-top` | A trial metal fill of copies of both levels' GDS, checked by the sign-off command's DRC with density and its LVS |
-| `make drc-extras-top` | The kit's extra DRC rules on the top's GDS, which a release of over 10,000 cells leaves out (70 minutes on 2 threads) |
+| `make density` | Each layer's density in both levels' GDS by the kit's density deck |
+| `make spare-check`, `make spare-map` | Every standard cell within reach of a spare group, each group's content and ties, on both routed layouts; and the maps of the groups |
+| `make fill-timing`, `make fill-extraction` | Both levels and the flat design timed with the fill and without it by the router's extraction; and whether each extraction sees the fill |
+| `make release-1-0`, `make compare-1-0` | Release 1.0's layouts and views rebuilt from its commit; and the hand-off abstracts compared with them |
+| `make drc-extras-top` | The kit's extra DRC rules on the top's GDS, which a release of over 10,000 cells leaves out (80 minutes on 2 threads with the fill) |
 | `make drc-decap-corr`, `make decap-abutment` | The routed partition filled again with decap cells and checked by the kit's DRC through the sign-off command, and every core cell of the library between two decap cells through the kit's deck |
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD and
