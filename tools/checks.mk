@@ -99,6 +99,7 @@ PROBE_SIM = timeout $(PROBE_TIMEOUT) $(SIM_EXE) sim --threads 1 --build-threads 
   --cache $(PROBES)/cache -nospecify -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v -I tb
 
 .PHONY: check-probes check-probes-bad
+PROBE_DESIGN_top ?= design.json
 
 # one simulator run for each line of a bench's run list; $(1) names the bench, $(2) its config
 define probe_runs
@@ -116,7 +117,7 @@ endef
 check-probes:
 	@rm -rf $(PROBES)/runs; mkdir -p $(PROBES)/runs
 	$(call probe_runs,corr,designs/potoo_corr.json)
-	$(call probe_runs,top,design.json)
+	$(call probe_runs,top,$(PROBE_DESIGN_top))
 	@cd $(REPO); $(PYTHON) scripts/probe_check report --corr $(PROBES)/runs/corr_*.log --top $(PROBES)/runs/top_*.log \
 	  > $(PROBES)/report.txt; status=$$?; cat $(PROBES)/report.txt; exit $$status
 

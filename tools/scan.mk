@@ -7,31 +7,38 @@ STA_EXE ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_OUT ?= $(BUILD)/top
+SIGNOFF_top ?= build/signoff_full_top
+TOP_REPORTS ?= $(if $(filter $(abspath $(BUILD)/top),$(abspath $(TOP_OUT))),$(BUILD),$(abspath $(TOP_OUT)))
 
-SCAN := $(BUILD)/scan
+SCAN := $(TOP_REPORTS)/scan
 SCAN_THREADS ?= 2
 
 .PHONY: check-scan check-scan-bad scan-shift scan-shift-bad scan-map sram-slack sram-slack-bad
 
 # netlists and maps, as paths from the repository root
 SCAN_NETLIST_corr ?= build/corr/final.v
-SCAN_NETLIST_top ?= build/top/final.v
+SCAN_NETLIST_top ?= $(patsubst $(REPO)/%,%,$(abspath $(TOP_OUT)))/final.v
 SCAN_FLOW_MAP_corr ?= build/corr/reports/ihp-sg13g2/potoo_corr/base/scan_chains.tsv
 SCAN_FLOW_MAP_top ?= build/top/reports/ihp-sg13g2/potoo_rng/base/scan_chains.tsv
-SCAN_MAP ?= doc/scan_chains.tsv
+# release 1.1's map for its own top; the ECO of release 1.2 passes doc/scan_chains.tsv and the spare
+# register that it joined to a chain
+SCAN_MAP ?= doc/scan_chains_release_1_1.tsv
+SCAN_JOINED ?=
 SCAN_LEFS ?= --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # chain map
 scan-map:
 	cd $(REPO) && $(PYTHON) scripts/scan_map --corr $(SCAN_NETLIST_corr) --top $(SCAN_NETLIST_top) \
-	  --corr-map $(SCAN_FLOW_MAP_corr) --top-map $(SCAN_FLOW_MAP_top) --out $(SCAN_MAP)
+	  --corr-map $(SCAN_FLOW_MAP_corr) $(if $(SCAN_FLOW_MAP_top),--top-map $(SCAN_FLOW_MAP_top)) --out $(SCAN_MAP)
 
 # chain rules on the routed netlists, the top joined with the partition
 check-scan:
 	@mkdir -p $(SCAN)
 	@cd $(REPO); status=0; \
 	$(PYTHON) scripts/scan_check --top potoo_corr $(SCAN_LEFS) $(SCAN_NETLIST_corr) > $(SCAN)/check_corr.txt || status=1; \
-	$(PYTHON) scripts/scan_check --top potoo_rng $(SCAN_LEFS) $(SCAN_NETLIST_top) $(SCAN_NETLIST_corr) \
+	$(PYTHON) scripts/scan_check --top potoo_rng $(SCAN_LEFS) $(addprefix --joined ,$(SCAN_JOINED)) \
+	  $(SCAN_NETLIST_top) $(SCAN_NETLIST_corr) \
 	  > $(SCAN)/check_top.txt || status=1; \
 	grep -hE "^scan check|^FAIL" $(SCAN)/check_corr.txt $(SCAN)/check_top.txt; exit $$status
 
@@ -100,7 +107,7 @@ scan-shift-bad:
 # setup slack of every macro path at the slow corner, on the signed-off layouts
 SRAM_MODES := --mode func --mode mbist
 SRAM_SIGNOFF_corr ?= build/signoff_full_corr
-SRAM_SIGNOFF_top ?= build/signoff_full_top
+SRAM_SIGNOFF_top ?= $(SIGNOFF_top)
 
 sram-slack:
 	@mkdir -p $(SCAN)/sram

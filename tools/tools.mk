@@ -43,18 +43,20 @@ define synthesize
 endef
 
 # equivalence of the placed netlist and the RTL, with scan held off
-# $(1) level, $(2) top module, $(3) file lists, $(4) SRAMs, $(5) placed netlist
+# $(1) level, $(2) top module, $(3) file lists, $(4) SRAMs, $(5) placed netlist,
+# $(6) black boxes, $(7) more clocks, $(8) more constants
 define prove_equivalence
 	rm -rf $(BUILD)/$(1)/equiv
 	mkdir -p $(BUILD)/$(1)/equiv/in
 	cd $(REPO) && $(SYNTH_EXE) ref --top $(2) --lib $(SYNTH_CELL_LIB) \
 	  $(foreach sram,$(4),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
-	  --remove-port scan_out --findings $(BUILD)/$(1)/equiv/in/findings.txt \
+	  $(addprefix --blackbox ,$(6)) --remove-port scan_out --findings $(BUILD)/$(1)/equiv/in/findings.txt \
 	  -o $(BUILD)/$(1)/equiv/in/ref.v $(addprefix -f ,$(3)) > $(BUILD)/$(1)/equiv/ref.log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
 	$(PYTHON) $(REPO)/tools/drop_port.py scan_out $(5) $(BUILD)/$(1)/equiv/in/net.v
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/in/stages
-	$(PYTHON) $(REPO)/tools/equiv_job.py --top $(2) --clock clk --constant scan_en=0 \
+	$(PYTHON) $(REPO)/tools/equiv_job.py --top $(2) --clock clk $(addprefix --clock ,$(7)) \
+	  --constant scan_en=0 $(addprefix --constant ,$(8)) \
 	  --lib $(SYNTH_CELL_LIB) $(foreach sram,$(4),--lib $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
 	  --threads $(THREADS) --findings $(BUILD)/$(1)/equiv/in/findings.txt --out $(BUILD)/$(1)/equiv/job.yaml
 	cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
