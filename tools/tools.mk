@@ -64,6 +64,10 @@ define prove_equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
 
+# a level's proof that ended on a difference found, not on an error; $(1) level
+equiv_found_difference = grep -i "verdict" $(BUILD)/$(1)/equiv/eqcheck.log && \
+  grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/$(1)/equiv/eqcheck.log
+
 # the target by the checker's name
 .PHONY: eqcheck-corr
 eqcheck-corr: equiv-corr
