@@ -14,6 +14,17 @@ export FLOW_HOME PDK_ROOT
 MAKEOVERRIDES :=
 
 .DEFAULT_GOAL := all
+
+# top layout that the checks across the levels read: its folder of final.def, final.gds and final.v,
+# its routed database and its whole sign-off run
+TOP_OUT ?= $(BUILD)/top
+override TOP_OUT := $(abspath $(TOP_OUT))
+TOP_ODB ?= $(RESULTS_top)/6_final.odb
+SIGNOFF_top ?= build/signoff_full_top
+
+# reports of checks on another top (an ECO's) go into its folder, so that the routed top's stay
+TOP_REPORTS := $(if $(filter $(BUILD)/top,$(TOP_OUT)),$(BUILD),$(TOP_OUT))
+
 include $(REPO)/tools/tools.mk
 include $(REPO)/tools/checks.mk
 include $(REPO)/tools/scan.mk
@@ -147,6 +158,12 @@ endef
 GDS_INPUTS_corr = $(foreach sram,$(SRAMS_corr),$(SRAM_DIR)/gds/$(sram).gds)
 GDS_INPUTS_top = $(foreach sram,$(SRAMS_top),$(SRAM_DIR)/gds/$(sram).gds) $(BUILD)/corr/final.gds
 $(foreach level,corr top,$(eval $(call finish,$(level))))
+
+# layout of each level as the checks and the hand-off take it
+LAYOUT_corr := $(BUILD)/corr
+LAYOUT_top := $(TOP_OUT)
+LAYOUT_ODB_corr := $(RESULTS_corr)/6_final.odb
+LAYOUT_ODB_top = $(TOP_ODB)
 
 # placed timing and netlist of one level
 define placed
@@ -311,7 +328,8 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad eco-start-check-bad eco-paths-bad \
+  eco-bench eco-model eco-tests-bad
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
@@ -319,21 +337,39 @@ check-broadcast: synth-corr synth-top
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# every level to GDS, sign-off of each, then the project's own checks across the levels
+# every level to GDS and the top's ECO, sign-off of the partition and of the ECO, then the project's
+# own checks across the levels with the ECO as the top
 SIGNOFF_corr := build/signoff_full_corr
-SIGNOFF_top := build/signoff_full_top
+SIGNOFF_eco := build/signoff_full_eco
+ECO_AS_TOP = TOP_OUT=$(BUILD)/eco TOP_ODB=$(BUILD)/eco/6_final.odb SIGNOFF_top=$(SIGNOFF_eco) \
+  SCAN_MAP=doc/scan_chains.tsv SCAN_JOINED=$(ECO_REGISTER) SPARE_USED="$(ECO_SPARES)" \
+  PROBE_DESIGN_top=build/eco/design.json ENDPOINTS_top=eco/endpoints.txt \
+  BROADCAST_NETLISTS="$(BUILD)/eco/synth.v $(BUILD)/corr/synth.v" \
+  XPROP_DESIGN="$(addprefix -f ,$(FILES_eco))"
 LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack check-scan scan-shift \
   check-broadcast check-xprop check-probes check-views spare-check fill-timing \
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
   spare-check-bad fill-timing-bad
 
-signoff: route-corr views-corr route-top release-1-0
+signoff: route-corr views-corr route-top release-1-0 release-1-1 eco
 	@status=0; \
 	$(SIGNOFF) run signoff/potoo_corr.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
-	$(SIGNOFF) run signoff/potoo_rng.toml -j $(THREADS) --out $(SIGNOFF_top) || status=1; \
-	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) || status=1; \
+	$(SIGNOFF) run signoff/potoo_rng_eco1.toml -j $(THREADS) --out $(SIGNOFF_eco) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# the checks across the levels with the ECO as the top, and the ECO's own checks
+ECO_CHECKS := eco-start-check eco-start-check-bad eco-model eco-tests-bad eco-equiv eco-equiv-bad \
+  eco-spares-bad eco-paths eco-paths-bad fill-extraction
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) $(ECO_CHECKS) THREADS=$(THREADS) $(ECO_AS_TOP)
+
+# the routed top's own whole run, by hand
+.PHONY: signoff-top
+signoff-top: route-corr views-corr route-top release-1-0
+	$(SIGNOFF) run signoff/potoo_rng.toml -j $(THREADS) --out build/signoff_full_top
 
 # flat timing of both levels, from the netlists and parasitics that sign-off wrote
 FLAT_MODES := func shift mbist
@@ -355,29 +391,29 @@ define flat_timing
 	  FLAT_LIBS="$(FLAT_LIB_$(2))" \
 	  FLAT_CORR_NETLIST=$(SIGNOFF_corr)/layout/final.v FLAT_TOP_NETLIST=$(SIGNOFF_top)/layout/final.v \
 	  FLAT_CORR_SPEF=$(SIGNOFF_corr)/parasitics/$(FLAT_SPEF_$(2)) FLAT_TOP_SPEF=$(SIGNOFF_top)/parasitics/$(FLAT_SPEF_$(2)) \
-	  $(PNR) scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1 || \
+	  FLAT_ENDPOINTS=$(ENDPOINTS_top) $(PNR) scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1 || \
 	  { grep -E "^flat|misses|Error" $(4:.rpt=.log); exit 1; }
 	@grep "^flat" $(4:.rpt=.log)
 endef
 
 define flat_run
-$(BUILD)/top/flat/$(1)_$(2).rpt: FORCE
+$(TOP_OUT)/flat/$(1)_$(2).rpt: FORCE
 	$$(call flat_timing,$(1),$(2),constraints/potoo_rng_$(1).sdc,$$@)
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/top/flat/$(mode)_$(corner).rpt))
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(TOP_OUT)/flat/$(mode)_$(corner).rpt))
 
 # a core clock of 3 ns, which no path of the design meets
 flat-timing-bad:
-	@if $(MAKE) --no-print-directory flat-timing-tight; then \
+	@if $(MAKE) --no-print-directory flat-timing-tight THREADS=$(THREADS) TOP_OUT=$(TOP_OUT) SIGNOFF_top=$(SIGNOFF_top); then \
 	  echo "flat-timing-bad: the check passed a 3 ns clock"; exit 1; fi; \
-	grep -q "misses" $(BUILD)/top/flat/tight.log || { echo "flat-timing-bad: the check failed, but not on slack"; exit 1; }; \
+	grep -q "misses" $(TOP_OUT)/flat/tight.log || { echo "flat-timing-bad: the check failed, but not on slack"; exit 1; }; \
 	echo "flat-timing-bad: failed as it must"
 
 .PHONY: flat-timing-tight
 flat-timing-tight:
-	$(call flat_timing,func,slow,tests/cases/flat_timing_bad/tight.sdc,$(BUILD)/top/flat/tight.rpt)
+	$(call flat_timing,func,slow,tests/cases/flat_timing_bad/tight.sdc,$(TOP_OUT)/flat/tight.rpt)
 
 # static IR drop of both levels, added per rail against the specification's 3%
 IR_RAILS := --rail VDD --rail VSS
@@ -479,31 +515,72 @@ density: $(BUILD)/corr/final.gds $(BUILD)/top/final.gds
 	  echo "density: $$top: $$(grep -m1 -o "Violated rules are.*\|no DRC violations.*" $(DENSITY)/$$dir.log || echo "the deck names no rule")"; \
 	done; exit $$status
 
-# release 1.0, rebuilt from its commit in a worktree of its own: the routed layouts and the
-# hand-off views of both levels, into build/release_1_0/ (the start of the frozen check)
+# an earlier release rebuilt from its commit in a worktree of its own: the routed layouts and the
+# hand-off views of both levels, the DEF of the top last, as the target
+# $(1) folder, $(2) commit, $(3) run name in the hand-off's manifest, $(4) a command before the DEFs
+define rebuild_release
+	rm -rf $(1)
+	git -C $(REPO) worktree prune
+	git -C $(REPO) worktree add --detach $(1)/src $(2)
+	$(MAKE) --no-print-directory -C $(1)/src route-corr views-corr route-top THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -C $(1)/src handoff THREADS=$(THREADS) HANDOFF_RUN=$(3)
+	cp -r $(1)/src/build/handoff $(1)/handoff
+	$(4)
+	for level in corr top; do mkdir -p $(1)/$$level && \
+	  cp $(1)/src/build/$$level/final.gds $(1)/src/build/$$level/final.v $(1)/$$level/ && \
+	  cp $(1)/src/build/$$level/final.def $(1)/$$level/final.def.part && \
+	  mv $(1)/$$level/final.def.part $(1)/$$level/final.def || exit 1; done
+endef
+
+# release 1.0 into build/release_1_0/ (the start of the frozen check)
 RELEASE_1_0_COMMIT := d1b8e65
 RELEASE_1_0 := $(BUILD)/release_1_0
 .PHONY: release-1-0
 release-1-0: $(RELEASE_1_0)/top/final.def
 
 $(RELEASE_1_0)/top/final.def:
-	rm -rf $(RELEASE_1_0)
-	git -C $(REPO) worktree prune
-	git -C $(REPO) worktree add --detach $(RELEASE_1_0)/src $(RELEASE_1_0_COMMIT)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_0)/src route-corr views-corr route-top THREADS=$(THREADS)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_0)/src handoff THREADS=$(THREADS) HANDOFF_RUN=release_1_0
-	for level in corr top; do mkdir -p $(RELEASE_1_0)/$$level && \
-	  cp $(RELEASE_1_0)/src/build/$$level/final.gds $(RELEASE_1_0)/src/build/$$level/final.v \
-	    $(RELEASE_1_0)/$$level/ && \
-	  cp $(RELEASE_1_0)/src/build/$$level/final.def $(RELEASE_1_0)/$$level/final.def.part && \
-	  mv $(RELEASE_1_0)/$$level/final.def.part $(RELEASE_1_0)/$$level/final.def || exit 1; done
-	cp -r $(RELEASE_1_0)/src/build/handoff $(RELEASE_1_0)/handoff
+	$(call rebuild_release,$(RELEASE_1_0),$(RELEASE_1_0_COMMIT),release_1_0,true)
+
+# release 1.1 into build/release_1_1/, with the top's filled layout and its netlist from the flow's
+# results (the start of the ECO check)
+RELEASE_1_1_COMMIT := 0771400
+RELEASE_1_1 := $(BUILD)/release_1_1
+RELEASE_1_1_RESULTS := $(RELEASE_1_1)/src/build/top/results/ihp-sg13g2/$(DESIGN_top)/base
+.PHONY: release-1-1
+release-1-1: $(RELEASE_1_1)/top/final.def
+
+$(RELEASE_1_1)/top/final.def:
+	$(call rebuild_release,$(RELEASE_1_1),$(RELEASE_1_1_COMMIT),release_1_1,\
+	  mkdir -p $(RELEASE_1_1)/top && cp $(RELEASE_1_1_RESULTS)/6_1_fill.def $(RELEASE_1_1_RESULTS)/6_1_fill.v $(RELEASE_1_1)/top/)
+
+# the ECO's start, this checkout's filled top and its netlist, against release 1.1's
+.PHONY: eco-start-check eco-start-check-bad
+# the ECO reads the database, and a DEF older than it was not written from it
+eco-start-check: $(RELEASE_1_1)/top/final.def
+	@[ -s $(RESULTS_top)/6_1_fill.odb ] || { echo "eco-start-check: $(RESULTS_top)/6_1_fill.odb is missing"; exit 1; }
+	@if [ $(RESULTS_top)/6_1_fill.odb -nt $(RESULTS_top)/6_1_fill.def ]; then \
+	  echo "eco-start-check: $(RESULTS_top)/6_1_fill.def is missing or older than the database beside it"; exit 1; fi
+	$(PYTHON) scripts/start_check $(RESULTS_top)/6_1_fill.def $(RELEASE_1_1)/top/6_1_fill.def
+
+# one cell moved, with the dates and paths of the header changed, and the netlists alike but for a path
+eco-start-check-bad:
+	@mkdir -p $(BUILD)/checks
+	@if $(PYTHON) scripts/start_check tests/cases/eco_start_bad/start/6_1_fill.def tests/cases/eco_start_bad/release/6_1_fill.def \
+	  > $(BUILD)/checks/eco_start_bad.txt 2>&1; then cat $(BUILD)/checks/eco_start_bad.txt; \
+	  echo "eco-start-check-bad: the check passed a moved cell"; exit 1; fi; \
+	cat $(BUILD)/checks/eco_start_bad.txt; \
+	grep -q "^start check: .*start/6_1_fill.def: FAIL in COMPONENTS at line 13 against line 14 .*u_flag_buf .*( 10080 0 )" \
+	  $(BUILD)/checks/eco_start_bad.txt && \
+	  grep -q "^start check: .*start/6_1_fill.v: PASS" $(BUILD)/checks/eco_start_bad.txt && \
+	  [ "$$(grep -c "^start check: ignored line" $(BUILD)/checks/eco_start_bad.txt)" = 7 ] || \
+	  { echo "eco-start-check-bad: the check failed, but not on the moved cell alone"; exit 1; }; \
+	echo "eco-start-check-bad: failed as it must"
 
 # antennas that a diode joined only by a higher metal leaves open, in both levels' GDS
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
 	$(PYTHON) scripts/antenna_strict --gds $(BUILD)/corr/final.gds --top $(DESIGN_corr) --work $(BUILD)/corr/antenna_strict
-	$(PYTHON) scripts/antenna_strict --gds $(BUILD)/top/final.gds --top $(DESIGN_top) --work $(BUILD)/top/antenna_strict
+	$(PYTHON) scripts/antenna_strict --gds $(TOP_OUT)/final.gds --top $(DESIGN_top) --work $(TOP_OUT)/antenna_strict
 
 # one gate on a long Metal1 wire must fail, and the same gate with a diode on the wire must pass
 antenna-strict-bad:
@@ -521,6 +598,7 @@ antenna-strict-bad:
 
 include $(REPO)/flow/handoff.mk
 include $(REPO)/flow/fill.mk
+-include $(REPO)/flow/eco.mk
 
 clean:
 	rm -rf $(BUILD)/corr $(BUILD)/top $(BUILD)/signoff_*

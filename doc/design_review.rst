@@ -134,3 +134,23 @@ N5  ``rng_chip`` and ``rng_frac`` gave the    medium    The loop reports the blo
     ahead, about 2.3 m at 23 ppm, and the
     model used the same formula.
 ==  ========================================  ========  ========================================  ==============================
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top's function in metal, on release 1.1's spare
+cells. The failing case and the fix are below. The tests are in the patched
+bench of release 1.2, and each of them fails on release 1.1's RTL.
+
+==  ========================================  ========  ========================================  ==============================
+#   Failing case                              Severity  Fix                                       Covered by
+==  ========================================  ========  ========================================  ==============================
+E1  ``rng_lock`` and ``STATUS.LOCK`` took     medium    An update sets ``rng_lock`` only when it  ``tracking`` (ten updates with
+    the comparison of a single loop update.             and the update before it in the same      ``LOCK_THRESH`` rewritten
+    With the prompt power near                          run are at or above ``LOCK_THRESH``,      between them, a restart after
+    ``LOCK_THRESH`` the lock changed at                 each against the threshold of its own     ``STOP``), ``resets_core``
+    every update, so the lock followed the              update, and an update below clears it.    (a core reset between two
+    noise on the prompt power, and the                  The first update of a run sets no lock.   updates), the first-update
+    first update after a start could lock               ``ID`` reads version 2.                   check of every run, the ``ID``
+    on a single peak.                                                                             check of every run
+==  ========================================  ========  ========================================  ==============================

@@ -79,6 +79,8 @@ Port                    Dir    Width  Description
 ``rng_frac``            out    16     Code delay in block ``rng_epoch``, fraction
                                       of a chip (1/65536)
 ``rng_lock``            out    1      Prompt power at or above ``LOCK_THRESH``
+                                      (from release 1.2: at two updates in a
+                                      row, see "Lock qualification")
 ``rng_mode``            out    2      0 idle, 1 armed, 2 acquisition, 3 tracking
 ``rng_overrun``         out    1      Copy of ``FLAGS.OVERRUN``
 ``reg_req``             in     1      Register request (``hk_clk``)
@@ -197,8 +199,9 @@ Addresses are word addresses on ``reg_addr``.
 ======  =================  ======  ================================================
 Addr    Name               Access  Fields
 ======  =================  ======  ================================================
-0x00    ``ID``             RO      [31:16] 0x504F, [15:8] version 1, [7:0] the
-                                   number of correlators per partition
+0x00    ``ID``             RO      [31:16] 0x504F, [15:8] version (1 up to
+                                   release 1.1, 2 from release 1.2), [7:0]
+                                   the number of correlators per partition
 0x01    ``CTRL``           RW      [0] ``INGRESS_EN``, [1] ``AUTO_TRACK``
 0x02    ``CMD``            WO      [3:0] command code, see below
 0x03    ``STATUS``         RO      [1:0] ``MODE`` (as ``rng_mode``),
@@ -292,6 +295,25 @@ they are accepted while MBIST runs. Any table write and any accepted
 MBIST, by a core reset, by an abort, by ``STOP``, at the end of tracking, by a
 change of ``INGRESS_EN`` and when block ``TBL_BLOCK`` completes with no dwell
 or tracking armed for it. ``TBL_STALE`` is set in the last two cases.
+
+Lock qualification
+------------------
+
+A loop update is the one that pulses ``rng_valid``. Up to release 1.1
+(``ID`` version 1), each update sets ``rng_lock`` to its own comparison: prompt
+power at or above ``LOCK_THRESH``. With the prompt power near the threshold
+the lock then changes at every update.
+
+From release 1.2 (``ID`` version 2), an update sets ``rng_lock`` only when its
+prompt power and that of the update before it, in the same tracking run, are
+both at or above ``LOCK_THRESH``. Each update is compared with ``LOCK_THRESH``
+as it stands at that update, so a threshold written between two updates
+applies to the later one alone. An update below the threshold clears
+``rng_lock``. The first update of a tracking run therefore never sets it. As
+before, ``rng_lock`` clears when tracking starts (``TRACK_START``, or the end
+of a dwell with ``AUTO_TRACK``) and when it ends, and at a core reset. A new
+start of tracking begins a new run. ``STATUS.LOCK`` copies ``rng_lock``.
+Nothing else changes.
 
 Dwell, tracking and their order
 -------------------------------

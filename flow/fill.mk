@@ -2,12 +2,15 @@
 
 # spare groups on the routed layouts
 SPARE_ARGS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --kinds flow/spare_kinds.txt
+SPARE_USED ?=
 spare_radius = $(shell sed -n 's/^export SPARE_RADIUS = //p' $(REPO)/flow/$(1)/config.mk)
 
-spare-check: $(BUILD)/corr/final.def $(BUILD)/top/final.def
-	@status=0; for level in corr top; do \
-	  $(PYTHON) scripts/spare_check --def $(BUILD)/$$level/final.def $(SPARE_ARGS) \
-	    --radius $$(sed -n 's/^export SPARE_RADIUS = //p' flow/$$level/config.mk) || status=1; \
+spare-check: $(LAYOUT_corr)/final.def $(LAYOUT_top)/final.def
+	@status=0; for layout in corr:$(LAYOUT_corr) top:$(LAYOUT_top); do \
+	  level=$${layout%%:*}; \
+	  $(PYTHON) scripts/spare_check --def $${layout#*:}/final.def $(SPARE_ARGS) \
+	    --radius $$(sed -n 's/^export SPARE_RADIUS = //p' flow/$$level/config.mk) \
+	    $$([ $$level = top ] && echo "$(addprefix --used ,$(SPARE_USED))") || status=1; \
 	done; exit $$status
 
 # the partition's layout with its first ten groups taken out
@@ -21,7 +24,7 @@ spare-check-bad: $(BUILD)/corr/final.def
 
 # timing with the fill seen by the router's extraction, against the same layout without it, at the
 # hand-off views' corners
-FILL_TIMING := $(BUILD)/fill_timing
+FILL_TIMING := $(TOP_REPORTS)/fill_timing
 FILL_MODES := func shift mbist
 FILL_CORNERS := slow typ fast
 FILL_VARIANTS := with without
@@ -31,12 +34,16 @@ FILL_LEFS_top := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS_t
 fill_libs = $(HANDOFF_CELLS_$(2)) $(foreach sram,$(sort $(SRAMS_corr) $(SRAMS_top)),$(SRAM_DIR)/lib/$(sram)_$(HANDOFF_SRAM_$(2)).lib) \
   $(if $(filter top,$(1)),$(VIEWS)/potoo_corr_$(2).lib)
 
+# endpoints whose slack each run reports by name, from a file of the level's pins
+ENDPOINTS_corr ?=
+ENDPOINTS_top ?=
+
 # $(1) level
 define fill_level
 
-$(FILL_TIMING)/$(1)_with.spef: $(BUILD)/$(1)/final.gds
+$(FILL_TIMING)/$(1)_with.spef: $(LAYOUT_$(1))/final.gds
 	@mkdir -p $(FILL_TIMING)
-	cd $(REPO) && FILL_ODB=$(RESULTS_$(1))/6_final.odb FILL_RC_RULES=$(HANDOFF_RC_RULES) \
+	cd $(REPO) && FILL_ODB=$(LAYOUT_ODB_$(1)) FILL_RC_RULES=$(HANDOFF_RC_RULES) \
 	  FILL_SPEF_WITH=$(FILL_TIMING)/$(1)_with.spef FILL_SPEF_WITHOUT=$(FILL_TIMING)/$(1)_without.spef \
 	  $(PNR) scripts/fill_extract.tcl > $(FILL_TIMING)/$(1)_extract.log 2>&1 || \
 	  { tail -20 $(FILL_TIMING)/$(1)_extract.log; exit 1; }
@@ -55,9 +62,9 @@ define fill_run
 
 $(FILL_TIMING)/$(1)_$(2)_$(3)_$(4).rpt: $(FILL_TIMING)/$(1)_$(4)_$(3).spef
 	@cd $(REPO) && LEVEL_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef LEVEL_LEFS="$(FILL_LEFS_$(1))" \
-	  LEVEL_LIBS="$(call fill_libs,$(1),$(3))" LEVEL_NETLIST=$(BUILD)/$(1)/final.v LEVEL_DESIGN=$(DESIGN_$(1)) \
+	  LEVEL_LIBS="$(call fill_libs,$(1),$(3))" LEVEL_NETLIST=$(LAYOUT_$(1))/final.v LEVEL_DESIGN=$(DESIGN_$(1)) \
 	  LEVEL_SPEF=$$< LEVEL_SDC=constraints/$(DESIGN_$(1))_$(2).sdc LEVEL_MODE=$(2) LEVEL_CORNER=$(3) \
-	  LEVEL_VARIANT=$(4) LEVEL_REPORT=$$@ $(PNR) scripts/level_timing.tcl > $$(@:.rpt=.log) 2>&1 || \
+	  LEVEL_VARIANT=$(4) LEVEL_REPORT=$$@ LEVEL_ENDPOINTS=$(ENDPOINTS_$(1)) $(PNR) scripts/level_timing.tcl > $$(@:.rpt=.log) 2>&1 || \
 	  { tail -20 $$(@:.rpt=.log); exit 1; }
 	@head -1 $$@
 
@@ -71,9 +78,9 @@ $(FILL_TIMING)/flat_$(1)_$(2)_$(3).rpt: $(FILL_TIMING)/corr_$(3)_$(2).spef $(FIL
 	  FLAT_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  FLAT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	  FLAT_LIBS="$(call fill_libs,flat,$(2))" \
-	  FLAT_CORR_NETLIST=$(BUILD)/corr/final.v FLAT_TOP_NETLIST=$(BUILD)/top/final.v \
+	  FLAT_CORR_NETLIST=$(LAYOUT_corr)/final.v FLAT_TOP_NETLIST=$(LAYOUT_top)/final.v \
 	  FLAT_CORR_SPEF=$(FILL_TIMING)/corr_$(3)_$(2).spef FLAT_TOP_SPEF=$(FILL_TIMING)/top_$(3)_$(2).spef \
-	  $(PNR) scripts/flat_timing.tcl > $$(@:.rpt=.log) 2>&1; \
+	  FLAT_ENDPOINTS=$(ENDPOINTS_top) $(PNR) scripts/flat_timing.tcl > $$(@:.rpt=.log) 2>&1; \
 	  grep -E "^flat" $$(@:.rpt=.log) | sed 's/^/$(3) fill: /'; test -s $$@
 
 endef
@@ -99,20 +106,27 @@ fill-timing-bad:
 	  echo "fill-timing-bad: a hold miss passed"; exit 1; \
 	else echo "fill-timing-bad: failed as it should"; fi
 
-# whether each extraction counts the fill: the sign-off command's OpenRCX on its own database of the
-# partition, and the router's on the flow's, each with the fill and without it
+# whether each extraction counts the fill: the sign-off command's OpenRCX on its own database of each
+# level, and the router's on the flow's, each with the fill and without it
 OPENROAD ?= openroad
-fill-extraction: $(FILL_TIMING)/corr_with.spef
-	@test -s $(SIGNOFF_corr)/layout/final.odb || { echo "fill-extraction: run the partition's sign-off first"; exit 1; }
-	cd $(REPO) && FILL_ODB=$(SIGNOFF_corr)/layout/final.odb FILL_RC_RULES=$(HANDOFF_RC_RULES) \
-	  FILL_SPEF_WITH=$(FILL_TIMING)/rcx_with.spef FILL_SPEF_WITHOUT=$(FILL_TIMING)/rcx_without.spef \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/fill_extract.tcl > $(FILL_TIMING)/rcx.log 2>&1 || \
-	  { tail -20 $(FILL_TIMING)/rcx.log; exit 1; }
-	@{ echo "sign-off extraction (OpenRCX), without fill against with fill"; grep "^fill extract" $(FILL_TIMING)/rcx.log; \
-	  $(PYTHON) scripts/spef_compare $(FILL_TIMING)/rcx_without.spef $(FILL_TIMING)/rcx_with.spef; \
-	  echo; echo "router extraction, without fill against with fill"; grep "^fill extract" $(FILL_TIMING)/corr_extract.log; \
-	  $(PYTHON) scripts/spef_compare $(FILL_TIMING)/corr_without.spef $(FILL_TIMING)/corr_with.spef; } \
-	  | tee $(FILL_TIMING)/extraction.txt
+.PHONY: fill-extraction-corr fill-extraction-top
+fill-extraction: fill-extraction-corr fill-extraction-top
+
+# $(1) level
+define fill_extraction
+fill-extraction-$(1): $(FILL_TIMING)/$(1)_with.spef
+	@test -s $(SIGNOFF_$(1))/layout/final.odb || { echo "fill-extraction: run the whole sign-off of $(DESIGN_$(1)) first"; exit 1; }
+	cd $(REPO) && FILL_ODB=$(SIGNOFF_$(1))/layout/final.odb FILL_RC_RULES=$(HANDOFF_RC_RULES) \
+	  FILL_SPEF_WITH=$(FILL_TIMING)/rcx_$(1)_with.spef FILL_SPEF_WITHOUT=$(FILL_TIMING)/rcx_$(1)_without.spef \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/fill_extract.tcl > $(FILL_TIMING)/rcx_$(1).log 2>&1 || \
+	  { tail -20 $(FILL_TIMING)/rcx_$(1).log; exit 1; }
+	@{ echo "$(DESIGN_$(1)): sign-off extraction (OpenRCX), without fill against with fill"; grep "^fill extract" $(FILL_TIMING)/rcx_$(1).log; \
+	  $(PYTHON) scripts/spef_compare $(FILL_TIMING)/rcx_$(1)_without.spef $(FILL_TIMING)/rcx_$(1)_with.spef; \
+	  echo; echo "$(DESIGN_$(1)): router extraction, without fill against with fill"; grep "^fill extract" $(FILL_TIMING)/$(1)_extract.log; \
+	  $(PYTHON) scripts/spef_compare $(FILL_TIMING)/$(1)_without.spef $(FILL_TIMING)/$(1)_with.spef; } \
+	  | tee $(FILL_TIMING)/extraction_$(1).txt
+endef
+$(foreach level,corr top,$(eval $(call fill_extraction,$(level))))
 
 # the spare groups of both routed layouts, with the radius that the spread rule holds
 .PHONY: spare-map

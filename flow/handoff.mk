@@ -2,7 +2,7 @@
 
 # the named run whose layouts stand in build/, for the manifest and the pin tables
 HANDOFF_RUN ?= unnamed
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_corr := $(HANDOFF)/potoo_corr
 HANDOFF_top := $(HANDOFF)/potoo_rng
@@ -32,7 +32,7 @@ handoff_views = $(2).gds $(2).lef $(2).v $(2).pg.v \
   $(foreach mode,$(HANDOFF_MODES),$(2)_$(mode).sdc)
 
 # the layouts are taken as they stand, so none of them is a prerequisite that the flow would remake
-HANDOFF_INPUTS := $(BUILD)/corr/final.gds $(BUILD)/top/final.gds $(RESULTS_corr)/6_final.odb $(RESULTS_top)/6_final.odb \
+HANDOFF_INPUTS := $(LAYOUT_corr)/final.gds $(LAYOUT_top)/final.gds $(LAYOUT_ODB_corr) $(LAYOUT_ODB_top) \
   $(VIEWS)/potoo_corr.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/potoo_corr_$(corner).lib $(VIEWS)/potoo_corr_$(corner).spef)
 
 handoff-inputs:
@@ -54,24 +54,24 @@ endef
 define handoff_level
 
 $(HANDOFF_$(1))/$(2).gds: handoff-inputs
-	cp $(BUILD)/$(1)/final.gds $$@
-	@$$(call made,$$@,merged GDS of the final stage,$(BUILD)/$(1)/final.gds)
+	cp $(LAYOUT_$(1))/final.gds $$@
+	@$$(call made,$$@,merged GDS of the final stage,$(LAYOUT_$(1))/final.gds)
 
 $(HANDOFF_$(1))/$(2).v: handoff-inputs
-	$$(call handoff_session,$(2)_layout,HANDOFF_ODB=$(RESULTS_$(1))/6_final.odb HANDOFF_NETLIST=$$@ \
+	$$(call handoff_session,$(2)_layout,HANDOFF_ODB=$(LAYOUT_ODB_$(1)) HANDOFF_NETLIST=$$@ \
 	  HANDOFF_PG_NETLIST=$(HANDOFF_$(1))/$(2).pg.v HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
 	  $(if $(filter top,$(1)),HANDOFF_LEF=$(HANDOFF_top)/potoo_rng.lef HANDOFF_SPEF=$(HANDOFF_WORK)/potoo_rng_nominal.spef),flow/handoff_layout.tcl)
-	@$$(call made,$$@,write_verilog without fill cells,$(RESULTS_$(1))/6_final.odb)
-	@$$(call made,$(HANDOFF_$(1))/$(2).pg.v,write_verilog -include_pwr_gnd without fill cells,$(RESULTS_$(1))/6_final.odb)
-	@$(if $(filter top,$(1)),$$(call made,$(HANDOFF_top)/potoo_rng.lef,write_abstract_lef -bloat_occupied_layers,$(RESULTS_top)/6_final.odb))
+	@$$(call made,$$@,write_verilog without fill cells,$(LAYOUT_ODB_$(1)))
+	@$$(call made,$(HANDOFF_$(1))/$(2).pg.v,write_verilog -include_pwr_gnd without fill cells,$(LAYOUT_ODB_$(1)))
+	@$(if $(filter top,$(1)),$$(call made,$(HANDOFF_top)/potoo_rng.lef,write_abstract_lef -bloat_occupied_layers,$(LAYOUT_ODB_top)))
 
 $(HANDOFF_$(1))/$(2).pg.v: $(HANDOFF_$(1))/$(2).v ;
 
 $(HANDOFF_$(1))/$(2)_%.sdc: handoff-inputs $(if $(filter top,$(1)),$(HANDOFF_corr)/potoo_corr_slow.lib)
-	$$(call handoff_session,$(2)_$$*_sdc,HANDOFF_ODB=$(RESULTS_$(1))/6_final.odb \
+	$$(call handoff_session,$(2)_$$*_sdc,HANDOFF_ODB=$(LAYOUT_ODB_$(1)) \
 	  HANDOFF_LIBS="$$(call handoff_libs,$(1),slow)" HANDOFF_SDC=constraints/$(2)_$$*.sdc HANDOFF_SDC_OUT=$$@,flow/handoff_timing.tcl)
 	@if grep -n "^ *source\b" $$@; then echo "handoff: $$@ still sources a file"; exit 1; fi
-	@$$(call made,$$@,write_sdc after reading constraints/$(2)_$$*.sdc,$(RESULTS_$(1))/6_final.odb)
+	@$$(call made,$$@,write_sdc after reading constraints/$(2)_$$*.sdc,$(LAYOUT_ODB_$(1)))
 
 endef
 
@@ -97,16 +97,16 @@ $(HANDOFF_top)/potoo_rng.lef $(HANDOFF_WORK)/potoo_rng_nominal.spef: $(HANDOFF_t
 # the router does not scale extracted capacitance, so the nominal file is scaled for each corner
 $(HANDOFF_top)/potoo_rng_%.spef: $(HANDOFF_WORK)/potoo_rng_nominal.spef
 	$(PYTHON) scripts/spef_scale --factor $(HANDOFF_CAP_$*) $< $@
-	@$(call made,$@,extraction with $(notdir $(HANDOFF_RC_RULES)) and capacitance x$(HANDOFF_CAP_$*),$(RESULTS_top)/6_final.odb)
+	@$(call made,$@,extraction with $(notdir $(HANDOFF_RC_RULES)) and capacitance x$(HANDOFF_CAP_$*),$(LAYOUT_ODB_top))
 
 # the slow library's driving cell would count into every arc of every corner's view
 $(HANDOFF_WORK)/potoo_rng_views.sdc: handoff-inputs
 	sed '/set_driving_cell/d' $(SDC_top) > $@
 
 $(HANDOFF_top)/potoo_rng_%.lib: $(HANDOFF_top)/potoo_rng_%.spef $(HANDOFF_WORK)/potoo_rng_views.sdc $(HANDOFF_corr)/potoo_corr_%.lib
-	$(call handoff_session,potoo_rng_$*_lib,HANDOFF_ODB=$(RESULTS_top)/6_final.odb HANDOFF_LIBS="$(call handoff_libs,top,$*)" \
+	$(call handoff_session,potoo_rng_$*_lib,HANDOFF_ODB=$(LAYOUT_ODB_top) HANDOFF_LIBS="$(call handoff_libs,top,$*)" \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/potoo_rng_views.sdc HANDOFF_SPEF=$< HANDOFF_LIB_OUT=$@ HANDOFF_LIB_NAME=potoo_rng_$*,flow/handoff_timing.tcl)
-	@$(call made,$@,write_timing_model with potoo_rng_$*.spef and potoo_corr_$*.lib,$(RESULTS_top)/6_final.odb)
+	@$(call made,$@,write_timing_model with potoo_rng_$*.spef and potoo_corr_$*.lib,$(LAYOUT_ODB_top))
 
 HANDOFF_FILES_corr := $(addprefix $(HANDOFF_corr)/,$(call handoff_views,corr,potoo_corr))
 HANDOFF_FILES_top := $(addprefix $(HANDOFF_top)/,$(call handoff_views,top,potoo_rng))
@@ -131,7 +131,9 @@ handoff-bad:
 	@rm -rf $(HANDOFF_BAD)
 	@for file in $(filter-out %.spef,$(HANDOFF_INPUTS)); do \
 	  link=$(HANDOFF_BAD)/$${file#$(BUILD)/}; mkdir -p $$(dirname $$link); ln -s $$file $$link; done
-	@if $(MAKE) --no-print-directory handoff-inputs BUILD=$(HANDOFF_BAD) > $(HANDOFF_BAD)/inputs.txt 2>&1; then \
+	@if $(MAKE) --no-print-directory handoff-inputs BUILD=$(HANDOFF_BAD) HANDOFF=$(HANDOFF_BAD)/handoff \
+	  TOP_OUT=$(patsubst $(BUILD)/%,$(HANDOFF_BAD)/%,$(TOP_OUT)) TOP_ODB=$(patsubst $(BUILD)/%,$(HANDOFF_BAD)/%,$(TOP_ODB)) \
+	  > $(HANDOFF_BAD)/inputs.txt 2>&1; then \
 	  cat $(HANDOFF_BAD)/inputs.txt; echo "handoff-bad: the hand-off took a partition without parasitics"; exit 1; fi; \
 	cat $(HANDOFF_BAD)/inputs.txt; grep -q "potoo_corr_slow.spef is missing" $(HANDOFF_BAD)/inputs.txt || \
 	  { echo "handoff-bad: the hand-off failed, but not on the missing parasitics"; exit 1; }; \
@@ -167,7 +169,7 @@ pin-tables-bad:
 
 # insertion delay and skew across both levels, from the same netlists and parasitics as flat timing
 CLOCK_CORNERS := slow typ fast
-CLOCK_REPORTS := $(BUILD)/top/clock_tree
+CLOCK_REPORTS := $(TOP_OUT)/clock_tree
 FLAT_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 FLAT_SPEF_typ := typ_1p20V_25C.spef
@@ -207,7 +209,7 @@ clock-tree-virtual:
 CELL_ESTIMATES := --partition-estimate 16000 --top-estimate 14000 --total-estimate 78000
 
 cell-plan:
-	$(PYTHON) scripts/cell_plan --partition $(BUILD)/corr/final.def --top $(BUILD)/top/final.def $(CELL_ESTIMATES)
+	$(PYTHON) scripts/cell_plan --partition $(LAYOUT_corr)/final.def --top $(LAYOUT_top)/final.def $(CELL_ESTIMATES)
 
 # a top whose cells are all unplaced
 cell-plan-bad:

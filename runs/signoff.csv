@@ -27,3 +27,19 @@ potoo_rng,setup_slack_ns,0.564084
 potoo_rng,synth_cells,9524
 potoo_rng,timed_endpoints,17412
 potoo_rng,wire_length_um,1.97274e+06
+potoo_rng_eco1,bench_mbist_cycles,10256
+potoo_rng_eco1,bench_pass_cycles,1055
+potoo_rng_eco1,bench_tlm_cycles,6
+potoo_rng_eco1,cell_area_um2,269237
+potoo_rng_eco1,core_area_um2,8.61962e+06
+potoo_rng_eco1,die_area_um2,8.78294e+06
+potoo_rng_eco1,excepted_endpoints,2346
+potoo_rng_eco1,exceptions,12
+potoo_rng_eco1,hold_slack_ns,0.2186
+potoo_rng_eco1,max_delays_ns,8.695
+potoo_rng_eco1,period_ns,8.695
+potoo_rng_eco1,power_mw,84.3072
+potoo_rng_eco1,setup_slack_ns,0.564084
+potoo_rng_eco1,synth_cells,9541
+potoo_rng_eco1,timed_endpoints,17419
+potoo_rng_eco1,wire_length_um,1.97421e+06

@@ -47,6 +47,11 @@ puts [format "flat %s %s: setup %.3f ns, hold %.3f ns between registers" $mode $
 puts [format "flat %s %s: setup %.3f ns, hold %.3f ns with the ports" $mode $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  source [file join [file dirname [info script]] endpoint_slack.tcl]
+  report_endpoints $::env(FLAT_ENDPOINTS) $report
+}
+
 if {$setup < 0 || $hold < 0} {
   puts "flat timing: $mode at $corner misses"
   exit 1

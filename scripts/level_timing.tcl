@@ -44,3 +44,8 @@ close $out
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(LEVEL_REPORT)
 puts [format "level %s %s %s %s: setup %.3f ns, hold %.3f ns, SRAM inputs %s ns" $::env(LEVEL_DESIGN) \
   $::env(LEVEL_MODE) $::env(LEVEL_CORNER) $::env(LEVEL_VARIANT) $setup $hold $sram]
+
+if {[info exists ::env(LEVEL_ENDPOINTS)] && $::env(LEVEL_ENDPOINTS) ne ""} {
+  source [file join [file dirname [info script]] endpoint_slack.tcl]
+  report_endpoints $::env(LEVEL_ENDPOINTS) $::env(LEVEL_REPORT)
+}
