@@ -328,7 +328,7 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad eco-start-check-bad eco-paths-bad \
+  check-probes check-probes-bad check-views-bad fill-timing-bad eco-start-check-bad eco-paths-bad eco-wire-bad eco-compare-bad \
   eco-bench eco-model eco-tests-bad
 
 # the stage count reads both synthesized levels
@@ -361,7 +361,7 @@ signoff: route-corr views-corr route-top release-1-0 release-1-1 eco
 
 # the checks across the levels with the ECO as the top, and the ECO's own checks
 ECO_CHECKS := eco-start-check eco-start-check-bad eco-model eco-tests-bad eco-equiv eco-equiv-bad \
-  eco-spares-bad eco-paths eco-paths-bad fill-extraction
+  eco-spares-bad eco-paths eco-paths-bad eco-wire eco-wire-bad eco-compare-bad fill-extraction
 .PHONY: eco-checks
 eco-checks:
 	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) $(ECO_CHECKS) THREADS=$(THREADS) $(ECO_AS_TOP)

@@ -230,3 +230,44 @@ eco-paths-bad:
 	@grep -q "after_shift_fast_cut.rpt has no named endpoints" $(BUILD)/checks/eco_paths_cut.txt || \
 	  { cat $(BUILD)/checks/eco_paths_cut.txt; echo "eco-paths-bad: the table failed, but not on the missing lines"; exit 1; }
 	@echo "eco-paths-bad: failed as it must"
+
+# wire length of the nets that the ECO rerouted, in release 1.1's filled DEF and in the ECO's
+.PHONY: eco-wire eco-wire-bad
+eco-wire: $(ECO)/final.def $(RELEASE_1_1)/top/final.def
+	@mkdir -p $(ECO)/checks
+	@nets=$$(sed -n 's/^eco: [0-9]* nets rerouted: //p' $(ECO)/eco.log); \
+	  [ -n "$$nets" ] || { echo "eco-wire: $(ECO)/eco.log names no rerouted net"; exit 1; }; \
+	  $(PYTHON) scripts/net_wire --before $(RELEASE_1_1)/top/6_1_fill.def --after $(ECO_RESULTS)/6_1_fill.def $$nets \
+	  > $(ECO)/checks/wire.txt; status=$$?; cat $(ECO)/checks/wire.txt; exit $$status
+
+# a segment without points, and a net in neither file
+eco-wire-bad:
+	@mkdir -p $(BUILD)/checks
+	@for net in n_odd "n_kept n_none"; do \
+	  if $(PYTHON) scripts/net_wire --before tests/cases/eco_wire_bad/routed.def --after tests/cases/eco_wire_bad/routed.def \
+	    $$net > $(BUILD)/checks/eco_wire_bad.txt 2>&1; then cat $(BUILD)/checks/eco_wire_bad.txt; \
+	    echo "eco-wire-bad: the table passed $$net"; exit 1; fi; \
+	  grep -qE "unparsed wiring|nets in neither DEF: n_none" $(BUILD)/checks/eco_wire_bad.txt || \
+	    { cat $(BUILD)/checks/eco_wire_bad.txt; echo "eco-wire-bad: the table failed on $$net, but not as it must"; exit 1; }; \
+	done
+	@echo "eco-wire-bad: failed as it must"
+
+# the ECO's hand-off views of the top against release 1.1's: the abstract, and the Liberty arcs at
+# each corner (run make handoff with the ECO's top into HANDOFF first)
+.PHONY: eco-compare eco-compare-bad
+eco-compare: $(RELEASE_1_1)/top/final.def
+	@echo "potoo_rng abstract, release 1.1 against $(HANDOFF):"
+	@$(PYTHON) scripts/lef_compare $(RELEASE_1_1)/handoff/potoo_rng/potoo_rng.lef $(HANDOFF)/potoo_rng/potoo_rng.lef
+	@for corner in $(HANDOFF_CORNERS); do echo "potoo_rng $$corner Liberty, release 1.1 against $(HANDOFF):"; \
+	  $(PYTHON) scripts/lib_compare $(RELEASE_1_1)/handoff/potoo_rng/potoo_rng_$$corner.lib \
+	    $(HANDOFF)/potoo_rng/potoo_rng_$$corner.lib || exit 1; done
+
+# a view cut short inside a timing group
+eco-compare-bad:
+	@mkdir -p $(BUILD)/checks
+	@if $(PYTHON) scripts/lib_compare tests/cases/eco_compare_bad/cut.lib tests/cases/eco_compare_bad/cut.lib \
+	  > $(BUILD)/checks/eco_compare_bad.txt 2>&1; then cat $(BUILD)/checks/eco_compare_bad.txt; \
+	  echo "eco-compare-bad: the comparison passed a view cut short"; exit 1; fi
+	@grep -q "ends inside a group" $(BUILD)/checks/eco_compare_bad.txt || \
+	  { cat $(BUILD)/checks/eco_compare_bad.txt; echo "eco-compare-bad: the comparison failed, but not on the cut"; exit 1; }
+	@echo "eco-compare-bad: failed as it must"
