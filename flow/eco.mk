@@ -271,3 +271,14 @@ eco-compare-bad:
 	@grep -q "ends inside a group" $(BUILD)/checks/eco_compare_bad.txt || \
 	  { cat $(BUILD)/checks/eco_compare_bad.txt; echo "eco-compare-bad: the comparison failed, but not on the cut"; exit 1; }
 	@echo "eco-compare-bad: failed as it must"
+
+# the ECO's area of group 27 and rng_lock, the rerouted nets highlighted
+ECO_IMAGE_AREA := 2300 100 2650 330
+# the cells with the wiring of the rerouted nets alone: the fill, the grid and the other nets would
+# cover them
+runs/potoo_rng_eco1_routed.png: $(ECO)/final.def
+	nets=$$(sed -n 's/^eco: [0-9]* nets rerouted: //p' $(ECO)/eco.log); \
+	$(PYTHON) scripts/def_only_nets $< $(ECO)/image.def $$nets && \
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=1100 IMAGE_PNG=$@ IMAGE_AREA="$(ECO_IMAGE_AREA)" \
+	  IMAGE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEFS_top)" IMAGE_DEF=$(ECO)/image.def \
+	  $(IMAGE_EXE) -no_init -exit flow/image.tcl > $(ECO)/image.log 2>&1 || { tail -5 $(ECO)/image.log; exit 1; }

@@ -154,11 +154,14 @@ own checks with their bad cases.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: the bench at both levels through the sign-off command, the partition's flow through placement, equivalence of its placed netlist with the RTL, the early sign-off checks of both levels, the floorplan, broadcast, reset and probe checks with their bad-input cases, and the antenna check's bad case |
+| `make ci` | The test command that CI runs: the bench at both levels through the sign-off command, the partition's flow through placement, equivalence of its placed netlist with the RTL, the early sign-off checks of both levels, the floorplan, broadcast, reset and probe checks with their bad-input cases, the antenna check's bad case, and for release 1.2 the patched bench through the ECO's configuration (`--only lock,design,bench`), the patched model, the new tests failing on the frozen RTL and the bad cases of the ECO's own checks |
 | `make model` | The reference model's self-test and the bench's vector files |
 | `make place-corr`, `make place-top` | Synthesis and layout of a level through detailed placement |
 | `make route-corr`, `make views-corr`, `make route-top` | Each level to GDS, and the partition's abstract, Liberty and SPEF at each corner |
-| `make signoff` | Every level to GDS, the whole sign-off of both, and the project's checks across the levels (flat timing, IR sum, partition shape, antennas, SRAM slack, scan, broadcast, reset, probes, views, spares, fill timing), each with its bad case, after rebuilding release 1.0 for the frozen check |
+| `make signoff` | Both levels to GDS, release 1.0 and 1.1 rebuilt from their commits, the top's ECO of release 1.2, the whole sign-off of the partition and of the ECO (`signoff/potoo_rng_eco1.toml`), and the project's checks across the levels with the ECO as the top (flat timing, IR sum, partition shape, antennas, SRAM slack, scan, broadcast, reset, probes, views, spares, fill timing) and the ECO's own checks, each with its bad case |
+| `make eco`, `make eco-checks` | Release 1.2's ECO on release 1.1's routed top into `build/eco/` (eco/README.rst), and the checks above on it alone |
+| `make eco-equiv`, `make eco-tests-bad`, `make eco-paths`, `make eco-wire`, `make eco-compare` | The ECO's netlist proved equal to the patched RTL; the new tests on the frozen RTL, which must fail; the changed endpoints' slack before and after, at the top and flat, with the fill seen and without; the rerouted nets' wire; the hand-off abstract and Liberty arcs against release 1.1's |
+| `make signoff-top` | The whole sign-off of release 1.1's routed top (`signoff/potoo_rng.toml`), by hand |
 | `make handoff` | The views for chip integration of both levels into `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, standalone SDC of each mode and a manifest |
 | `make pin-tables`, `make clock-tree`, `make cell-plan`, `make scan-map` | The pin tables, the clock trees across both levels, the placed cells against the plan, and the chain map |
 | `make check-probes` | Every run of both benches with the probes bound: clock gates, energy, multiplier operands, capture registers, and at the top the pass flags and the register port's acknowledge margin |
@@ -166,7 +169,7 @@ own checks with their bad cases.
 | `make density` | Each layer's density in both levels' GDS by the kit's density deck |
 | `make spare-check`, `make spare-map` | Every standard cell within reach of a spare group, each group's content and ties, on both routed layouts; and the maps of the groups |
 | `make fill-timing`, `make fill-extraction` | Both levels and the flat design timed with the fill and without it by the router's extraction; and whether each extraction sees the fill |
-| `make release-1-0`, `make compare-1-0` | Release 1.0's layouts and views rebuilt from its commit; and the hand-off abstracts compared with them |
+| `make release-1-0`, `make compare-1-0`, `make release-1-1` | Release 1.0's layouts and views rebuilt from its commit, and the hand-off abstracts compared with them; release 1.1's rebuilt in the same way, the ECO's start |
 | `make drc-extras-top` | The kit's extra DRC rules on the top's GDS, which a release of over 10,000 cells leaves out (80 minutes on 2 threads with the fill) |
 | `make drc-decap-corr`, `make decap-abutment` | The routed partition filled again with decap cells and checked by the kit's DRC through the sign-off command, and every core cell of the library between two decap cells through the kit's deck |
 
@@ -187,6 +190,7 @@ team's tools, whose commands, versions and steps are listed in
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Integration notes for the chip: views, outline, pins, supplies, clocks, resets, budgets, scan, MBIST and open items |
 | [doc/pins_potoo_rng.rst](doc/pins_potoo_rng.rst), [doc/pins_potoo_corr.rst](doc/pins_potoo_corr.rst) | Generated pin tables of both levels |
-| [doc/mbist_map.rst](doc/mbist_map.rst), [doc/scan_chains.tsv](doc/scan_chains.tsv) | MBIST map and the generated chain map |
+| [doc/mbist_map.rst](doc/mbist_map.rst), [doc/scan_chains.tsv](doc/scan_chains.tsv), [doc/scan_chains_release_1_1.tsv](doc/scan_chains_release_1_1.tsv) | MBIST map, and the generated chain maps of release 1.2 and of release 1.1 |
+| [eco/README.rst](eco/README.rst) | Release 1.2's change: the patch to the frozen RTL, bench and model, and the spare cells that the ECO joins |
 | [tb/README.rst](tb/README.rst) | The benches, their runs and checks, the probes and the four-state check |
 | [runs/](runs/) | Table of runs and a record of each run that decided something |
