@@ -23,8 +23,8 @@ File                                Change
 ``tests/cases/*/track.hex``         vectors of the patched model, in which
                                     only the first update of each tracking run
                                     changes its lock
-``tb/potoo_tb.sv``, ``tb/README.rst``  the new tests, ``ID`` version 2 and
-                                    ``+cases``
+``tb/potoo_tb.sv``,                 the new tests, ``ID`` version 2 and
+``tb/README.rst``                   ``+cases``
 ==================================  ==========================================
 
 The vector hunks are generated. ``make eco-model`` runs the patched model's

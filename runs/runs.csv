@@ -40,3 +40,5 @@ spares_fill_01_top,2026-12-24,935c6ef,potoo_rng,whole sign-off with spares and f
 release_1_1_corr,2026-12-24,0771400,potoo_corr,release sign-off with density and frozen (PASS),1.10,0.00,0.060,,0,373275,21376
 release_1_1_top,2026-12-24,0771400,potoo_rng,release sign-off with density and frozen (PASS),0.56,0.00,0.218,,0,269237,15878
 drc_extras_top_04,2026-12-24,935c6ef,potoo_rng,DRC with the extra rules and density (PASS),,,,,0,,
+release_1_2_corr,2026-12-24,f34bbab,potoo_corr,release sign-off with density (PASS),1.10,0.00,0.060,,0,373275,21376
+release_1_2_eco,2026-12-24,f34bbab,potoo_rng,ECO of release 1.1's top: release sign-off with density and frozen (PASS),0.56,0.00,0.219,,0,269237,15878

@@ -15,6 +15,49 @@ for all 15 SRAMs.
 
 The routed partition is pictured in [runs/potoo_corr_routed.png](runs/potoo_corr_routed.png).
 
+## Release 1.2
+
+Release 1.2 is built from commit `f34bbab`; its records, documents and the
+later checks' commits follow it and change no layout. It changes the top's function in metal
+only, on release 1.1's routed and filled top: `rng_lock` sets only when a
+loop update and the one before it in the same tracking run both reach
+`LOCK_THRESH`, and the `ID` register reads version 2 (interface
+specification, section "Lock qualification"; design review, case E1). The
+frozen RTL, bench and model stay as release 1.1 has them;
+`eco/release_1_2.patch` changes a copy of them, which the ECO's sign-off
+configuration `signoff/potoo_rng_eco1.toml` reads (eco/README.rst). Eight
+spare cells of groups 27 and 19 are joined to the logic, 23 nets are routed
+again and the fill around them is taken off and put back; no cell is added,
+removed, moved or resized, and the partition is release 1.1's. Its layouts
+and figures come from one run on a fresh clone of `f34bbab` with an empty
+`build/`: `make signoff`, then `signoff run --release` of the partition and
+of the ECO and `make handoff` of the ECO's top; the checks that later
+commits added were run on the same build (runs record
+[runs/release_1_2.rst](runs/release_1_2.rst)). The partition says `SIGNOFF
+PASS` in its whole and release runs (31 checks each), the ECO's top in its
+whole run and its release run (32 checks each), with the kit's density rules
+and the frozen check against release 1.1 in.
+
+![ECO of release 1.2](runs/potoo_rng_eco1_routed.png)
+
+The picture shows the ECO's area around group 27 and `rng_lock`, with the
+wiring of the rerouted nets alone.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Lock qualification and `ID` version 2 | the new tests pass on the patched RTL and the ECO's netlist, and fail on release 1.1's RTL | bench 16 of 16 and netlist simulation 24 of 24 in the ECO's whole run; on the frozen RTL all six new failures seen | release 1.2, whole run and `make eco-tests-bad` |
+| The ECO's netlist | equal to the patched RTL | proved equal with scan held off; the same proof against the frozen RTL finds the difference | release 1.2, `make eco-equiv eco-equiv-bad` |
+| Nothing but metal changed | no cell added, removed, moved or resized; ports, pins, pin order, outline, base layers and TopVia1 to TopMetal2 unchanged | 0 of each, 9 of 9 frozen items; 27 nets rerouted by the command's count | release 1.2, frozen check against release 1.1 |
+| Core clock, slow corner | 115 MHz (8.695 ns) | top setup +0.564 ns, hold +0.219 ns (fast), as release 1.1; partition as release 1.1 | release 1.2, whole sign-off |
+| The changed paths | closed | worst at the six changed endpoints, before and after: setup +4.105 to +3.326 ns (func, slow), hold +0.346 to +0.221 ns (fast); with the fill seen +4.010 to +3.204 ns and +0.354 to +0.220 ns; flat the same | release 1.2, `make eco-paths` |
+| Spare cells used | from the groups near the change | 8 of 484: group 27's register, `inv_4`, `inv_1`, `nand2`, `a21oi`, `mux2`, `xor2` and group 19's `a21oi`, each within 9.2 to 387.1 um of the logic on its nets (846.1 um on a net that was already long) | release 1.2, `make spare-check` |
+| Rerouted wire | | 23 nets, 2,776.5 um before, 4,248.2 um after (+1,471.7 um) | release 1.2, `make eco-wire` |
+| Fill | put back where taken off | removed on Metal2 to Metal5: 5,216, 3,252, 5,018 and 10,461 shapes; after: 154,428, 130,642, 155,853 and 145,416 (before 154,322, 130,565, 155,902 and 145,055); TopMetal1 and 2 untouched. Density after: Metal2 41.95%, Metal3 42.78%, Metal4 48.60%, Metal5 50.72% | release 1.2, `make eco` log and the whole run's DRC |
+| Scan chains | at most 48, none over 400 flops | the spare register on chain 2 ahead of `rng_lock`: 272 flops instead of 271; 14,551 scan flops, longest 315 | release 1.2, `make check-scan scan-shift` |
+| Drop-in for release 1.1 | same abstract and footprint | the hand-off LEF and the three SDC files are release 1.1's; the Liberty arcs are the same set, `rng_lock`'s clock-to-output changed by up to 7 ps, others by up to 0.111 ns | release 1.2, `make eco-compare` |
+| Bench mutants | 26 of 30 and 14 of 20 | 27 and 18 on the patched RTL | release 1.2, whole run |
+| Coverage | 90% of lines and branches | 99.0% and 98.2% | release 1.2, whole run |
+
 ## Release 1.1
 
 Release 1.1 is commit `0771400`. It adds spare cells and metal fill to both
@@ -84,27 +127,49 @@ them.
 
 ## Status
 
-The design is signed off as release 1.1: its whole runs and release runs
-pass at both levels, and every project check across the levels passes, each
-with its bad case failing. The figures in this file are from release 1.1,
-with excerpts in [runs/release_1_1_corr.txt](runs/release_1_1_corr.txt),
+The design is signed off as release 1.2: the whole runs of the partition
+and of the ECO's top and their release runs pass, and every project check
+across the levels passes with the ECO as the top, each with its bad case
+failing; the ECO's own checks pass and fail as they must on their bad
+cases. Figures marked release 1.2 are from that run (runs record
+[runs/release_1_2.rst](runs/release_1_2.rst), excerpts
+[runs/release_1_2_corr.txt](runs/release_1_2_corr.txt) and
+[runs/release_1_2_eco.txt](runs/release_1_2_eco.txt)); those marked
+release 1.1 are from release 1.1's, with excerpts in
+[runs/release_1_1_corr.txt](runs/release_1_1_corr.txt),
 [runs/release_1_1_top.txt](runs/release_1_1_top.txt) and
 [runs/flat_timing_release_1_1.txt](runs/flat_timing_release_1_1.txt). The
-integration notes quote the same run.
+integration notes quote the same runs. This file's release 1.2 figures are
+from the run of commit `f34bbab` (and, for the wire, the spares' reach and
+the view comparison, of `9412920` on the same build).
 
 The RTL was frozen at commit `c824aad`. It changed after that only for the
 review of the specification (cases N1 to N5 in the design review, and the
-segment store's index), each commit naming its case.
+segment store's index), each commit naming its case. Release 1.2 leaves
+the frozen RTL as it is and changes a copy of it through
+`eco/release_1_2.patch`.
 
 Open:
 
 - The sign-off command's extraction does not count metal fill: its
-  parasitics are the same with and without the 365,162 fill shapes of the
-  partition (`make fill-extraction`). Its timing is therefore that of the
-  block without fill. The project's own timing on the router's extraction,
-  which counts the fill, stands in (`make fill-timing`), and closes with
-  the figures above. This is a limit of the sign-off command's extraction,
-  so its timing of the filled block is not a sign-off of the fill.
+  parasitics are the same with and without the fill (`make
+  fill-extraction`, at both levels). Its timing is therefore that of the
+  block without fill, and not a sign-off of the fill. The rows of
+  [signoff/pending](signoff/pending), one per configuration on the
+  `parasitics` check and each with a reason that starts with `tool:`, hold
+  this open; under them the command notes that nothing fails. The project's
+  own timing on the router's extraction, which counts the fill, stands in
+  (`make fill-timing`), and closes with the figures above.
+- The kit's extra DRC rules, which the sign-off leaves out for a design of
+  over 10,000 cells, were not run on the ECO's GDS (`make drc-extras-top`,
+  80 minutes on 2 threads, was run on release 1.1's top and was clean).
+- The top's Liberty views changed beyond `rng_lock`'s arcs, most arcs by
+  under 10 ps and a few by up to 0.111 ns; which change near each path moved
+  it was not traced.
+- Three of the new lock checks can fail on release 1.1's RTL only through
+  updates 0, 3 and 8 of their runs; the rest of those runs' lock checks pass
+  on either RTL. The spare check had never checked the XOR2's output until
+  release 1.2, when a joined XOR2 showed it; it does now.
 - The top's worst setup at the slow corner fell from +1.137 ns in release
   1.0 to +0.564 ns. The path is the sample broadcast to `u_corr0`, the
   farthest partition, whose last stages drive about 0.2 pF each through
@@ -126,6 +191,13 @@ Open:
   the port is still in reset. `first_transfer` asserts the bound that the
   interface specification now gives for the first transfer after the reset,
   and passes on the mutant as on the design (tb/README.rst, "Probes").
+  On the patched RTL of release 1.2 the sign-off draws other mutants: the
+  top's survivors are 18 (the same late acknowledge), 26 and 28 (clock-gate
+  enables stuck at 1) among all, and 108 (the pass sequencer's `first` from
+  an inverted `start`) and 109 (a correlator's reset stuck inactive, seen in
+  a bank's `read_done_q`) among the control mutants; none is in the lock
+  logic. They were not put through the probes (release 1.2, the ECO's whole
+  run).
 - In `shift` the reset input `hk_rst_n` bypasses its synchronizer, and the
   crossings check takes that entry on its reason without verifying it.
 - Known weaknesses: the flow's SDC times `scan_mode` and `scan_en` at the
@@ -145,10 +217,12 @@ their probes, constraints for the three modes, partition views at each
 corner's parasitics, the flow of both levels to GDS with decap fill, spare
 cells and metal fill, flat timing with and without the fill seen, the scan
 and MBIST maps, the hand-off views and the integration notes, the kit's
-extra DRC rules on the top's GDS of both releases (clean, runs
+extra DRC rules on the top's GDS of releases 1.0 and 1.1 (clean, runs
 [runs/drc_extras_top_03.rst](runs/drc_extras_top_03.rst) and
-[runs/drc_extras_top_04.txt](runs/drc_extras_top_04.txt)), and the project's
-own checks with their bad cases.
+[runs/drc_extras_top_04.txt](runs/drc_extras_top_04.txt)), the project's
+own checks with their bad cases, and release 1.2's lock qualification and
+`ID` version 2 as a metal-only ECO of the top with its own checks (design
+review, case E1).
 
 ## Using the repository
 
