@@ -10,9 +10,9 @@ then the project's checks across the levels. It ran from 05:37 to 07:17 (100 min
 release 1.0 rebuild and the flow of both levels to GDS took 5 minutes, the
 partition's whole sign-off 17 minutes, the top's 44 minutes (its DRC with
 density 38 of them), and the level checks 34 minutes. The whole runs
-found no ``../shared/lock`` beside the clone and left the lock check out as
-not applicable. A link to it was made before the release runs, which
-compared the lock and passed it.
+found no copy of the locked limits beside the clone and left the lock check
+out as not applicable. The copy was put in place before the release runs,
+which compared the lock and passed it.
 
 Findings on the way
 -------------------

@@ -7,7 +7,7 @@ before it in the same tracking run both reach ``LOCK_THRESH``, and the
 ``ID`` register reads version 2 (interface specification, section "Lock
 qualification"; design review, case E1). It was built from a fresh clone of
 commit ``f34bbab`` with ``build/`` linked to an empty folder, on 8 threads,
-with ``../shared/lock`` beside the clone from the start, so every run
+with the locked limits beside the clone from the start, so every run
 compared the lock.
 
 ``make signoff`` rebuilt release 1.0 and release 1.1 from their commits,
