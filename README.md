@@ -192,8 +192,9 @@ Open:
   interface specification now gives for the first transfer after the reset,
   and passes on the mutant as on the design (tb/README.rst, "Probes").
   On the patched RTL of release 1.2 the sign-off draws other mutants: the
-  top's survivors are 18 (the same late acknowledge), 26 and 28 (clock-gate
-  enables stuck at 1) among all, and 108 (the pass sequencer's `first` from
+  top's survivors are 18 (a constant inverted in the register port's
+  acknowledge logic), 26 and 28 (a clock gate's scan enable and a clock
+  enable stuck at 1) among all, and 108 (the pass sequencer's `first` from
   an inverted `start`) and 109 (a correlator's reset stuck inactive, seen in
   a bank's `read_done_q`) among the control mutants; none is in the lock
   logic. They were not put through the probes (release 1.2, the ECO's whole
