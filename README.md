@@ -47,7 +47,7 @@ wiring of the rerouted nets alone.
 |---|---|---|---|
 | Lock qualification and `ID` version 2 | the new tests pass on the patched RTL and the ECO's netlist, and fail on release 1.1's RTL | bench 16 of 16 and netlist simulation 24 of 24 in the ECO's whole run; on the frozen RTL all six new failures seen | release 1.2, whole run and `make eco-tests-bad` |
 | The ECO's netlist | equal to the patched RTL | proved equal with scan held off; the same proof against the frozen RTL finds the difference | release 1.2, `make eco-equiv eco-equiv-bad` |
-| Nothing but metal changed | no cell added, removed, moved or resized; ports, pins, pin order, outline, base layers and TopVia1 to TopMetal2 unchanged | 0 of each, 9 of 9 frozen items; 27 nets rerouted by the command's count | release 1.2, frozen check against release 1.1 |
+| Nothing but metal changed | no cell added, removed, moved or resized; ports, pins, pin order, outline, base layers and TopVia1 to TopMetal2 unchanged | 0 of each, 9 of 9 frozen items; 27 nets rerouted by the command's count. The configuration's `layers` names the layers that must not change (TopVia1 to TopMetal2), which is how the command reads that key | release 1.2, frozen check against release 1.1 |
 | Core clock, slow corner | 115 MHz (8.695 ns) | top setup +0.564 ns, hold +0.219 ns (fast), as release 1.1; partition as release 1.1 | release 1.2, whole sign-off |
 | The changed paths | closed | worst at the six changed endpoints, before and after: setup +4.105 to +3.326 ns (func, slow), hold +0.346 to +0.221 ns (fast); with the fill seen +4.010 to +3.204 ns and +0.354 to +0.220 ns; flat the same | release 1.2, `make eco-paths` |
 | Spare cells used | from the groups near the change | 8 of 484: group 27's register, `inv_4`, `inv_1`, `nand2`, `a21oi`, `mux2`, `xor2` and group 19's `a21oi`, each within 9.2 to 387.1 um of the logic on its nets (846.1 um on a net that was already long) | release 1.2, `make spare-check` |
