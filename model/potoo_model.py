@@ -273,6 +273,7 @@ class DelayLockLoop:
         self.k1 = k1
         self.k2 = k2
         self.lock_thresh = lock_thresh
+        self.previous_above = False
         self.window = (2 * base + 4 * correlators * (phase // (4 * correlators))) & MASK17
         self.delay = ((base << 16) + (phase << 15)) & MASK32
         self.rate = 0
@@ -293,11 +294,16 @@ class DelayLockLoop:
         self.rate = (self.rate + (error >> self.k2)) & MASK32
         estimate = (self.delay + (error >> self.k1)) & MASK32
         self.delay = (estimate + self.rate) & MASK32
+
+        # each update is judged by the threshold that it saw, and only that verdict is carried to the next
+        above = prompt >= self.lock_thresh
+        lock = above and self.previous_above
+        self.previous_above = above
         result = {
             "epoch": epoch & 0xFFFF,
             "chip": estimate >> 16,
             "frac": estimate & 0xFFFF,
-            "lock": int(prompt >= self.lock_thresh),
+            "lock": int(lock),
             "early": early,
             "prompt": prompt,
             "late": late,
@@ -527,8 +533,9 @@ def selftest(args):
     result = loop.update(window, 7)
     ratio = divide_toward_zero((300 - 100) << 14, 400)
     estimate = (10 << 15) + (ratio >> 2)
-    test.check("loop update", (result["chip"] << 16 | result["frac"]) == estimate and result["lock"] == 1
+    test.check("loop update", (result["chip"] << 16 | result["frac"]) == estimate and result["lock"] == 0
                and result["epoch"] == 7 and loop.delay == estimate + (ratio >> 6), str(result))
+    lock_check(test, correlators)
     test.check("truncation toward zero", divide_toward_zero(-7, 2) == -3 and divide_toward_zero(7, -2) == -3, "")
 
     wrap_check(test, correlators)
@@ -545,6 +552,27 @@ def selftest(args):
 
     print("%d passed, %d failed" % (test.passed, test.failures))
     return 1 if test.failures else 0
+
+
+def lock_check(test, correlators):
+    """Lock qualification on flat windows, where every phase holds the same power."""
+    cases = (
+        ("one update at the threshold", [300], [300], [0]),
+        ("two updates at the threshold", [300, 300], [300, 300], [0, 1]),
+        ("an update below clears", [300] * 5, [256, 256, 301, 256, 256], [0, 1, 0, 0, 1]),
+        ("a raised threshold keeps the verdict before it", [300, 300, 500], [256, 256, 400], [0, 1, 1]),
+        ("a lowered threshold keeps the verdict before it", [300, 500, 300], [400, 256, 256], [0, 0, 1]),
+    )
+    for name, prompts, thresholds, expected in cases:
+        loop = DelayLockLoop(10, 0, correlators, 2, 6, 0)
+        locks = []
+        for prompt, threshold in zip(prompts, thresholds):
+            loop.lock_thresh = threshold
+            locks.append(loop.update(np.full(4 * correlators, prompt, dtype=np.int64), 0)["lock"])
+        test.check("lock: " + name, locks == expected, "%s against %s" % (locks, expected))
+    restarted = DelayLockLoop(10, 0, correlators, 2, 6, 256)
+    test.check("lock: a new loop starts a new run",
+               restarted.update(np.full(4 * correlators, 300, dtype=np.int64), 0)["lock"] == 0, "first update locked")
 
 
 def wrap_check(test, correlators):
@@ -577,7 +605,8 @@ def wrap_check(test, correlators):
     first = results[0]["chip"] << 16 | results[0]["frac"]
     last = results[-1]["chip"] << 16 | results[-1]["frac"]
     test.check("loop across the 2^31 wrap (worst error %.3f chip)" % worst,
-               first < (1 << 31) <= last and worst < 0.25 and all(r["lock"] for r in results),
+               first < (1 << 31) <= last and worst < 0.25 and not results[0]["lock"]
+               and all(r["lock"] for r in results[1:]),
                "delay %08x to %08x, %d of %d locked" % (first, last, sum(r["lock"] for r in results), blocks))
 
 

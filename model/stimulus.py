@@ -218,7 +218,7 @@ def tracking(args, writer):
     results, tracked = model.run_tracking(table[4 * q:4 * q + 4], loop, blocks_i, blocks_q, 0)
     slips = [r["slip"] for r in results if r["slip"]]
     assert len(slips) >= 3, "too few window slips: %s" % slips
-    assert all(r["lock"] for r in results), "lock lost"
+    assert not results[0]["lock"] and all(r["lock"] for r in results[1:]), "lock lost"
 
     write_config(writer, {
         "correlators": c, "blocks in samples.hex": blocks,
@@ -255,7 +255,7 @@ def wrap(args, writer):
     results, tracked = model.run_tracking(table[4 * q:4 * q + 4], loop, blocks_i, blocks_q, 0)
     delays = [r["chip"] << 16 | r["frac"] for r in results]
     assert delays[0] < (1 << 31) <= delays[-1], "the delay does not cross 2^31"
-    assert all(r["lock"] for r in results), "lock lost"
+    assert not results[0]["lock"] and all(r["lock"] for r in results[1:]), "lock lost"
 
     write_config(writer, {
         "correlators": c, "blocks in samples.hex": blocks,
@@ -312,7 +312,7 @@ def quiet(args, writer):
     loop = model.DelayLockLoop(phase, 5, c, 2, 6, 0)
     results, tracked = model.run_tracking(table[4 * q:4 * q + 4], loop, [zeros] * blocks, [zeros] * blocks, 0)
     slips = [r["slip"] for r in results]
-    assert -1 in slips and all(r["lock"] for r in results), slips
+    assert -1 in slips and not results[0]["lock"] and all(r["lock"] for r in results[1:]), slips
     final = list(table)
     final[4 * q:4 * q + 4] = tracked
     write_config(writer, {

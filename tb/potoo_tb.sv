@@ -294,7 +294,27 @@ module potoo_tb;
   int track_expect_count;
   int track_expect_next;
 
+  // rng_lock of each update: the vectors' bit, or the bench's own where a test moves LOCK_THRESH
+  logic lock_expect [0:63];
+  string lock_reason [0:63];
+  int run_updates;
+
+  function automatic string lock_what(string what, int index);
+    return (lock_reason[index] == "") ? $sformatf("%s of update %0d", what, index)
+                                      : $sformatf("%s of update %0d (%s)", what, index, lock_reason[index]);
+  endfunction
+
   always @(posedge clk) begin
+    // a tracking run begins when rng_mode enters tracking, and its first update never sets rng_lock
+    if (rng_mode !== 2'(MODE_TRACK)) begin
+      run_updates <= 0;
+    end else if (core_was_reset && !reset_edge && rng_valid === 1'b1) begin
+      if (run_updates == 0 && rng_lock !== 1'b0) begin
+        fail($sformatf("rng_lock set by the first update of a tracking run (epoch %0d)", rng_epoch));
+      end
+      run_updates <= run_updates + 1;
+    end
+
     if (core_was_reset && !reset_edge && rng_valid === 1'b1) begin
       rng_valid_count <= rng_valid_count + 1;
       if (track_expect_next < 64) begin
@@ -308,7 +328,7 @@ module potoo_tb;
         check($sformatf("rng_epoch of update %0d", track_expect_next), rng_epoch, track_expect[track_expect_next][127:112]);
         check($sformatf("rng_chip of update %0d", track_expect_next), rng_chip, track_expect[track_expect_next][111:96]);
         check($sformatf("rng_frac of update %0d", track_expect_next), rng_frac, track_expect[track_expect_next][95:80]);
-        check($sformatf("rng_lock of update %0d", track_expect_next), rng_lock, track_expect[track_expect_next][0]);
+        check(lock_what("rng_lock", track_expect_next), rng_lock, lock_expect[track_expect_next]);
       end
       track_expect_next <= track_expect_next + 1;
     end
@@ -755,13 +775,24 @@ module potoo_tb;
   logic [47:0] peak_words [0:15];
   logic [47:0] final_words [0:127];
   int correlators;
+  string cases_dir;
+
+  // ID from release 1.2
+  localparam logic [7:0] ID_VERSION = 8'h02;
+
+  function automatic logic [31:0] id_word();
+    return {16'h504F, ID_VERSION, 8'(correlators)};
+  endfunction
 
   task automatic load_scenario(string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_dir, name, "/"};
     for (int i = 0; i < 16; i++) begin
       config_words[i] = 'x;
       peak_words[i] = 'x;
+    end
+    for (int i = 0; i < 64; i++) begin
+      lock_reason[i] = "";
     end
     $readmemh({folder, "config.hex"}, config_words);
     $readmemh({folder, "samples.hex"}, sample_words);
@@ -772,6 +803,9 @@ module potoo_tb;
     if (config_words[9] != 0) begin
       $readmemh({folder, "track.hex"}, track_expect);
       $readmemh({folder, "final.hex"}, final_words);
+      for (int i = 0; i < 64; i++) begin
+        lock_expect[i] = track_expect[i][0];
+      end
     end
     if ($isunknown(config_words[0]) || config_words[0] != 32'(correlators)) begin
       fail($sformatf("vectors in %s are for %0d correlators, the design has %0d; regenerate them with the model",
@@ -801,7 +835,7 @@ module potoo_tb;
     expect_reg(DLL_PROMPT, {16'd0, row[63:48]}, $sformatf("DLL_PROMPT of update %0d", index));
     expect_reg(DLL_LATE, {16'd0, row[47:32]}, $sformatf("DLL_LATE of update %0d", index));
     read_status(status);
-    check($sformatf("STATUS.LOCK of update %0d", index), status[5], row[0]);
+    check(lock_what("STATUS.LOCK", index), status[5], lock_expect[index]);
   endtask
 
   task automatic wait_updates(int count, int limit);
@@ -1165,6 +1199,111 @@ module potoo_tb;
     clear_flags();
   endtask
 
+  // LOCK_THRESH moved between the updates of the tracking scenario, then tracking started again after STOP
+  localparam int LOCK_UPDATES = 10;
+
+  task automatic tracking_lock_rule();
+    logic [15:0] prompt [0:LOCK_UPDATES-1];
+    logic [15:0] thresh [0:LOCK_UPDATES-1];
+    logic [LOCK_UPDATES-1:0] wanted;
+    logic [LOCK_UPDATES-1:0] ruled;
+    bit above_before;
+    int phase;
+    int pass;
+    load_scenario("tracking");
+    phase = config_words[7][9:0];
+    pass = phase / (4 * correlators);
+    for (int i = 0; i < LOCK_UPDATES; i++) begin
+      prompt[i] = track_expect[i][63:48];
+    end
+
+    // each threshold is set from the prompt power that its own update will bring
+    thresh[0] = 16'h400;
+    lock_reason[0] = "first update after TRACK_START";
+    thresh[1] = 16'h400;
+    lock_reason[1] = "second update in a row at or above LOCK_THRESH";
+    thresh[2] = prompt[2] + 1;
+    lock_reason[2] = "prompt power one below LOCK_THRESH";
+    thresh[3] = prompt[3];
+    lock_reason[3] = "at LOCK_THRESH after an update below it";
+    thresh[4] = prompt[4];
+    lock_reason[4] = "at LOCK_THRESH twice in a row";
+    thresh[5] = prompt[5];
+    lock_reason[5] = "at LOCK_THRESH three times in a row";
+    thresh[6] = prompt[5] + 1;
+    lock_reason[6] = "LOCK_THRESH raised above the prompt power of the update before, which met its own";
+    thresh[7] = prompt[7] + 1;
+    lock_reason[7] = "prompt power one below LOCK_THRESH";
+    thresh[8] = (prompt[7] < prompt[8]) ? prompt[7] : prompt[8];
+    lock_reason[8] = "LOCK_THRESH lowered to the prompt power of the update before, which missed its own";
+    thresh[9] = 16'h400;
+    lock_reason[9] = "second update in a row at or above LOCK_THRESH";
+    wanted = 10'b1001110010;
+
+    // the vectors must still give the pattern that the reasons describe
+    above_before = 0;
+    for (int i = 0; i < LOCK_UPDATES; i++) begin
+      ruled[i] = (prompt[i] >= thresh[i]) && above_before;
+      above_before = prompt[i] >= thresh[i];
+      lock_expect[i] = ruled[i];
+    end
+    if (ruled !== wanted || prompt[6] <= prompt[5]) begin
+      fail($sformatf("vectors: the tracking scenario's prompt powers give the lock pattern %b, not %b", ruled, wanted));
+      return;
+    end
+
+    write_reg(CTRL, 0);
+    write_reg(CTRL, 1);
+    load_entries(4 * pass, 4, 4 * pass);
+    commit_table(0);
+    write_reg(DLL_GAIN, config_words[6]);
+    write_reg(LOCK_THRESH, thresh[0]);
+    write_reg(TRACK_INDEX, config_words[7]);
+    expect_tracking(0, LOCK_UPDATES);
+    command(TRACK_START);
+    stream(0, LOCK_UPDATES * BLOCK, 1);
+    for (int i = 0; i < LOCK_UPDATES; i++) begin
+      wait_updates(i + 1, 3 * BLOCK);
+      check_update(i);
+      if (i + 1 < LOCK_UPDATES) begin
+        write_reg(LOCK_THRESH, thresh[i + 1]);
+        if (track_expect_next != i + 1) begin
+          fail($sformatf("LOCK_THRESH for update %0d written after that update", i + 1));
+          return;
+        end
+      end
+    end
+    command(STOP);
+    wait_mode(MODE_IDLE, 2500, "STOP of tracking with LOCK_THRESH moved");
+    if (rng_lock !== 1'b0) begin
+      fail("rng_lock still set after STOP ended tracking");
+    end
+
+    // a new run on the same blocks, after a run that ended locked
+    write_reg(CTRL, 0);
+    write_reg(CTRL, 1);
+    load_entries(4 * pass, 4, 4 * pass);
+    commit_table(0);
+    write_reg(LOCK_THRESH, config_words[5]);
+    for (int i = 0; i < 2; i++) begin
+      lock_expect[i] = track_expect[i][0];
+    end
+    lock_reason[0] = "first update after tracking was stopped and started again";
+    lock_reason[1] = "second update after tracking was started again";
+    expect_tracking(0, 2);
+    command(TRACK_START);
+    stream(0, 2 * BLOCK, 1);
+    for (int i = 0; i < 2; i++) begin
+      wait_updates(i + 1, 3 * BLOCK);
+      check_update(i);
+    end
+    command(STOP);
+    wait_mode(MODE_IDLE, 2500, "STOP of the restarted tracking");
+    write_reg(CTRL, 0);
+    clear_flags();
+    $display("note: lock rule checked over %0d updates with LOCK_THRESH moved, and on a restart", LOCK_UPDATES);
+  endtask
+
   // b: tracking a code with a rate offset, with window slips
   task automatic test_tracking();
     int phase;
@@ -1216,6 +1355,7 @@ module potoo_tb;
     command_refused(TRACK_START);
     tracking_across_zero();
     tracking_across_wrap();
+    tracking_lock_rule();
   endtask
 
   // c: reset values, access types, table port, refusals and flags
@@ -1239,7 +1379,7 @@ module potoo_tb;
 
   task automatic list_registers();
     registers.delete();
-    add_register(ID, {16'h504F, 8'h01, 8'(correlators)}, 0, 1);
+    add_register(ID, id_word(), 0, 1);
     add_register(CTRL, 0, 32'h3, 0);
     add_register(STATUS, 0, 0, 1);
     add_register(FLAGS, 0, 0, 0);
@@ -1848,7 +1988,7 @@ module potoo_tb;
     @(negedge hk_clk);
     rst_n <= 1;
     transfer(0, ID, 0, rdata, err, done, 1);
-    if (!err && rdata !== {16'h504F, 8'h01, 8'(correlators)}) begin
+    if (!err && rdata !== id_word()) begin
       fail($sformatf("ID read in the first cycle after the core reset gave 0x%0h", rdata));
     end
     $display("note: access in the first hk_clk cycle after rst_n rose answered with reg_err %b", err);
@@ -1910,7 +2050,7 @@ module potoo_tb;
       end while ($realtime - released < 3.0 * hk_period_ns);
       waited = $realtime - released;
       transfer(0, ID, 0, rdata, err, done, 1);
-      if (!done || err || rdata !== {16'h504F, 8'h01, 8'(correlators)}) begin
+      if (!done || err || rdata !== id_word()) begin
         fail($sformatf("ID read %0.1f ns after the core left reset: done %b, reg_err %b, data 0x%0h",
                        waited, done, err, rdata));
       end
@@ -1968,10 +2108,16 @@ module potoo_tb;
     command(TRACK_START);
     stream(0, 2 * BLOCK, 1);
     wait_updates(2, 4 * BLOCK);
+    if (rng_lock !== 1'b1) begin
+      fail("rng_lock not set by two updates at or above LOCK_THRESH before the core reset");
+    end
     wait_cycles(100);
     core_reset_pulse(core_reset_cycles());
     stream_stop();
     wait_core_out_of_reset();
+    if (rng_lock !== 1'b0) begin
+      fail("rng_lock still set after a core reset between loop updates");
+    end
     expect_reset_values("after a core reset between loop updates");
 
     // the same tracking again from its start, then a dwell
@@ -1981,6 +2127,8 @@ module potoo_tb;
     write_reg(DLL_GAIN, config_words[6]);
     write_reg(LOCK_THRESH, config_words[5]);
     write_reg(TRACK_INDEX, config_words[7]);
+    lock_reason[0] = "first update after a core reset between loop updates";
+    lock_reason[1] = "second update after a core reset between loop updates";
     expect_tracking(0, 2);
     command(TRACK_START);
     stream(0, 2 * BLOCK, 1);
@@ -2520,7 +2668,7 @@ module potoo_tb;
     for (int i = 0; i < 64; i++) begin
       index_words[i] = 'x;
     end
-    $readmemh("tests/cases/doppler/index.hex", index_words);
+    $readmemh({cases_dir, "doppler/index.hex"}, index_words);
     blocks = config_words[9];
     if (blocks < 1 || blocks > 32 || $isunknown(index_words[blocks - 1])) begin
       fail($sformatf("index.hex does not hold %0d TRACK_INDEX words", blocks));
@@ -2725,6 +2873,7 @@ module potoo_tb;
     rng_valid_count = 0;
     track_expect_count = 0;
     track_expect_next = 0;
+    run_updates = 0;
     tlm_clean = 0;
     tlm_known = 0;
     tlm_latency = -1;
@@ -2740,6 +2889,10 @@ module potoo_tb;
     end
     void'($value$plusargs("max_fail=%d", max_failures));
     void'($value$plusargs("seed=%d", seed));
+    cases_dir = "tests/cases/";
+    if ($value$plusargs("cases=%s", cases_dir) && cases_dir.len() > 0 && cases_dir[cases_dir.len() - 1] != "/") begin
+      cases_dir = {cases_dir, "/"};
+    end
     void'($urandom(seed));
     hold_idle = 0;
     track_unmodelled = 0;
@@ -2766,7 +2919,8 @@ module potoo_tb;
     wait_hk(4);
     read_reg(ID, id);
     correlators = id[7:0];
-    check("ID", id, {16'h504F, 8'h01, 8'(correlators)});
+    check("ID version in bits 15:8", id[15:8], ID_VERSION);
+    check("ID", id, id_word());
     if (correlators != 12 && correlators != 14 && correlators != 16) begin
       fail($sformatf("ID gives %0d correlators, expected 12, 14 or 16", correlators));
     end

@@ -100,6 +100,7 @@ module code_dll
   logic [15:0]        early_power;
   logic [15:0]        prompt_power;
   logic [15:0]        late_power;
+  logic               lock_prev;
 
   logic               negative;
   logic               zero_sum;
@@ -276,6 +277,7 @@ module code_dll
       rng_chip <= 16'd0;
       rng_frac <= 16'd0;
       rng_lock <= 1'b0;
+      lock_prev <= 1'b0;
       early <= 16'd0;
       prompt <= 16'd0;
       late <= 16'd0;
@@ -291,6 +293,7 @@ module code_dll
 
       if (loop_stop) begin
         rng_lock <= 1'b0;
+        lock_prev <= 1'b0;
       end else if (loop_init) begin
         loop_pass <= pass_of(init_phase);
         loop_slip <= 2'd0;
@@ -301,6 +304,7 @@ module code_dll
         rate <= 32'd0;
         bin <= init_bin;
         rng_lock <= 1'b0;
+        lock_prev <= 1'b0;
       end else begin
         case (state)
           // prompt index for the next tracked pass
@@ -400,7 +404,9 @@ module code_dll
             rng_epoch <= epoch;
             rng_chip <= acc[31:16];
             rng_frac <= acc[15:0];
-            rng_lock <= prompt_power >= lock_thresh;
+            // lock needs this update and the one before it in the same run at or above the threshold
+            rng_lock <= (prompt_power >= lock_thresh) && lock_prev;
+            lock_prev <= prompt_power >= lock_thresh;
             early <= early_power;
             prompt <= prompt_power;
             late <= late_power;

@@ -39,7 +39,7 @@ package potoo_regs_pkg;
 
   // identification
   localparam logic [15:0] ID_TAG     = 16'h504F;
-  localparam logic [7:0]  ID_VERSION = 8'd1;
+  localparam logic [7:0]  ID_VERSION = 8'd2;
 
   // reset values
   localparam logic [7:0]  DWELL_LEN_RESET   = 8'd1;
