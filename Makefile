@@ -20,9 +20,9 @@ MAKEOVERRIDES :=
 TOP_OUT ?= $(BUILD)/top
 override TOP_OUT := $(abspath $(TOP_OUT))
 TOP_ODB ?= $(RESULTS_top)/6_final.odb
-SIGNOFF_top ?= build/signoff_full_top
+SIGNOFF_top ?= build/signoff_full_top_130
 
-# reports of checks on another top (an ECO's) go into its folder, so that the routed top's stay
+# reports of checks on another top go into its folder, so that the routed top's stay
 TOP_REPORTS := $(if $(filter $(BUILD)/top,$(TOP_OUT)),$(BUILD),$(TOP_OUT))
 
 include $(REPO)/tools/tools.mk
@@ -315,21 +315,20 @@ check-floorplan-top-bad:
 # sign-off command, each run in a folder of its own, both levels even when the first fails
 bench:
 	@status=0; \
-	$(SIGNOFF) run signoff/potoo_rng.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_top || status=1; \
-	$(SIGNOFF) run signoff/potoo_corr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_corr || status=1; \
+	$(SIGNOFF) run signoff/potoo_rng_130.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_top || status=1; \
+	$(SIGNOFF) run signoff/potoo_corr_130.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_corr || status=1; \
 	exit $$status
 
 early: place-corr views-corr synth-top
 	@status=0; \
-	$(SIGNOFF) run signoff/potoo_corr.toml -j $(THREADS) --early $(RESULTS_corr)/3_place.def \
+	$(SIGNOFF) run signoff/potoo_corr_130.toml -j $(THREADS) --early $(RESULTS_corr)/3_place.def \
 	  --out build/signoff_early_corr || status=1; \
-	$(SIGNOFF) run signoff/potoo_rng.toml -j $(THREADS) --early $(NETLIST_top) --out build/signoff_early_top || status=1; \
+	$(SIGNOFF) run signoff/potoo_rng_130.toml -j $(THREADS) --early $(NETLIST_top) --out build/signoff_early_top || status=1; \
 	exit $$status
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad eco-start-check-bad eco-paths-bad eco-wire-bad eco-compare-bad \
-  eco-bench eco-model eco-tests-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad bench-1-2 checks-bad-1-2
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
@@ -337,39 +336,26 @@ check-broadcast: synth-corr synth-top
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# every level to GDS and the top's ECO, sign-off of the partition and of the ECO, then the project's
-# own checks across the levels with the ECO as the top
-SIGNOFF_corr := build/signoff_full_corr
-SIGNOFF_eco := build/signoff_full_eco
-ECO_AS_TOP = TOP_OUT=$(BUILD)/eco TOP_ODB=$(BUILD)/eco/6_final.odb SIGNOFF_top=$(SIGNOFF_eco) \
-  SCAN_MAP=doc/scan_chains.tsv SCAN_JOINED=$(ECO_REGISTER) SPARE_USED="$(ECO_SPARES)" \
-  PROBE_DESIGN_top=build/eco/design.json ENDPOINTS_top=eco/endpoints.txt \
-  BROADCAST_NETLISTS="$(BUILD)/eco/synth.v $(BUILD)/corr/synth.v" \
-  XPROP_DESIGN="$(addprefix -f ,$(FILES_eco))"
+# every level to GDS at 130 MHz, the whole sign-off of both levels, then the project's own checks
+# across the levels
+SIGNOFF_corr := build/signoff_full_corr_130
+SRAM_SIGNOFF_corr := $(SIGNOFF_corr)
 LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack check-scan scan-shift \
   check-broadcast check-xprop check-probes check-views spare-check fill-timing \
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
   spare-check-bad fill-timing-bad
 
-signoff: route-corr views-corr route-top release-1-0 release-1-1 eco
+signoff: route-corr views-corr route-top release-1-2
 	@status=0; \
-	$(SIGNOFF) run signoff/potoo_corr.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
-	$(SIGNOFF) run signoff/potoo_rng_eco1.toml -j $(THREADS) --out $(SIGNOFF_eco) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run signoff/potoo_corr_130.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
+	$(SIGNOFF) run signoff/potoo_rng_130.toml -j $(THREADS) --out $(SIGNOFF_top) || status=1; \
+	$(MAKE) --no-print-directory level-checks || status=1; \
 	exit $$status
 
-# the checks across the levels with the ECO as the top, and the ECO's own checks
-ECO_CHECKS := eco-start-check eco-start-check-bad eco-model eco-tests-bad eco-equiv eco-equiv-bad \
-  eco-spares-bad eco-paths eco-paths-bad eco-wire eco-wire-bad eco-compare-bad fill-extraction
-.PHONY: eco-checks
-eco-checks:
-	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) $(ECO_CHECKS) THREADS=$(THREADS) $(ECO_AS_TOP)
-
-# the routed top's own whole run, by hand
-.PHONY: signoff-top
-signoff-top: route-corr views-corr route-top release-1-0
-	$(SIGNOFF) run signoff/potoo_rng.toml -j $(THREADS) --out build/signoff_full_top
+.PHONY: level-checks
+level-checks:
+	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) THREADS=$(THREADS)
 
 # flat timing of both levels, from the netlists and parasitics that sign-off wrote
 FLAT_MODES := func shift mbist
@@ -553,29 +539,6 @@ $(RELEASE_1_1)/top/final.def:
 	$(call rebuild_release,$(RELEASE_1_1),$(RELEASE_1_1_COMMIT),release_1_1,\
 	  mkdir -p $(RELEASE_1_1)/top && cp $(RELEASE_1_1_RESULTS)/6_1_fill.def $(RELEASE_1_1_RESULTS)/6_1_fill.v $(RELEASE_1_1)/top/)
 
-# the ECO's start, this checkout's filled top and its netlist, against release 1.1's
-.PHONY: eco-start-check eco-start-check-bad
-# the ECO reads the database, and a DEF older than it was not written from it
-eco-start-check: $(RELEASE_1_1)/top/final.def
-	@[ -s $(RESULTS_top)/6_1_fill.odb ] || { echo "eco-start-check: $(RESULTS_top)/6_1_fill.odb is missing"; exit 1; }
-	@if [ $(RESULTS_top)/6_1_fill.odb -nt $(RESULTS_top)/6_1_fill.def ]; then \
-	  echo "eco-start-check: $(RESULTS_top)/6_1_fill.def is missing or older than the database beside it"; exit 1; fi
-	$(PYTHON) scripts/start_check $(RESULTS_top)/6_1_fill.def $(RELEASE_1_1)/top/6_1_fill.def
-
-# one cell moved, with the dates and paths of the header changed, and the netlists alike but for a path
-eco-start-check-bad:
-	@mkdir -p $(BUILD)/checks
-	@if $(PYTHON) scripts/start_check tests/cases/eco_start_bad/start/6_1_fill.def tests/cases/eco_start_bad/release/6_1_fill.def \
-	  > $(BUILD)/checks/eco_start_bad.txt 2>&1; then cat $(BUILD)/checks/eco_start_bad.txt; \
-	  echo "eco-start-check-bad: the check passed a moved cell"; exit 1; fi; \
-	cat $(BUILD)/checks/eco_start_bad.txt; \
-	grep -q "^start check: .*start/6_1_fill.def: FAIL in COMPONENTS at line 13 against line 14 .*u_flag_buf .*( 10080 0 )" \
-	  $(BUILD)/checks/eco_start_bad.txt && \
-	  grep -q "^start check: .*start/6_1_fill.v: PASS" $(BUILD)/checks/eco_start_bad.txt && \
-	  [ "$$(grep -c "^start check: ignored line" $(BUILD)/checks/eco_start_bad.txt)" = 7 ] || \
-	  { echo "eco-start-check-bad: the check failed, but not on the moved cell alone"; exit 1; }; \
-	echo "eco-start-check-bad: failed as it must"
-
 # antennas that a diode joined only by a higher metal leaves open, in both levels' GDS
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
@@ -598,7 +561,7 @@ antenna-strict-bad:
 
 include $(REPO)/flow/handoff.mk
 include $(REPO)/flow/fill.mk
--include $(REPO)/flow/eco.mk
+include $(REPO)/flow/release_1_2.mk
 
 clean:
 	rm -rf $(BUILD)/corr $(BUILD)/top $(BUILD)/signoff_*

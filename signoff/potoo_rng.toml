@@ -1,14 +1,16 @@
+# release 1.1's top at 115 MHz, from release 1.2's worktree, where it is the ECO's start
 include = "signoff/potoo_rng.limits.toml"
-design = "design.json"
+design = "build/release_1_2/designs/potoo_rng.json"
 
 # partition views, which an early run can replace with -D corr_views=DIR
 [vars]
-corr_views = "build/corr/views"
+release = "build/release_1_2/src"
+corr_views = "build/release_1_2/src/build/corr/views"
 
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$release/build/top/synth.v"
+def = "$release/build/top/final.def"
+gds = "$release/build/top/final.gds"
 
 # The top holds over 10,000 cells, so its whole run leaves out the kit's extra DRC rules, as a
 # release does. They run on the same GDS in `make drc-extras-top`, whose configuration is this one
@@ -19,37 +21,37 @@ extra_rules = false
 
 [[mode]]
 name = "func"
-sdc = ["constraints/potoo_rng_func.sdc"]
+sdc = ["$release/constraints/potoo_rng_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/potoo_rng_shift.sdc"]
+sdc = ["$release/constraints/potoo_rng_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/potoo_rng_mbist.sdc"]
+sdc = ["$release/constraints/potoo_rng_mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "potoo_corr"
 lef = "$corr_views/potoo_corr.lef"
-gds = "build/corr/final.gds"
-report = "build/signoff_full_corr/report.json"
+gds = "$release/build/corr/final.gds"
+report = "$release/build/signoff_full_corr/report.json"
 lib = { slow = "$corr_views/potoo_corr_slow.lib", typical = "$corr_views/potoo_corr_typ.lib", fast = "$corr_views/potoo_corr_fast.lib" }
 
 # functional ports in shift keep their functional budgets
@@ -133,6 +135,6 @@ modes = ["shift"]
 reason = "in shift scan_mode bypasses u_rst_hk, so hk_rst_n clears the housekeeping registers directly from the tester, which holds it steady while the chains shift and capture"
 
 [frozen]
-start = "build/release_1_0/top/final.def"
+start = "$release/build/release_1_0/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.1 adds spare cells and metal fill to release 1.0 and keeps its ports, pin shapes, pin order and outline, so that it replaces 1.0 in the chip unchanged"

@@ -1,16 +1,18 @@
 # release 1.2: release 1.1's top with the lock qualification and ID version 2, made in metal on its
-# spare cells by flow/eco.tcl, against the patched RTL and testbench in build/eco/src
+# spare cells by flow/eco.tcl of its own commit, against the patched RTL and testbench in its
+# worktree's build/eco/src
 include = "signoff/potoo_rng.limits.toml"
-design = "build/eco/design.json"
+design = "build/release_1_2/designs/potoo_rng_eco1.json"
 
 # partition views, which an early run can replace with -D corr_views=DIR
 [vars]
-corr_views = "build/corr/views"
+release = "build/release_1_2/src"
+corr_views = "build/release_1_2/src/build/corr/views"
 
 [files]
-synth = "build/eco/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "$release/build/eco/synth.v"
+def = "$release/build/eco/final.def"
+gds = "$release/build/eco/final.gds"
 
 # As at the top, the whole run leaves out the kit's extra DRC rules, which run on the same GDS in
 # `make drc-extras-top`.
@@ -20,37 +22,37 @@ extra_rules = false
 
 [[mode]]
 name = "func"
-sdc = ["constraints/potoo_rng_func.sdc"]
+sdc = ["$release/constraints/potoo_rng_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/potoo_rng_shift.sdc"]
+sdc = ["$release/constraints/potoo_rng_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/potoo_rng_mbist.sdc"]
+sdc = ["$release/constraints/potoo_rng_mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "potoo_corr"
 lef = "$corr_views/potoo_corr.lef"
-gds = "build/corr/final.gds"
-report = "build/signoff_full_corr/report.json"
+gds = "$release/build/corr/final.gds"
+report = "$release/build/signoff_full_corr/report.json"
 lib = { slow = "$corr_views/potoo_corr_slow.lib", typical = "$corr_views/potoo_corr_typ.lib", fast = "$corr_views/potoo_corr_fast.lib" }
 
 # functional ports in shift keep their functional budgets
@@ -134,7 +136,7 @@ modes = ["shift"]
 reason = "in shift scan_mode bypasses u_rst_hk, so hk_rst_n clears the housekeeping registers directly from the tester, which holds it steady while the chains shift and capture"
 
 [frozen]
-start = "build/release_1_1/top/final.def"
+start = "$release/build/release_1_1/top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 # the layers that stay as released: the ECO rewires on Metal1 to Metal5 and Via1 to Via4, and
 # clears and refills metal fill on Metal2 to Metal5 around the changed nets
