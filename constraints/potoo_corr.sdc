@@ -1,6 +1,6 @@
-# the shift mode sets core_period to 40 ns before sourcing this file
+# each mode's file sets timing_mode, and shift sets core_period to 40 ns, before sourcing this one
 if {![info exists core_period]} {
-  set core_period 8.695
+  set core_period 7.692
 }
 
 # core clock
@@ -43,3 +43,15 @@ set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# scan controls in the flow
+# scan_en changes only in shift, whose clock is 40 ns, and scan_mode only between modes with the
+# clocks stopped. The flow, which has no mode, gives both the shift mode's time after its input
+# delay (22 ns), as an earlier arrival against the core clock, so that their trees are sized for
+# that and not for the core period. Each mode's file times them as that mode needs.
+if {![info exists timing_mode]} {
+  set shift_period 40.0
+  set shift_scan_budget [expr {0.4 * $shift_period + 2.0}]
+  set_input_delay {*}$core -max [expr {$core_period - ($shift_period - $shift_scan_budget)}] \
+    [get_ports {scan_en scan_mode}]
+}

@@ -1,3 +1,4 @@
+set timing_mode func
 # hold the scan controls at their functional values, so the chains are off
 # and the clock gates follow their own enables.
 set_case_analysis 0 [get_ports scan_mode]

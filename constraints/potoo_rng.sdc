@@ -1,6 +1,7 @@
-# the shift mode sets core_period to 40 ns before sourcing this file
+# each mode's file sets timing_mode, and shift sets core_period to 40 ns, before sourcing this one
+set grade_period 7.692
 if {![info exists core_period]} {
-  set core_period 8.695
+  set core_period $grade_period
 }
 
 # core clock
@@ -73,13 +74,25 @@ set_output_delay {*}$housekeeping -min 0.0 [get_ports {scan_out[7]}]
 # such path ends on a synchronizer or on data held stable by a synchronized
 # handshake. the bound names the registers, so that in shift scan_en, set up
 # against clk, is timed into chain 7 at the shift clock with its own budget.
-set_max_delay 8.695 -ignore_clock_latency -from [all_registers -clock hk_clk] -to [get_clocks clk]
-set_max_delay 8.695 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hk_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [all_registers -clock hk_clk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hk_clk]
 set_false_path -hold -from [get_clocks hk_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hk_clk]
 
 # bound the asynchronous reset inputs to one core period and drop their hold
 # checks. each reaches only its own synchronizer, except in scan, where
 # hk_rst_n drives the housekeeping registers directly.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n hk_rst_n}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {rst_n hk_rst_n}]
 set_false_path -hold -from [get_ports {rst_n hk_rst_n}]
+
+# scan controls in the flow
+# scan_en changes only in shift, whose clock is 40 ns, and scan_mode only between modes with the
+# clocks stopped. The flow, which has no mode, gives both the shift mode's time after its input
+# delay (24 ns), as an earlier arrival against the core clock, so that their trees are sized for
+# that and not for the core period. Each mode's file times them as that mode needs.
+if {![info exists timing_mode]} {
+  set shift_period 40.0
+  set shift_scan_budget [expr {0.4 * $shift_period}]
+  set_input_delay {*}$core -max [expr {$core_period - ($shift_period - $shift_scan_budget)}] \
+    [get_ports {scan_en scan_mode}]
+}

@@ -1,3 +1,4 @@
+set timing_mode func
 # hold the scan controls at their functional values, so the chains are off,
 # the clock gates follow their own enables and hk_rst_n goes through its
 # synchronizer.

@@ -1,3 +1,4 @@
+set timing_mode mbist
 # hold the scan controls at their functional values, since MBIST runs with
 # the chains off.
 set_case_analysis 0 [get_ports scan_mode]

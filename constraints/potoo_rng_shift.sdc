@@ -1,3 +1,4 @@
+set timing_mode shift
 set core_period 40.0
 
 # hold scan_mode at 1 while the chains shift, so the clock gates are open and

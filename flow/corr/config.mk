@@ -14,9 +14,11 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
-# floorplan: outline from the netlist at 52 percent, 1.3 times as wide as tall,
-# until DIE_AREA and CORE_AREA set here freeze it
+# floorplan: outline from the netlist at 52 percent, 1.3 times as wide as tall, as release 1.0
+# derived it, frozen here so that either grade fits the same place in the chip
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/corr/outline.tcl
+export DIE_AREA = 0 0 1421.76 1103.76
+export CORE_AREA = 10.08 11.34 1411.68 1092.42
 export OUTLINE_UTILIZATION = 0.52
 export OUTLINE_ASPECT = 1.3
 export OUTLINE_MARGIN = 10
@@ -56,16 +58,19 @@ export SPARE_CLOCK = clk
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.65 ns ahead of the registers
+# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.9 ns ahead of the registers
+# (doc/plan.rst, "SRAM clock lead")
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export MACRO_CLOCK_LEAD = 0.65
+export MACRO_CLOCK_LEAD = 0.9
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
 export MACRO_CLOCK_WIRE_DELAY = 0.0002
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
+# repair leaves room for the fill, which costs up to 0.16 ns at sign-off
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route, with antenna diodes at the input pins, and Metal2 kept the emptiest
