@@ -60,3 +60,8 @@ bench-1-2: release-1-2-src
 
 checks-bad-1-2: release-1-2-src
 	$(RELEASE_1_2_MAKE) -k eco-model eco-tests-bad eco-start-check-bad eco-paths-bad eco-wire-bad eco-compare-bad
+
+# release 1.1's partition pins, which the 130 MHz partition keeps
+flow/corr/pins_release_1_1.tcl: release-1-2
+	cd $(REPO) && $(PYTHON) scripts/pin_positions --def $(RELEASE_1_2_TREE)/build/corr/final.def \
+	  --source "release 1.1's routed partition layout, as release 1.2 carries it (make release-1-2)" --out $@

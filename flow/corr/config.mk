@@ -24,6 +24,8 @@ export OUTLINE_ASPECT = 1.3
 export OUTLINE_MARGIN = 10
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/corr/floorplan.tcl
 export TLM_PIN_PITCH = 1.92
+# the ports where release 1.1 has them (generated from its layout by scripts/pin_positions)
+export PIN_POSITIONS = $(FLOW_DIR)/corr/pins_release_1_1.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

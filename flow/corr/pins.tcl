@@ -33,6 +33,11 @@ set_io_pin_constraint -pin_names $south \
   -region [format "bottom:%.2f-%.2f" [expr {$die_lx + $third}] [expr {$die_ux - $third}]]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# release 1.1's positions, which either grade keeps
+if {[info exists ::env(PIN_POSITIONS)]} {
+  source $::env(PIN_POSITIONS)
+}
+
 # fixed, so that the flow's own pin placement after the first global placement leaves them
 foreach bterm [[ord::get_db_block] getBTerms] {
   foreach bpin [$bterm getBPins] {
