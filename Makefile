@@ -174,6 +174,12 @@ $$(REPORTS_$(1))/placed_timing.rpt: $$(RESULTS_$(1))/3_5_place_dp.odb
 	  { tail -30 $(BUILD)/$(1)/timing.log; exit 1; }
 	head -4 $$@
 
+# worst paths at global route, with the SRAM reads and the broadcast into each partition
+$$(REPORTS_$(1))/grt_timing.rpt: $$(RESULTS_$(1))/5_1_grt.odb
+	$$(FLOW_$(1)) run RUN_SCRIPT=$(REPO)/flow/grt_timing.tcl > $(BUILD)/$(1)/grt_timing.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/grt_timing.log; exit 1; }
+	grep -m1 -A3 "^Endpoint" $$@
+
 $(BUILD)/$(1)/placed.v: $$(RESULTS_$(1))/3_5_place_dp.odb
 	cd $(REPO) && STAGE_ODB=$$< STAGE_NETLIST=$$@ $$(PNR) flow/netlist.tcl > /dev/null
 
@@ -187,8 +193,8 @@ place-corr: $(REPORTS_corr)/placed_timing.rpt
 place-top: $(REPORTS_top)/placed_timing.rpt
 cts-corr: $(RESULTS_corr)/4_1_cts.odb
 cts-top: $(RESULTS_top)/4_1_cts.odb
-grt-corr: $(RESULTS_corr)/5_1_grt.odb
-grt-top: $(RESULTS_top)/5_1_grt.odb
+grt-corr: $(REPORTS_corr)/grt_timing.rpt
+grt-top: $(REPORTS_top)/grt_timing.rpt
 route-corr: $(BUILD)/corr/final.gds
 route-top: $(BUILD)/top/final.gds
 

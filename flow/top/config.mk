@@ -50,6 +50,13 @@ export SCAN_CHAINS = clk 7 hk_clk 1
 export SCAN_MAX_LENGTH = 360
 export PLACE_DENSITY = 0.45
 
+# sample broadcast: a buffer a side at the driver, then a repeater every 600 um along the spine, 15 um
+# under the partitions' pins (doc/plan.rst, "Sample broadcast")
+export PRE_RESIZE_TCL = $(FLOW_DIR)/broadcast.tcl
+export BROADCAST_BUFFER = sg13g2_buf_8
+export BROADCAST_SPACING = 600
+export BROADCAST_OFFSET = 15
+
 # spare cells for a metal-only fix, in groups placed with the rest at detailed placement: every standard
 # cell within SPARE_RADIUS um of a group on the routed layout (doc/plan.rst, "Spare cells")
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
