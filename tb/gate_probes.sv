@@ -24,6 +24,8 @@ module corr_probes (
   input logic         fft_clk,
   input logic         pass_active,
   input logic         start,
+  input logic [5:0]   start_flags,
+  input logic [5:0]   sequencer_flags,
   input logic         seed_load,
   input logic         stored,
   input logic         fft_busy,
@@ -32,7 +34,8 @@ module corr_probes (
   input logic [51:0]  operands,
   input logic         energy_valid,
   input logic [33:0]  energy,
-  input logic [1:0]   bank_read,
+  input logic [3:0]   reads,
+  input logic [3:0]   strobes,
   input logic [191:0] captures
 );
 
@@ -100,6 +103,39 @@ module corr_probes (
   a_capture_in_reset: assert property (@(negedge clk) capture_hold |-> captures === captures_q)
     else $error("PROBE FAIL capture %m: an SRAM capture register changed in reset");
 
+  // The capture strobes clear at the first reset edge. A strobe left set loads its register at the
+  // second edge, which the value rule misses when the macro returns the word already captured.
+  logic strobe_hold = 1'b0;
+
+  always @(posedge clk) begin
+    strobe_hold <= armed && core_rst_n === 1'b0;
+  end
+
+  a_strobe_in_reset: assert property (@(negedge clk) strobe_hold |-> strobes === 4'b0)
+    else $error("PROBE FAIL strobe %m: capture strobes %b (bank 1, bank 0, store B, store A) set in reset", strobes);
+
+  // The pass sequencer takes ctl_pass, ctl_first and ctl_last with ctl_start alone, so its copies
+  // hold the values presented with the start until the next one, through a core reset too.
+  logic [5:0] flags_loaded;
+  logic flags_valid = 1'b0;
+  longint flag_starts = 0;
+  longint flag_changes = 0;
+  longint first_changes = 0;
+
+  always @(posedge clk) begin
+    if (armed && start === 1'b1) begin
+      flags_loaded <= start_flags;
+      flags_valid <= 1'b1;
+      flag_starts++;
+      flag_changes += (!$isunknown(sequencer_flags) && start_flags !== sequencer_flags);
+      first_changes += (!$isunknown(sequencer_flags[1]) && start_flags[1] !== sequencer_flags[1]);
+    end
+  end
+
+  a_sequencer_flags: assert property (@(negedge clk) flags_valid |-> sequencer_flags === flags_loaded)
+    else $error("PROBE FAIL sequencer %m: pass flags 0x%0h differ from 0x%0h presented with the start",
+                sequencer_flags, flags_loaded);
+
   // counts for the summary
   longint code_idle_cycles = 0;
   longint corr_idle_cycles = 0;
@@ -116,6 +152,9 @@ module corr_probes (
   int resets_in_multiply = 0;
   int resets_with_read0 = 0;
   int resets_with_read1 = 0;
+  int resets_with_store_read = 0;
+  longint strobe_cycles = 0;
+  longint flag_cycles = 0;
 
   always @(negedge clk) begin
     code_idle_cycles += (code_idle === 1'b1);
@@ -123,6 +162,8 @@ module corr_probes (
     fft_idle_cycles += (fft_idle === 1'b1);
     reset_cycles += (capture_hold === 1'b1);
     still_cycles += (mul_still === 1'b1);
+    strobe_cycles += (strobe_hold === 1'b1);
+    flag_cycles += (flags_valid === 1'b1);
   end
 
   always @(posedge code_clk) if (armed) code_edges++;
@@ -142,8 +183,9 @@ module corr_probes (
       resets++;
       resets_in_transform += (fft_busy === 1'b1);
       resets_in_multiply += (mul_active === 1'b1);
-      resets_with_read0 += (bank_read[0] === 1'b1);
-      resets_with_read1 += (bank_read[1] === 1'b1);
+      resets_with_read0 += (reads[2] === 1'b1);
+      resets_with_read1 += (reads[3] === 1'b1);
+      resets_with_store_read += (reads[1:0] !== 2'b00);
     end
   end
 
@@ -152,8 +194,11 @@ module corr_probes (
              code_idle_cycles, corr_idle_cycles, fft_idle_cycles, code_edges, corr_edges, fft_edges);
     $display("PROBE %m energy_max %0d bins %0d", energy_max, bin_count);
     $display("PROBE %m operands still_cycles %0d", still_cycles);
-    $display("PROBE %m resets %0d held %0d in_transform %0d in_multiply %0d with_read bank0 %0d bank1 %0d",
-             resets, reset_cycles, resets_in_transform, resets_in_multiply, resets_with_read0, resets_with_read1);
+    $display("PROBE %m resets %0d held %0d in_transform %0d in_multiply %0d with_read bank0 %0d bank1 %0d store %0d strobes_checked %0d",
+             resets, reset_cycles, resets_in_transform, resets_in_multiply, resets_with_read0, resets_with_read1,
+             resets_with_store_read, strobe_cycles);
+    $display("PROBE %m sequencer starts %0d changed %0d first_changed %0d held_cycles %0d",
+             flag_starts, flag_changes, first_changes, flag_cycles);
   end
 
 endmodule
@@ -197,7 +242,7 @@ module loop_probe (
 endmodule
 
 // At the top, the flags of a pass stay as loaded: pass_ctrl changes ctl_pass, ctl_first and
-// ctl_last only with ctl_start, so a pass sequencer that took them in any other cycle would read
+// ctl_last only with ctl_start, so a pass sequencer that also took them in other cycles would read
 // the same values. A core reset ends the pass and the rule with it, until the next start. The
 // partition bench drives other flags between starts, so this binds at the top alone.
 module flag_probes (
@@ -309,24 +354,27 @@ module port_probe (
 endmodule
 
 bind potoo_corr corr_probes u_probes (
-  .clk          (clk),
-  .core_rst_n   (core_rst_n),
-  .scan_mode    (scan_mode),
-  .code_clk     (code_clk),
-  .corr_clk     (corr_clk),
-  .fft_clk      (fft_clk),
-  .pass_active  (u_pass_sequencer.active),
-  .start        (u_ingress.ctl_start_q),
-  .seed_load    (u_ingress.seed_load_q),
-  .stored       (u_seg_store.stored),
-  .fft_busy     (u_fft.busy),
-  .mul_active   (u_fft.mul_active),
-  .y_done       (u_fft.y_done),
-  .operands     ({u_fft.sel_y_re, u_fft.sel_y_im, u_fft.sel_t_re, u_fft.sel_t_im}),
-  .energy_valid (u_power_accum.low_valid),
-  .energy       (u_power_accum.energy),
-  .bank_read    ({u_bank1.read_issue_q, u_bank0.read_issue_q}),
-  .captures     ({u_bank1.dout, u_bank0.dout, u_seg.b_dout, u_seg.a_dout})
+  .clk             (clk),
+  .core_rst_n      (core_rst_n),
+  .scan_mode       (scan_mode),
+  .code_clk        (code_clk),
+  .corr_clk        (corr_clk),
+  .fft_clk         (fft_clk),
+  .pass_active     (u_pass_sequencer.active),
+  .start           (u_ingress.ctl_start_q),
+  .start_flags     ({ctl_pass_q, ctl_first_q, ctl_last_q}),
+  .sequencer_flags ({u_pass_sequencer.pass, u_pass_sequencer.first, u_pass_sequencer.last}),
+  .seed_load       (u_ingress.seed_load_q),
+  .stored          (u_seg_store.stored),
+  .fft_busy        (u_fft.busy),
+  .mul_active      (u_fft.mul_active),
+  .y_done          (u_fft.y_done),
+  .operands        ({u_fft.sel_y_re, u_fft.sel_y_im, u_fft.sel_t_re, u_fft.sel_t_im}),
+  .energy_valid    (u_power_accum.low_valid),
+  .energy          (u_power_accum.energy),
+  .reads           ({u_bank1.read_issue_q, u_bank0.read_issue_q, u_seg.b_read_issue_q, u_seg.a_read_issue_q}),
+  .strobes         ({u_bank1.read_done_q, u_bank0.read_done_q, u_seg.b_read_done_q, u_seg.a_read_done_q}),
+  .captures        ({u_bank1.dout, u_bank0.dout, u_seg.b_dout, u_seg.a_dout})
 );
 
 bind code_dll loop_probe u_probe (
