@@ -121,9 +121,11 @@ check-probes:
 	@cd $(REPO); $(PYTHON) scripts/probe_check report --corr $(PROBES)/runs/corr_*.log --top $(PROBES)/runs/top_*.log \
 	  > $(PROBES)/report.txt; status=$$?; cat $(PROBES)/report.txt; exit $$status
 
-# each bad case forces one gate open, one energy, one capture strobe or one pass flag, or runs the
-# register port at another clock, and must fail on its own probe in the named instance; a case gives
-# its define, bench, run (plusargs after commas), probe and instance
+# each bad case forces one gate open, one energy, one capture strobe or one pass flag, runs the
+# register port at another clock, or applies a mutant's patch, and must fail on its own probe in the
+# named instance; a case gives its define, bench, run (plusargs after commas), probe and instance
+# a define whose name in lower case names a patch in tests/cases/gate_probes_bad runs on a copy of
+# the RTL with that patch applied
 PROBE_BAD_CASES := \
   OPEN_CODE_GATE:corr:workload:code_clk:corr_tb.dut \
   OPEN_TRANSFORM_GATE:corr:workload:fft_clk:corr_tb.dut \
@@ -134,7 +136,9 @@ PROBE_BAD_CASES := \
   TEST_ENABLE_TRANSFORM_GATE:top:registers:fft_clk:potoo_tb.dut.u_corr0 \
   OPEN_LOOP_GATE:top:registers:loop_clk:potoo_tb.dut.u_code_dll \
   FLAG_MID_PASS:top:registers:flags:potoo_tb.dut \
-  PORT_HK_20NS:top:registers,+hk_period_ns=20:ack:potoo_tb.dut.u_reg_port
+  PORT_HK_20NS:top:registers,+hk_period_ns=20:ack:potoo_tb.dut.u_reg_port \
+  MUTANT_TOP_108:top:workload:sequencer:potoo_tb.dut.u_corr0 \
+  MUTANT_TOP_109:top:resets_core:strobe:potoo_tb.dut.u_corr2
 
 check-probes-bad:
 	@rm -rf $(PROBES)/bad; mkdir -p $(PROBES)/bad
@@ -143,6 +147,12 @@ check-probes-bad:
 	  set -- $$(echo $$case | tr : ' '); define=$$1; run=$$(echo "+test=$$3" | tr , ' '); tag=$$4; instance=$$5; name=$(PROBES)/bad/$$1; \
 	  if [ $$2 = corr ]; then config=designs/potoo_corr.json; else config=design.json; fi; \
 	  files=$$($(PYTHON) scripts/probe_check files $$config) && top=$$($(PYTHON) scripts/probe_check top $$config) || exit 1; \
+	  patch=tests/cases/gate_probes_bad/$$(echo $$define | tr A-Z a-z).patch; \
+	  if [ -f $$patch ]; then \
+	    rm -rf $$name.src; mkdir -p $$name.src && cp -r rtl $$name.src/ && patch -s -p1 -d $$name.src < $$patch || \
+	      { echo "check-probes-bad: $$patch does not apply"; status=1; continue; }; \
+	    files=$$(echo "$$files" | sed "s#^rtl/#$$name.src/rtl/#"); \
+	  fi; \
 	  $(PROBE_SIM) -D$$define $$files tb/gate_probes.sv tests/cases/gate_probes_bad/gate_forces.sv \
 	    --top $$top --top gate_forces $$run > $$name.log 2> $$name.err; echo $$? > $$name.status; \
 	  echo "-D$$define $$run" > $$name.args; \
