@@ -86,13 +86,10 @@ set_max_delay $grade_period -ignore_clock_latency -from [get_ports {rst_n hk_rst
 set_false_path -hold -from [get_ports {rst_n hk_rst_n}]
 
 # scan controls in the flow
-# scan_en changes only in shift, whose clock is 40 ns, and scan_mode only between modes with the
-# clocks stopped. The flow, which has no mode, gives both the shift mode's time after its input
-# delay (24 ns), as an earlier arrival against the core clock, so that their trees are sized for
-# that and not for the core period. Each mode's file times them as that mode needs.
+# scan_en changes only in shift, whose clock is 40 ns and leaves it 24 ns after the input delay, and
+# scan_mode only between modes with the clocks stopped. The flow has the core clock alone, so it gives
+# both the whole core period, no input delay, in place of the port's share of it in func, and their
+# trees are no longer sized for that share. Each mode's file times them as that mode needs.
 if {![info exists timing_mode]} {
-  set shift_period 40.0
-  set shift_scan_budget [expr {0.4 * $shift_period}]
-  set_input_delay {*}$core -max [expr {$core_period - ($shift_period - $shift_scan_budget)}] \
-    [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core -max 0.0 [get_ports {scan_en scan_mode}]
 }
