@@ -50,9 +50,12 @@ export SCAN_CHAINS = clk 7 hk_clk 1
 export SCAN_MAX_LENGTH = 360
 export PLACE_DENSITY = 0.45
 
-# sample broadcast: a buffer a side at the driver, then a repeater every 600 um along the spine, 15 um
-# under the partitions' pins (doc/plan.rst, "Sample broadcast")
-export PRE_RESIZE_TCL = $(FLOW_DIR)/broadcast.tcl
+# before the design repair, the SRAMs' capture registers beside their macros' data pins, and the sample
+# broadcast: a buffer a side at the driver, then a repeater every 600 um along the spine, 15 um under
+# the partitions' pins (doc/plan.rst, "SRAM read margin" and "Sample broadcast")
+export PRE_RESIZE_TCL = $(FLOW_DIR)/top/pre_resize.tcl
+export CAPTURE_MACROS = RM_IHPSG13_*
+export CAPTURE_OFFSET = 15
 export BROADCAST_BUFFER = sg13g2_buf_8
 export BROADCAST_SPACING = 600
 export BROADCAST_OFFSET = 15
