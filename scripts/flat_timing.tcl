@@ -47,6 +47,18 @@ puts [format "flat %s %s: setup %.3f ns, hold %.3f ns between registers" $mode $
 puts [format "flat %s %s: setup %.3f ns, hold %.3f ns with the ports" $mode $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# the sample broadcast's own hop: the worst path through the partitions' sample pins into their
+# ingress registers
+set broadcast_pins [get_pins -quiet u_corr*/smp_*]
+if {[llength $broadcast_pins] == 0} {
+  error "flat timing: no partition sample pins"
+}
+set broadcast [lindex [find_timing_paths -through $broadcast_pins -path_delay max -sort_by_slack -group_path_count 1] 0]
+heading $report [format "broadcast %.3f" [get_property $broadcast slack]]
+report_checks -through $broadcast_pins -path_delay max -fields {fanout capacitance slew} -digits 3 >> $report
+puts [format "flat %s %s: broadcast %.3f ns into the partitions' ingress registers" $mode $corner \
+  [get_property $broadcast slack]]
+
 if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
   source [file join [file dirname [info script]] endpoint_slack.tcl]
   report_endpoints $::env(FLAT_ENDPOINTS) $report

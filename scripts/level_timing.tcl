@@ -45,6 +45,34 @@ report_checks -path_delay min -group_path_count 5 -format end >> $::env(LEVEL_RE
 puts [format "level %s %s %s %s: setup %.3f ns, hold %.3f ns, SRAM inputs %s ns" $::env(LEVEL_DESIGN) \
   $::env(LEVEL_MODE) $::env(LEVEL_CORNER) $::env(LEVEL_VARIANT) $setup $hold $sram]
 
+# the macros' input pins alone, whose setup pays for the clock lead and whose hold gains from it
+if {[llength $macros] > 0} {
+  set input_setup [lindex [find_timing_paths -to $inputs -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set input_hold [lindex [find_timing_paths -to $inputs -path_delay min -sort_by_slack -group_path_count 1] 0]
+  set out [open $::env(LEVEL_REPORT) a]
+  puts $out [format "sram inputs setup %.3f hold %.3f" [get_property $input_setup slack] [get_property $input_hold slack]]
+  close $out
+  puts [format "level %s %s %s %s: SRAM input pins setup %.3f ns, hold %.3f ns" $::env(LEVEL_DESIGN) \
+    $::env(LEVEL_MODE) $::env(LEVEL_CORNER) $::env(LEVEL_VARIANT) [get_property $input_setup slack] \
+    [get_property $input_hold slack]]
+}
+
+# the sample broadcast's own hop at the top: the worst path into the partitions' sample pins, whose
+# setup comes from the partition's view
+set partitions [get_cells -quiet -filter "ref_name == potoo_corr" *]
+if {[llength $partitions] > 0} {
+  set path [lindex [find_timing_paths -to [get_pins -of_objects $partitions -filter "name =~ smp_*"] \
+    -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "level timing: no path into the partitions' sample pins"
+  }
+  set out [open $::env(LEVEL_REPORT) a]
+  puts $out [format "broadcast %.3f" [get_property $path slack]]
+  close $out
+  puts [format "level %s %s %s %s: broadcast %.3f ns into the partitions' sample pins" $::env(LEVEL_DESIGN) \
+    $::env(LEVEL_MODE) $::env(LEVEL_CORNER) $::env(LEVEL_VARIANT) [get_property $path slack]]
+}
+
 if {[info exists ::env(LEVEL_ENDPOINTS)] && $::env(LEVEL_ENDPOINTS) ne ""} {
   source [file join [file dirname [info script]] endpoint_slack.tcl]
   report_endpoints $::env(LEVEL_ENDPOINTS) $::env(LEVEL_REPORT)
