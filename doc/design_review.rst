@@ -7,7 +7,9 @@ changed as the fix column says. A second reading of the plan against the
 requirements gave findings R1 to R5, which were settled in the specification
 in the same way. A review of the plan, the interface and the budgets against
 the requirements gave findings N1 to N5, whose fixes changed the RTL of the
-top as well as the specification. The last column names the bench run (``+test=NAME``) or the
+top as well as the specification. A review of the plan and the budgets for
+the 130 MHz grade gave findings G1 to G3, whose fixes changed the flow but
+not the RTL. The last column names the bench run (``+test=NAME``) or the
 project script that covers the case.
 
 Plan review
@@ -153,4 +155,42 @@ E1  ``rng_lock`` and ``STATUS.LOCK`` took     medium    An update sets ``rng_loc
     noise on the prompt power, and the                  The first update of a run sets no lock.   updates), the first-update
     first update after a start could lock               ``ID`` reads version 2.                   check of every run, the ``ID``
     on a single peak.                                                                             check of every run
+==  ========================================  ========  ========================================  ==============================
+
+130 MHz grade
+-------------
+
+Release 2.0 runs ``clk`` at 7.692 ns, with the budgets, uncertainty,
+derate and footprint of release 1.2. Each failing case takes the budgets,
+or a figure of release 1.0 or 1.1, to the shorter period.
+
+==  ========================================  ========  ========================================  ==============================
+#   Failing case                              Severity  Fix                                       Covered by
+==  ========================================  ========  ========================================  ==============================
+G1  The top's port budgets stay in ns, so at  medium    The budgets stay the specification's.     the port budget checks of the
+    7.692 ns the block keeps 1.003 ns less              The remaining times are derived in the    130 MHz configurations
+    at each port than at 115 MHz. After the             timing budgets, section "Top-level        (sign-off ``sdc`` check),
+    0.26 ns of uncertainty it keeps 3.93 ns             ports", and the 130 MHz configurations    ``make flat-timing`` with the
+    after ``smp_*`` (7.692 - 0.26 - 3.5),               time every port against its budget at     ports
+    2.63 ns after ``tlm_in``, 3.53 ns before            7.692 ns.
+    ``rng_*`` and 3.13 ns before
+    ``tlm_out``.
+G2  Moved to 7.692 ns, release 1.1's margins  high      The partition is synthesized and          ``make fill-timing`` at 7.692
+    did not hold with the fill seen. The                repaired against 7.692 ns, with 0.2 ns    ns at both levels and flat,
+    partition projected +0.098 ns, and                  of setup kept for the fill                the broadcast plan sized for
+    -0.063 ns with the fill, and the sample             (``SETUP_SLACK_MARGIN``), which gave      at least 0.6 ns
+    broadcast to ``u_corr0`` -0.44 ns, and              +0.813 ns (development build f103d7e),
+    -0.60 ns with the fill.                             so the RTL is unchanged. The broadcast
+                                                        gets planned repeaters, sized to recover
+                                                        at least 0.6 ns (plan, section "Sample
+                                                        broadcast").
+G3  Release 1.0's worst top setup, +1.137     high      The top's SRAM clocks lead by 0.95 ns,    ``make sram-slack`` at 7.692
+    ns, was the read of a sample buffer, not            sized for the worse build, and the        ns on both levels,
+    the sample broadcast that the later                 partition's by 0.9 ns. The capture        ``make fill-timing`` with the
+    release records compare it with. That               registers are placed beside their         fill seen, the capture
+    read moved by 0.27 ns between releases              macros' data pins before the repair, so   placement, the broadcast hop's
+    1.0 and 1.1 (1.137 and 1.403 ns at 8.695            the read carries no wire (plan, section   own slack in level and flat
+    ns), and at 7.692 ns with the 0.65 ns               "SRAM read margin").                      timing (``broadcast`` line)
+    clock lead the worse build keeps 0.134
+    ns against the 0.4 ns required.
 ==  ========================================  ========  ========================================  ==============================

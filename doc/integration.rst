@@ -3,9 +3,9 @@ POTOO-RNG integration
 
 POTOO-RNG is handed to the chip as one hard block, ``potoo_rng``, in IHP
 SG13G2. It holds four copies of the correlator partition ``potoo_corr`` and
-15 SRAMs, runs on ``clk`` at 115 MHz and ``hk_clk`` at 25 MHz, and is
-reached through its register port, its sample and range ports, the
-telemetry bus, scan and MBIST. The ports and registers are specified in the
+15 SRAMs, runs on ``clk`` at 115 MHz (release 1.2) and ``hk_clk`` at
+25 MHz, and is reached through its register port, its sample and range
+ports, the telemetry bus, scan and MBIST. The ports and registers are specified in the
 interface specification, and the timing budgets in the timing budgets
 document.
 
@@ -191,10 +191,10 @@ ends, 10.08 um inside the west and east edges.
 Clocks
 ------
 
-``clk`` (8.695 ns) and ``hk_clk`` (40 ns) are asynchronous, and every path
-between them inside the block ends on a synchronizer or on data held by a
-synchronized handshake. In ``shift`` both run at 40 ns. The SDC takes both
-as driven by ``sg13g2_buf_4``.
+``clk`` (8.695 ns in release 1.2) and ``hk_clk`` (40 ns) are asynchronous,
+and every path between them inside the block ends on a synchronizer or on
+data held by a synchronized handshake. In ``shift`` both run at 40 ns. The
+SDC takes both as driven by ``sg13g2_buf_4``.
 
 Insertion delay and skew are measured by ``make clock-tree`` on the netlists
 and parasitics of both levels together, at the clock pin of every register
@@ -228,7 +228,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``hk_rst_n`` the ``hk_clk`` domain.
 Both are active low and may be driven asynchronously. The SDC bounds each to
-8.695 ns from its pin and checks no hold on them.
+one ``clk`` period from its pin (8.695 ns in release 1.2) and checks no hold
+on them.
 
 * ``rst_n`` passes two flops without reset, so both its assertion and its
   release are synchronous. The core is in reset from the third ``clk`` edge
@@ -258,7 +259,8 @@ an output leaves the chip the budget for its wire and its capture register's
 setup. The block keeps the rest of the period less 0.26 ns of setup
 uncertainty. Every minimum is 0, so the chip's data must not change before
 the mean arrival at the block's registers. Each input is taken as driven by
-``sg13g2_buf_4`` and each output as loaded with 0.02 pF.
+``sg13g2_buf_4`` and each output as loaded with 0.02 pF. The times that
+depend on the period of ``clk`` below are those of release 1.2, at 8.695 ns.
 
 ====================================================  ===  ======  ==============  ===============
 Ports                                                 Dir  Clock   Outside (max)   Block keeps
@@ -277,10 +279,10 @@ Ports                                                 Dir  Clock   Outside (max)
 ====================================================  ===  ======  ==============  ===============
 
 ``T`` is the period of ``clk``, so the scan ports have 3.478 ns outside in
-``func`` and ``mbist`` and 16 ns in ``shift``. In ``shift`` the functional
-ports keep their functional budgets. The partition's budgets, which the chip
-does not see, are in the timing budgets document, section "Partition
-budgets".
+``func`` and ``mbist`` in release 1.2 and 16 ns in ``shift``. In ``shift``
+the functional ports keep their functional budgets. The partition's
+budgets, which the chip does not see, are in the timing budgets document,
+section "Partition budgets".
 
 Telemetry bus
 -------------

@@ -13,7 +13,9 @@ Clocks and resets
 =============  ======  =====================================================
 Signal         Dir     Description
 =============  ======  =====================================================
-``clk``        in      Core clock, 115 MHz (8.695 ns). 25 MHz in scan shift.
+``clk``        in      Core clock, 130 MHz (7.692 ns) in release 2.0 and
+                       115 MHz (8.695 ns) in release 1.2. 25 MHz in scan
+                       shift.
 ``hk_clk``     in      Housekeeping clock, 25 MHz, asynchronous to ``clk``.
 ``rst_n``      in      Core reset, active low.
 ``hk_rst_n``   in      Housekeeping reset, active low.

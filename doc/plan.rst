@@ -4,8 +4,13 @@ POTOO-RNG plan
 POTOO-RNG stores one coherent block of samples, correlates it against a local
 long code at 768 half-chip phases (16 passes of 48), turns the 16 segment sums
 of each phase into 16 Doppler bins, sums bin power over a dwell, finds the peak
-and then tracks the code with a delay-lock loop. It runs on a 115 MHz core
-clock in IHP SG13G2, with 15 SRAMs, MBIST in five regions and scan.
+and then tracks the code with a delay-lock loop. It is built in IHP SG13G2,
+with 15 SRAMs, MBIST in five regions and scan. Its core clock runs at
+130 MHz (7.692 ns at the slow corner) in release 2.0, the 130 MHz grade,
+and at 115 MHz (8.695 ns) in releases 1.0 to 1.2, of which release 1.2 is
+the 115 MHz grade. The 130 MHz grade keeps release 1.2's footprint at both
+levels and its function, the lock qualification and ``ID`` version 2
+included.
 
 The ports and registers are specified in the interface document. This plan
 gives the datapath arithmetic, the units, the timing of a pass, the floorplan,
@@ -37,9 +42,9 @@ Size
 ----
 
 The requirements estimate about 78,000 cells as placed, 16,000 for a
-partition and 14,000 for the top. The placed layouts hold more, counted
-without macros and fill, decap and antenna cells, and with the spare groups
-(400 cells in a partition and 704 at the top, ties included):
+partition and 14,000 for the top. The placed layouts of release 1.1 hold
+more, counted without macros and fill, decap and antenna cells, and with the
+spare groups (400 cells in a partition and 704 at the top, ties included):
 
 ==============  ======  =======  ======================  ========  ========
 Level           Copies  Placed   Buffers, delays, ties   Logic     Estimate
@@ -267,25 +272,165 @@ The sample broadcast takes four register stages. The read address register
 the capture register loads at edge 2, ``corr_ingress`` at edge 3 and the
 correlator accumulator at edge 4. The pair select lies between the capture
 register and the partition pins, and no register stage is added on the
-2.7 mm broadcast nets.
+broadcast nets.
 
 The telemetry bus crosses six stations (west edge, four partitions, east
 edge), so ``tlm_out`` follows ``tlm_in`` by six cycles, within the seven
 that the modulator's framing allows.
 
+Sample broadcast
+~~~~~~~~~~~~~~~~
+
+Of the four broadcast stages, only the hop from the capture register
+through the pair select to the ingress registers of the partitions crosses
+the spine. The pair select is placed near x = 3,600 to 3,700 um, and the
+sample pins of the partitions lie on their south edges (y = 374.22 um) at
+about x = 535, 1,987, 3,438 and 4,890 um. The net to ``u_corr0`` is
+therefore about 3.1 mm long.
+
+The platform gives the wire 2.07 ohm/um and 0.173 fF/um, so a 600 um
+segment has 1.24 kohm and 104 fF, and 65 ps of RC delay of its own
+(0.5 RC). A ``sg13g2_buf_8`` every 600 um keeps each stage's load to one
+such segment and the pins on it. The stage delays below were measured at
+global route of development build f103d7e (slow corner, the flow's
+estimate).
+
+==========================================  ===============  ==============
+Stage of the hop to ``u_corr0``             Each             To ``u_corr0``
+==========================================  ===============  ==============
+Capture register, clock to output           0.36 ns          0.36 ns
+Pair select                                 0.7 ns           0.7 ns
+Repeater (``buf_8``) and its segment        0.25 to 0.36 ns  1.8 ns (six)
+Hop                                                          2.9 ns
+==========================================  ===============  ==============
+
+A repeater takes 0.20 to 0.26 ns, and its segment 0.05 to 0.10 ns more.
+Without the plan, the flow's own repair drove the same distance through
+four inverter stages (``inv_1`` and ``inv_2``) loaded with 0.15 to 0.28 pF,
+at 0.65 to 0.84 ns each, 3.3 ns in all.
+
+The repeaters are placed by the flow before the design repair of the top.
+It finds the 17 nets that reach the sample pins of the partitions
+(``smp_i0``, ``smp_q0``, ``smp_i1`` and ``smp_q1``, 4 bits each, and
+``smp_valid``) and traces each back through the buffers and inverter pairs
+of synthesis and placement to its driver. Each net then gets one ``buf_8``
+a side, west and east, beside its driver, and a ``buf_8`` every 600 um
+along the spine, 15 um under the pins of the partitions. Every partition pin
+is joined to the segment that passes it. The old buffers are removed, and
+the repeaters are marked do-not-touch so that the repair leaves them.
+Development build f103d7e places 136 repeaters and removes 82 buffers.
+
+On release 1.1's layout the hop to ``u_corr0`` would miss at 7.692 ns, since
+its slack of +0.564 ns (+0.404 ns with the fill seen) at 8.695 ns loses the
+1.003 ns by which the period shortens, which projects -0.44 ns (-0.60 ns).
+The design review, finding G2, asked the plan to recover at least 0.6 ns.
+The slack of the hop into ``u_corr0`` at the slow corner in ``func``:
+
+===================================  ================  ===================
+Build                                Extraction        Slack
+===================================  ================  ===================
+82b79f6 and the SDC fix, no plan     global route      +1.60 ns
+9ec9d49, repeaters                   global route      +3.10 ns
+f103d7e, repeaters, capture moved    global route      +2.27 ns
+f103d7e, top                         router's          +1.698 ns, with the
+                                                       fill seen +1.599 ns
+f103d7e, flat                        router's          +1.668 ns, with the
+                                                       fill seen +1.598 ns
+===================================  ================  ===================
+
+The hop lost 0.83 ns at global route when the capture registers moved
+beside the sample buffers (section "SRAM read margin"), because the word
+read from ``u_buf0`` now travels from ``u_buf0`` to the pair select after
+its capture register instead of before it. The hop still keeps more than
+1.5 ns with the fill seen.
+
 SRAM read margin
 ----------------
 
 A 512-word read at the slow corner takes 6.45 ns (1P) and 6.62 ns (2P). With
-the 8.695 ns period, 0.26 ns of setup uncertainty and a 5% derate on the
-read (0.33 ns), the 2P read leaves 8.695 - 6.62 - 0.26 - 0.33 = 1.48 ns for
-the wire to the capture register, its setup and the clock skew. The
-requirements keep 0.4 ns of that as slack. Each macro's clock pin is clocked
-0.5 to 0.8 ns ahead of its interface registers. The lead adds to the read
-path's margin, because the capture register is clocked later than the macro,
-and it gives the input pins up to 0.8 ns of hold against the 1.05 ns that the
-slow corner asks (0.41 ns at the fast corner). Hold buffers cover the rest.
-The input pins pay for it in setup, where about 5 ns are spare.
+the 7.692 ns period, 0.26 ns of setup uncertainty and a 5% derate on the
+read (0.33 ns), the 2P read leaves 7.692 - 6.62 - 0.26 - 0.33 = 0.48 ns for
+the wire to the capture register, the register's setup (about 0.33 ns for
+``sg13g2_sdfrbpq`` at the slow corner) and the clock skew. The requirements
+keep 0.4 ns of slack on every SRAM path, which the period alone no longer
+leaves. The read therefore rests on the lead of each macro's clock over its
+capture register and, at the top, on capture registers placed beside their
+macro's data pins.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each macro's clock pin is clocked ahead of its interface registers
+(``MACRO_CLOCK_LEAD``). The capture register is then clocked later than the
+macro, so the lead adds to the read's margin one for one. Release 1.1 led
+by 0.5 to 0.8 ns, against a target of 0.65 ns.
+
+At 7.692 ns an SRAM path loses the 1.003 ns by which the period shortens.
+The SRAM paths of releases 1.0 and 1.1 (``make sram-slack``, at 8.695 ns)
+would then keep:
+
+==============  ===========  ===========  ==================
+Level           Release 1.0  Release 1.1  Both at 7.692 ns
+==============  ===========  ===========  ==================
+``potoo_corr``  1.309 ns     1.382 ns     0.306 to 0.379 ns
+``potoo_rng``   1.137 ns     1.403 ns     0.134 to 0.400 ns
+==============  ===========  ===========  ==================
+
+The top's worst SRAM path is the read of a sample buffer, which moved by
+0.27 ns between the two releases with the same lead (design review, finding
+G3). The top's lead is sized for the worse build, whose 0.134 ns falls
+0.27 ns short of the 0.4 ns, so it is 0.95 ns, about 0.3 ns more than
+0.65 ns. The partition's lead is 0.9 ns. The clock tree reaches these leads
+(development build f103d7e, log of the clock tree step):
+
+==============  ===========================  ==================
+Level           Macro                        Lead
+==============  ===========================  ==================
+``potoo_corr``  ``u_bank0`` and ``u_bank1``  0.639 and 0.693 ns
+``potoo_corr``  ``u_seg``                    0.891 and 0.896 ns
+``potoo_rng``   ``u_code_table``             1.005 ns
+``potoo_rng``   ``u_buf0``                   0.925 ns
+``potoo_rng``   ``u_buf1``                   1.017 ns
+==============  ===========================  ==================
+
+The banks stop short of 0.9 ns, because the nearest taps of the clock trunk
+allow no more.
+
+The lead costs the macro's input pins as much setup as it gives the read,
+and gives them as much hold. The macros ask 1.05 ns of hold at the slow
+corner and 0.41 ns at the fast corner, and hold buffers cover what the lead
+leaves. The SRAM paths with the fill seen (router's extraction,
+``make fill-timing``, development build f103d7e, ``func``):
+
+==============  ===========  ============  ============  ============
+Level           Reads,       Input pins,   Input pins,   Input pins,
+                setup slow   setup slow    hold slow     hold fast
+==============  ===========  ============  ============  ============
+``potoo_corr``  0.820 ns     2.934 ns      0.231 ns      0.037 ns
+``potoo_rng``   0.866 ns     3.016 ns      0.706 ns      0.281 ns
+==============  ===========  ============  ============  ============
+
+The partition's worst hold anywhere is at the BIST data pins of a bank
+(``u_bank1.bist_bg_q`` to ``u_bank1.u_macro``), +0.013 ns at the sign-off
+command's fast corner without the fill (development build f103d7e).
+
+Capture placement
+~~~~~~~~~~~~~~~~~
+
+Global placement draws the capture registers of the sample buffers towards
+the pair select near ``u_buf1``, up to 1.4 mm from ``u_buf0``. Release 1.1
+has them there too, at x = 3,440 to 3,495 um for ``u_buf0``'s macro at
+x = 2,194 to 2,620 um. The read then carries the wire. With the capture
+registers 1 mm away behind a ``buf_4`` driving 0.34 pF, sign-off gave the
+top's ``u_buf0`` read +0.199 ns in the development build before the capture
+placement.
+
+The flow therefore moves the cells from each macro data output to its
+capture register to a site beside the pin, 15 um from the macro, before the
+design repair of the top. The read carries no wire, and the wire moves into
+the broadcast hop after the capture register (section "Sample broadcast").
+Development build f103d7e moves 365 cells, and sign-off gives the
+``u_buf0`` read more than 0.8 ns.
 
 Floorplan
 ---------
@@ -296,6 +441,17 @@ with each flop counted at the size of its scan twin. With 12 correlators the
 cells take 335,236 um2 and the three macros 450,855 um2, so the core is
 1,402.08 x 1,081.08 um and the die, with a 10 um margin, 1,422.24 x
 1,103.76 um.
+
+The partition's outline is frozen at that of release 1.0's layout. Its die
+spans (0, 0) to (1,421.76, 1,103.76) um and its core (10.08, 11.34) to
+(1,411.68, 1,092.42) um. Its ports stand where release 1.1 has them, in the
+partition that release 1.2 carries unchanged. The flow places them after its
+own pin placement from a table that is generated from that routed
+partition. The first build of the 130 MHz grade (development build 82b79f6)
+placed them afresh, and the frozen check failed on 183 pin shapes and on
+167 in the pin order. The top keeps release 1.0's port positions in the same
+way, and its frozen check against release 1.2's top passes (development
+build f103d7e). The chip can therefore take either grade in the same place.
 
 The three partition macros would be 2,254 um wide in one row, so they form
 one stack at the centre of the north edge. The core is narrower than the
@@ -387,12 +543,14 @@ Clocks and modes
 =========  ==================  ================  =============================
 Mode       ``clk``             ``hk_clk``        Held by case analysis
 =========  ==================  ================  =============================
-``func``   8.695 ns            40 ns             ``scan_mode`` 0, ``scan_en`` 0
+``func``   7.692 ns            40 ns             ``scan_mode`` 0, ``scan_en`` 0
 ``shift``  40 ns               40 ns             ``scan_mode`` 1 (``scan_en``
                                                  timed as a port)
-``mbist``  8.695 ns            40 ns             ``scan_mode`` 0, ``scan_en`` 0,
+``mbist``  7.692 ns            40 ns             ``scan_mode`` 0, ``scan_en`` 0,
                                                  MBIST enable 1
 =========  ==================  ================  =============================
+
+Up to release 1.2, ``clk`` is 8.695 ns in ``func`` and ``mbist``.
 
 ``hk_clk`` is asynchronous to ``clk``. The register port crosses between them
 through two-flop synchronizers on the request and acknowledge levels, with
@@ -534,11 +692,18 @@ partition. The router's extraction counts them as floating metal. It adds
 8.6% to the partition's total net capacitance (144.7 to 157.1 pF), and 4 to
 9% to its largest nets. ``make fill-timing`` times both levels and the flat
 design on that extraction, with the fill and without it, in every mode at
-every corner, and fails on a miss or on SRAM paths under 0.4 ns. The fill
-costs the most setup at the slow corner: 0.09 ns in the partition and 0.15
-to 0.16 ns at the top and flat, where the worst path is the sample broadcast
-into a partition's ingress registers. Hold gains 0.02 to 0.09 ns everywhere,
-including at the SRAM inputs that bind it at the fast corner. A keep-out of
-1.0 um on the lower metals cost the partition 0.08 ns rather than 0.12 ns in
-a trial on an earlier placement, but left Metal2 at 35.8% against its
-minimum of 35%, so the keep-out stays at 0.6 um, for clock nets too.
+every corner, and fails on a miss or on SRAM paths under 0.4 ns. In release
+1.1 the fill cost the most setup at the slow corner: 0.09 ns in the
+partition and 0.15 to 0.16 ns at the top and flat, where the worst path was
+the sample broadcast into a partition's ingress registers. Hold gained 0.02
+to 0.09 ns everywhere, including at the SRAM inputs that bind it at the fast
+corner. A keep-out of 1.0 um on the lower metals cost the partition 0.08 ns
+rather than 0.12 ns in a trial on an earlier placement, but left Metal2 at
+35.8% against its minimum of 35%, so the keep-out stays at 0.6 um, for clock
+nets too.
+
+At 7.692 ns the partition's repair keeps 0.2 ns of setup in hand for the
+fill (``SETUP_SLACK_MARGIN``). With the fill seen, development build f103d7e
+closes with setup 0.707 ns in the partition, 0.525 ns at the top and
+0.533 ns flat (slow corner, ``func``), and with hold 0.037 ns in the
+partition and flat (fast corner).
