@@ -334,7 +334,7 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad bench-1-2 checks-bad-1-2
+  check-probes check-probes-bad check-views-bad fill-timing-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
@@ -568,6 +568,7 @@ antenna-strict-bad:
 include $(REPO)/flow/handoff.mk
 include $(REPO)/flow/fill.mk
 include $(REPO)/flow/release_1_2.mk
+include $(REPO)/flow/eco_trace.mk
 
 clean:
 	rm -rf $(BUILD)/corr $(BUILD)/top $(BUILD)/signoff_*

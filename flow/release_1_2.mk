@@ -38,13 +38,15 @@ release-1-2: release-1-2-src
 
 eco: release-1-2
 
-# the whole runs of the partition and the ECO, then the release's own checks in its worktree
+# the whole runs of the partition and the ECO, the release's own checks in its worktree, then the
+# trace of its rerouted nets and moved arcs (flow/eco_trace.mk)
 signoff-1-2: release-1-2-src
 	$(RELEASE_1_2_MAKE) route-corr views-corr route-top release-1-0 release-1-1 eco
 	@status=0; \
 	$(SIGNOFF) run signoff/potoo_corr.toml -j $(THREADS) --out $(RELEASE_1_2_TREE)/build/signoff_full_corr || status=1; \
 	$(SIGNOFF) run signoff/potoo_rng_eco1.toml -j $(THREADS) --out $(RELEASE_1_2_TREE)/build/signoff_full_eco || status=1; \
 	$(RELEASE_1_2_MAKE) eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-reroutes eco-arcs THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # release 1.1's top, by hand

@@ -96,6 +96,7 @@ Open in release 2.0: none recorded yet, since it has not been built.
 |---|---|
 | `make signoff` | Head built and signed off at 130 MHz: both levels to GDS, the whole runs of `signoff/potoo_corr_130.toml` and `signoff/potoo_rng_130.toml`, and every check across the levels |
 | `make signoff-1-2` | Release 1.2 rebuilt and signed off as before (115 MHz), from its commit in a worktree of its own, by `signoff/potoo_corr.toml` and `signoff/potoo_rng_eco1.toml` |
+| `make eco-reroutes`, `make eco-arcs` | On release 1.2's build in its worktree, each net whose wiring differs between release 1.1's top and the ECO, with its reason, against the ECO's list and the frozen check's count, and each arc of the top's Liberty views that moved against release 1.1's, traced to the clock or data stage behind it, with and without the fill. `make eco-arcs` needs the ECO's hand-off views and, when they are missing, makes them by `make -C build/release_1_2/src handoff TOP_OUT=build/eco TOP_ODB=build/eco/6_final.odb HANDOFF=build/handoff_eco HANDOFF_RUN=release_1_2` |
 | `make ci` | The test command that CI runs |
 | `make model` | The reference model's self-test and the bench's vector files |
 | `make place-corr`, `make place-top` | Synthesis and layout of a level through detailed placement |
