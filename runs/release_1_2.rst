@@ -239,3 +239,265 @@ What was not run or stays open
   control mutants) were not put through the probes.
 * Three of the new lock checks can fail on release 1.1's RTL only through
   updates 0, 3 and 8 of their runs.
+
+Traced after the release
+------------------------
+
+Two figures of the ECO's drop-in comparison were left untraced when release
+1.2 was made. The frozen check of the ECO's whole run counts 27 nets rerouted
+against release 1.1's top, where the ECO's own list in its log (``eco.log``)
+has 23. The Liberty views of the top, compared as release 1.2's ``make
+eco-compare`` does, moved 615, 607 and 99 arcs by more than 1 ps at the slow,
+typical and fast corners, up to 0.111 ns at ``rng_frac[5]`` (slow), while
+``rng_lock`` moved by at most 7 ps. Both were traced on release 1.2's own
+databases. The release build holds the ECO's layout and log in
+``build/eco``, its whole run in ``build/signoff_full_eco``, the rebuild of
+release 1.1 in ``build/release_1_1`` and the ECO's hand-off views in
+``build/handoff_eco``. Head builds the same folders in release 1.2's
+worktree, under ``build/release_1_2/src/build/``.
+
+The trace is run eco_trace_01. It ran from a clone of ``9412920`` with the new
+scripts added and ``build/`` holding links to the release build's folders::
+
+  make eco-reroutes eco-reroutes-bad eco-arcs eco-arcs-bad \
+    HANDOFF=build/handoff_eco ECO_TRACE=<own folder> THREADS=4
+
+``ECO_TRACE`` (by default ``build/eco/trace``) was set to a folder of its own
+so that the release build was only read. The run took 79 seconds on 4
+threads. Both bad cases failed as they must, and both traces passed. The
+check that the sessions write the hand-off views again was seen to fail once,
+with release 1.1's views given as the ECO's (``HANDOFF=build/release_1_1/handoff``).
+``scripts/lib_compare`` on the two hand-offs and ``scripts/reroute_check`` on
+the flow's own DEFs were run by hand. So were two figures below, taken from
+the trace's views with the functions of ``scripts/arc_trace``: the 482 arcs
+that move only at large clock transitions, and the fill's share of each arc's
+move.
+
+Head carries the same scripts and bad cases, and its targets of the same
+names (``flow/eco_trace.mk``) read release 1.2's build in the worktree. The
+ECO, release 1.1's rebuild, the ECO's whole run and its hand-off views are
+found through ``TRACE_ECO``, ``TRACE_START``, ``TRACE_SIGNOFF`` and
+``TRACE_HANDOFF``, and the trace is written into ``TRACE_OUT``
+(``build/release_1_2/trace``), outside the release build. The same run is
+therefore the following in head::
+
+  make eco-reroutes eco-reroutes-bad eco-arcs eco-arcs-bad THREADS=4
+
+``make signoff-1-2`` runs ``make eco-reroutes eco-arcs`` after the release's
+own checks. It does not make release 1.2's hand-off of the ECO, so ``make
+eco-arcs`` first runs the worktree's ``make handoff`` with the ECO's layout
+and database as the top when ``TRACE_HANDOFF`` holds no views. The failing
+case of the view check above is
+``TRACE_HANDOFF=build/release_1_2/src/build/release_1_1/handoff`` in head.
+``make ci`` runs both bad cases.
+
+Head's targets were run once on the release build as run eco_trace_02, from
+a clone of ``bf9fb5a`` with ``TRACE_ECO``, ``TRACE_START``,
+``TRACE_SIGNOFF`` and ``TRACE_HANDOFF`` set to the release build's folders
+and ``TRACE_OUT`` to a folder of its own. It took 76 seconds on 4 threads.
+Both bad cases failed as they must, both traces passed, and the view check
+failed again with release 1.1's views given as the ECO's. The reports are
+those of eco_trace_01 but for one line. At the typical corner without fill,
+the data part of ``rng_epoch[3]`` is +0.6 ps in eco_trace_02 and +0.7 ps in
+eco_trace_01. The script of eco_trace_01 took an arc's rise and fall tables
+in an order that changed from run to run, and followed the first when both
+moved alike. It now takes rise first. No figure of this section changes.
+
+Rerouted nets: 27 against 23
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen check counts a net as rerouted when its shapes on any layer differ
+between the two DEFs it writes, and it counts the metal fill as one net.
+``scripts/reroute_check`` reads the same two DEFs of the ECO's whole run
+(``frozen/start.def`` and ``frozen/final.def``) with a reader of its own,
+finds exactly 27 such nets and gives each its reason:
+
+=======================  ======  ===============================================================
+Nets                     Count   Reason
+=======================  ======  ===============================================================
+the ECO's list           23      pins changed or new, and rerouted by release 1.2's ``flow/eco.tcl``
+``fill``                 1       23,947 fill shapes cleared on Metal2 to Metal5 and 24,442 placed
+``_00692_``              1       moved by the detailed router's repair, pins unchanged
+``net5116``              1       moved by the detailed router's repair, pins unchanged
+``net5414``              1       moved by the detailed router's repair, pins unchanged
+=======================  ======  ===============================================================
+
+::
+
+  net                          pins            shapes  from a listed net  cause
+  _00692_                      same             -1 +9            0.00 um  rerouted by the router's repair at (2509.92 202.58) (2510.49 224.70), nearest _01375_
+  net5116                      same             -1 +9            0.00 um  rerouted by the router's repair at (2492.64 220.50) (2518.56 221.34), nearest _07949_
+  net5414                      same             -5 +5            0.84 um  rerouted by the router's repair at (2490.72 316.26) (2520.00 316.82), nearest clknet_4_10__f__00733_
+  reroute check: 27 nets with other wiring (1 fill, 23 listed, 3 repair), 0 written differently
+  reroute check: the frozen check counts 27
+
+The ECO took the wires off the 23 nets alone. The detailed router's first
+pass left four violations, a spacing violation on each of Metal2, Metal3 and
+Metal4 and a short on Metal2, and its second pass cleared them. The three
+untouched nets that moved all lie where the ECO's new wires run, near group
+27::
+
+  [INFO DRT-0199]   Number of violations = 4.
+  Metal Spacing        1      1      1
+  Short                1      0      0
+  [INFO DRT-0199]   Number of violations = 0.
+
+``_00692_`` (the sample buffer's ``A_DOUT[23]``) ran on Metal2 through the
+new pin access of ``spare_g27_mux2_0/X`` at (2509.79, 216.30), and now hops
+over it on Metal4 between y 215.04 and 217.56. ``net5116`` passed the new
+Via2 and Via3 of ``clknet_4_10__f__00733_`` at (2504.64, 221.76) on Metal3,
+and now jogs to y 220.50. ``net5414`` had its Via3 and Via4 0.84 um from the
+clock net's moved Via4, and the stack moved 2.4 um along x. Their pins are the
+same, and every change lies within 1 um of a listed net's wire in plan.
+
+The 23,947 fill shapes removed are the sum of ``eco.log``'s counts on Metal2
+to Metal5, and the 495 more placed are the sum of its differences between
+the counts before and after. No net was renamed, no tie net was split or
+joined outside the list (the tie of ``spare_g19_tielo_0_net`` to
+``_09103_/C1`` is listed), and no net's DEF text differs where its wiring does
+not. The flow's own DEFs, ``top/6_1_fill.def`` of release 1.1's rebuild
+against the ECO's ``6_1_fill.def``, give the same 27 nets, so the way the
+check writes its DEFs adds nothing. The count is therefore 23 listed nets, 3
+nets of the router's repair and the fill.
+
+The ECO's list, and with it release 1.2's ``make eco-wire`` and the picture
+of the rerouted nets, leaves out the three repaired nets. ``make
+eco-reroutes`` now fails on a net whose pins changed but which the list
+lacks, on a wiring change more than 10 um from every listed net, and on a
+count other than the frozen check's.
+
+Liberty arcs of the top's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are written alike. ``scripts/arc_paths.tcl`` sets up a session as
+``flow/handoff_timing.tcl`` does, and it wrote each of the six top views of
+both releases again to the byte. An extraction alone on each release's
+database wrote both nominal SPEF files again to the byte. The partition's
+Liberty views and the constraints of the views are the same files in both
+hand-offs.
+
+The count of 615 arcs comes from how the views are compared, not from how they
+are written. ``scripts/lib_compare`` takes the largest change anywhere in a
+table, and the clock transition of a table runs to 2.5 ns. There, a change of
+0.5 ps in the clock root's delay becomes 2.4 ps (``tlm_out[71]``, slow), and
+482 arcs at the slow corner move 1.0 to 2.9 ps at such corners of their
+tables alone. It also compares values by position, while the writer picks each
+arc's own index points: 115 arcs at the slow corner have other index points in
+the two views.
+At typical, ``rng_chip[6]``'s rise transition moves 173 ps by position and
+0.04 ps at the same loads. ``scripts/arc_trace`` compares tables at the same
+index points and at the operating point (no transition at the clock and the
+inputs, 0.02 pF at the outputs, as the constraints set them):
+
+========================================================  =====  =====  =====
+Arcs moved by more than 1 ps (eco_trace_01)               slow   typ    fast
+========================================================  =====  =====  =====
+By table position (release 1.2's ``make eco-compare``)    615    607    99
+At the same index points                                  615    605    97
+At the operating point                                    133    114    84
+Both extracted without fill, by position                  108    108    105
+Both extracted without fill, operating point              108    108    102
+========================================================  =====  =====  =====
+
+For each arc that moved at the operating point, the trace takes the worst
+path to or from its port, edge by edge, in both sessions, splits the change
+into the clock path and the data path, and names the stage that changed most.
+At the slow corner:
+
+====================================================  ====  ==========  =======================
+Stage that changed most                               Arcs  Largest ps  Without fill
+====================================================  ====  ==========  =======================
+``rng_frac`` register outputs (``net2681`` and more)  18    +110.9      18, up to +115.5
+``clkbuf_4_10__f__00733_``, the loaded clock net      26    +34.3       26, up to +37.4
+``clkbuf_0__00733_``, root of the gated clock         58    +5.5        60, up to +7.4
+others, data paths and the clock root ``clk``         31    +7.3        4, up to +10.8
+====================================================  ====  ==========  =======================
+
+::
+
+  arc                                           point ps  grid ps  clock ps  data ps  largest stage change
+  rng_frac[5] clk rising_edge                     +110.9   +110.9      +3.4   +113.0  data at u_code_dll.rng_frac[5]$_SDFFE_PP0P_/Q +86.2 ps, net2681 162.7 to 202.3 fF
+  rng_frac[13] clk rising_edge                    -100.3   -102.2      +3.4   -108.8  data at u_code_dll.rng_frac[13]$_SDFFE_PP0P_/Q -81.1 ps, net2674 199.2 to 161.5 fF
+  rng_frac[9] clk rising_edge                      +47.7    +47.7      +3.2    +46.9  data at u_code_dll.rng_frac[9]$_SDFFE_PP0P_/Q +37.9 ps, net2685 223.7 to 242.0 fF
+  rng_epoch[9] clk rising_edge                     +34.3    +34.4     +20.3    +15.7  clock at clkbuf_4_10__f__00733_/Y +11.2 ps, clknet_4_10__f__00733_ 100.1 to 119.1 fF
+
+The columns are the change at the operating point and at the same index
+points, then the clock and data parts of the worst path. The loads are those
+of the slow corner's session.
+
+The largest moves have a cause that was not among those suspected: coupling
+between wires that the ECO rerouted and neighbours that it did not touch. The
+ECO joined ``net2685``, the output of the ``rng_frac[9]`` register, to
+``spare_g19_aoi21_0/A2`` for read data bit 9, so the whole net was rerouted.
+It left its track beside ``net2674`` and ``net2680`` (``rng_frac[13]`` and
+``[4]``) for one beside ``net2681`` and ``net2675`` (``rng_frac[5]`` and
+``[14]``). The coupling moves with it, and the fill changes it by about 1 fF
+(``scripts/spef_coupling`` on the hand-off's nominal SPEF files, and on
+both extracted without fill)::
+
+  net                          to                                  before fF   after fF   change
+  net2681                      all                                    138.12     173.52   +35.40
+                               ground                                  64.11      57.86    -6.25
+                               net2685                                  0.11      57.68   +57.56
+  net2674                      all                                    170.77     137.06   -33.71
+                               ground                                  57.46      65.65    +8.19
+                               net2685                                 58.21       0.00   -58.21
+
+  without fill
+  net2681                      all                                    128.67     164.99   +36.32
+                               net2685                                  0.11      57.68   +57.56
+  net2674                      all                                    162.95     127.07   -35.87
+                               net2685                                 58.21       0.00   -58.21
+
+``rng_frac[9]`` itself moves by its new pin and its new route. In the same way
+the rerouted ``net5230`` now runs beside ``clknet_0__00733_`` (4.85 fF of
+coupling, 1.78 fF more in all without fill), which delays the whole gated
+clock of ``code_dll`` by 3.4 ps at the slow corner. That accounts for
+``rng_lock``'s 7.3 ps, 3.7 ps of clock and the rest at its own output.
+
+Of the suspected causes:
+
+* The extra load on the clock leaf is real and accounts for the 26 arcs of
+  ``rng_epoch``, whose registers hang below ``clkbuf_4_10__f__00733_``. The
+  spare ``inv_4``'s input (10.6 fF at slow) and the wire to it (7.6 fF
+  nominal) add 19 fF to that net, its stage takes 11.2 ps more and its leaf
+  5.4 ps more, and the clock latency of those registers rises by 20 ps. It
+  is not the cause of the largest moves.
+* The refill changes the clock root ``clknet_0_clk`` by -0.63 fF, all of it
+  to ground, which is where the router's extraction puts the fill (+0.04 fF
+  without fill). That is 0.5 ps at the operating point, but it is what moves
+  the 482 arcs at the 2.5 ns end of the clock transition. Without fill none of
+  them moves. At the operating point 25 arcs move only with the fill, up to
+  7.1 ps (``scan_out[2]``), and the fill shifts the move of every arc that
+  moved by -7.5 to +5.6 ps.
+* A view written differently is ruled out, as shown above.
+
+Release 1.2's views are therefore not timing-equal to release 1.1's, and the
+chip must time with release 1.2's. ``rng_frac[5]`` moves 0.111 ns later at
+the slow corner against a slack of +2.992 ns on its output budget in the
+views' own session (``eco_slow.rpt`` of the trace).
+
+What was not run or stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Three arcs at the slow corner are not shown by their worst paths:
+  ``scan_out[25]``, ``[34]`` and ``[44]`` move -4.7 ps in the timing group
+  without a condition, where the worst paths move -0.6 ps. They move only
+  with the fill, and their tables have other index points. The cause was not
+  found.
+* The trace follows the worst path of each port and edge alone. A change on
+  another path to the same port, and the clock's own arcs
+  (``minimum_period`` moved -1.6 ps at fast), are listed but not traced.
+* Why 115 arcs get other index points with the fill and only 4 to 6 without
+  it was not looked into.
+* The share of the inverter's pin and of its wire in the loaded clock net was
+  not separated by a run of its own.
+* The timing of the three repaired nets' own paths, outside the view arcs, was
+  not looked at beyond release 1.2's ``make eco-paths``, which does not name
+  them.
+* The frozen check itself was not run again. Its DEFs and report of the
+  ECO's whole run were read as they stand.
+* Head's ``make eco-reroutes`` and ``make eco-arcs`` have not been run with
+  their own paths, on release 1.2's build in the worktree, and neither has
+  the worktree's ``make handoff`` that ``make eco-arcs`` runs when the ECO's
+  views are missing, nor ``make signoff-1-2`` with the trace in it.
