@@ -21,9 +21,9 @@ SCAN_NETLIST_corr ?= build/corr/final.v
 SCAN_NETLIST_top ?= $(patsubst $(REPO)/%,%,$(abspath $(TOP_OUT)))/final.v
 SCAN_FLOW_MAP_corr ?= build/corr/reports/ihp-sg13g2/potoo_corr/base/scan_chains.tsv
 SCAN_FLOW_MAP_top ?= build/top/reports/ihp-sg13g2/potoo_rng/base/scan_chains.tsv
-# release 1.1's map for its own top; the ECO of release 1.2 passes doc/scan_chains.tsv and the spare
-# register that it joined to a chain
-SCAN_MAP ?= doc/scan_chains_release_1_1.tsv
+# the map of this checkout's routed levels (make scan-map); an ECO passes the spare register that it
+# joined to a chain
+SCAN_MAP ?= doc/scan_chains.tsv
 SCAN_JOINED ?=
 SCAN_LEFS ?= --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
