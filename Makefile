@@ -377,7 +377,7 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   check-broadcast check-xprop check-probes check-views spare-check fill-timing \
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
-  spare-check-bad fill-timing-bad
+  spare-check-bad fill-timing-bad fill-extraction
 
 signoff: route-corr views-corr route-top release-1-2
 	@status=0; \
@@ -461,16 +461,21 @@ partition-shape-bad:
 	  { echo "partition-shape-bad: the check failed, but not on the shape"; exit 1; }; \
 	echo "partition-shape-bad: failed as it must"
 
-# the kit's extra DRC rules on the top's GDS, which the top's whole run leaves out as a release does
+# the kit's extra DRC rules on the top's GDS, which the top's whole run leaves out as a release does;
+# DRC_EXTRAS_CONFIG=signoff/potoo_rng_eco1.toml DRC_EXTRAS_PARTITION=build/release_1_2/src/build/signoff_full_corr
+# runs them on release 1.2's
 .PHONY: drc-extras-top
 DRC_EXTRAS := $(BUILD)/drc_extras_top
+DRC_EXTRAS_CONFIG ?= signoff/potoo_rng_130.toml
+DRC_EXTRAS_PARTITION ?= $(SIGNOFF_corr)
 drc-extras-top:
-	@[ -s $(SIGNOFF_corr)/report.json ] || \
-	  { echo "drc-extras-top: the top reads the partition's whole run, $(SIGNOFF_corr)/report.json, which is missing"; exit 1; }
+	@[ -s $(DRC_EXTRAS_PARTITION)/report.json ] || \
+	  { echo "drc-extras-top: the top reads the partition's whole run, $(DRC_EXTRAS_PARTITION)/report.json, which is missing"; exit 1; }
 	@mkdir -p $(DRC_EXTRAS)
-	{ echo "patience = 4"; sed -e '/^extra_rules = false$$/d' signoff/potoo_rng.toml; } \
-	  > $(DRC_EXTRAS)/potoo_rng_extras.toml
-	$(SIGNOFF) run $(DRC_EXTRAS)/potoo_rng_extras.toml --only drc -j $(THREADS) --out $(BUILD)/signoff_drc_extras_top
+	{ echo "patience = 4"; sed -e '/^extra_rules = false$$/d' $(DRC_EXTRAS_CONFIG); } \
+	  > $(DRC_EXTRAS)/$(basename $(notdir $(DRC_EXTRAS_CONFIG)))_extras.toml
+	$(SIGNOFF) run $(DRC_EXTRAS)/$(basename $(notdir $(DRC_EXTRAS_CONFIG)))_extras.toml --only drc -j $(THREADS) \
+	  --out build/signoff_drc_extras_$(basename $(notdir $(DRC_EXTRAS_CONFIG)))
 
 # the routed partition filled again by the flow's own fill step with decap cells first, streamed,
 # and checked by the kit's DRC, with the cells on either side of each marker listed

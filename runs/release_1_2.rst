@@ -501,3 +501,24 @@ What was not run or stays open
   their own paths, on release 1.2's build in the worktree, and neither has
   the worktree's ``make handoff`` that ``make eco-arcs`` runs when the ECO's
   views are missing, nor ``make signoff-1-2`` with the trace in it.
+
+The kit's extra DRC rules on the ECO's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's whole run leaves out the kit's extra DRC rules, as the top's does.
+They were run afterwards on the ECO's GDS of this release's build (the
+fresh clone of ``f34bbab`` above), with the ECO's configuration less
+``extra_rules = false`` and with patience 4, the sign-off command's DRC
+alone on 2 threads, as head's ``make drc-extras-top
+DRC_EXTRAS_CONFIG=signoff/potoo_rng_eco1.toml
+DRC_EXTRAS_PARTITION=build/release_1_2/src/build/signoff_full_corr`` runs
+them. It started at 16:22 and ended at 17:39 (4,588 s for the check)::
+
+  PASS  drc          3 of 3 items passed, 4588 s
+  gds/wires: 0 shapes of the database are missing from the GDS
+  gds/cells: 0 cells differ between the GDS and the database
+  deck: ran 862 KLayout rules, density
+  black boxes, not checked inside: potoo_corr (passed in build/signoff_full_corr/report.json)
+
+As in every whole run, the partitions are black boxes that their own run
+passed and the SRAMs are the kit's black boxes.
