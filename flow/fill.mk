@@ -124,7 +124,7 @@ fill-extraction-$(1): $(FILL_TIMING)/$(1)_with.spef
 	  $(PYTHON) scripts/spef_compare $(FILL_TIMING)/rcx_$(1)_without.spef $(FILL_TIMING)/rcx_$(1)_with.spef; \
 	  echo; echo "$(DESIGN_$(1)): router extraction, without fill against with fill"; grep "^fill extract" $(FILL_TIMING)/$(1)_extract.log; \
 	  $(PYTHON) scripts/spef_compare $(FILL_TIMING)/$(1)_without.spef $(FILL_TIMING)/$(1)_with.spef; } \
-	  | tee $(FILL_TIMING)/extraction_$(1).txt
+	  > $(FILL_TIMING)/extraction_$(1).txt; status=$$$$?; cat $(FILL_TIMING)/extraction_$(1).txt; exit $$$$status
 endef
 $(foreach level,corr top,$(eval $(call fill_extraction,$(level))))
 
