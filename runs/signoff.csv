@@ -11,6 +11,18 @@ potoo_corr,setup_slack_ns,1.10151
 potoo_corr,synth_cells,17570
 potoo_corr,timed_endpoints,23812
 potoo_corr,wire_length_um,1.02097e+06
+potoo_corr_130,cell_area_um2,372006
+potoo_corr_130,core_area_um2,1.51524e+06
+potoo_corr_130,die_area_um2,1.56928e+06
+potoo_corr_130,excepted_endpoints,0
+potoo_corr_130,exceptions,6
+potoo_corr_130,hold_slack_ns,0.012939
+potoo_corr_130,period_ns,7.692
+potoo_corr_130,power_mw,20.0141
+potoo_corr_130,setup_slack_ns,0.812744
+potoo_corr_130,synth_cells,17572
+potoo_corr_130,timed_endpoints,23812
+potoo_corr_130,wire_length_um,1.03884e+06
 potoo_rng,bench_mbist_cycles,10256
 potoo_rng,bench_pass_cycles,1055
 potoo_rng,bench_tlm_cycles,6
@@ -27,6 +39,22 @@ potoo_rng,setup_slack_ns,0.564084
 potoo_rng,synth_cells,9524
 potoo_rng,timed_endpoints,17412
 potoo_rng,wire_length_um,1.97274e+06
+potoo_rng_130,bench_mbist_cycles,10256
+potoo_rng_130,bench_pass_cycles,1055
+potoo_rng_130,bench_tlm_cycles,6
+potoo_rng_130,cell_area_um2,267450
+potoo_rng_130,core_area_um2,8.61962e+06
+potoo_rng_130,die_area_um2,8.78294e+06
+potoo_rng_130,excepted_endpoints,2346
+potoo_rng_130,exceptions,12
+potoo_rng_130,hold_slack_ns,0.180199
+potoo_rng_130,max_delays_ns,7.692
+potoo_rng_130,period_ns,7.692
+potoo_rng_130,power_mw,94.9452
+potoo_rng_130,setup_slack_ns,0.514868
+potoo_rng_130,synth_cells,9535
+potoo_rng_130,timed_endpoints,17419
+potoo_rng_130,wire_length_um,2.07054e+06
 potoo_rng_eco1,bench_mbist_cycles,10256
 potoo_rng_eco1,bench_pass_cycles,1055
 potoo_rng_eco1,bench_tlm_cycles,6
