@@ -334,7 +334,7 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
 
 # The 130 MHz design file runs two bench runs otherwise than the 115 MHz one did. At exactly 40 ns
 # against 7.692 ns the first transfers after hk_rst_n meet clk at five phases a cycle (26 clk periods

@@ -67,3 +67,31 @@ checks-bad-1-2: release-1-2-src
 flow/corr/pins_release_1_1.tcl: release-1-2
 	cd $(REPO) && $(PYTHON) scripts/pin_positions --def $(RELEASE_1_2_TREE)/build/corr/final.def \
 	  --source "release 1.1's routed partition layout, as release 1.2 carries it (make release-1-2)" --out $@
+
+# the 130 MHz hand-off abstracts against release 1.2's: the same size, pins and pin shapes, and the
+# same obstructions; the pins' antenna data may differ
+FOOTPRINT_1_2_corr := $(RELEASE_1_2)/src/build/corr/views/potoo_corr.lef
+FOOTPRINT_1_2_top := $(RELEASE_1_2)/src/build/handoff_eco/potoo_rng/potoo_rng.lef
+.PHONY: footprint-compare footprint-compare-bad
+footprint-compare: $(HANDOFF)/potoo_corr/potoo_corr.lef $(HANDOFF)/potoo_rng/potoo_rng.lef
+	@[ -s $(FOOTPRINT_1_2_top) ] || $(RELEASE_1_2_MAKE) handoff TOP_OUT=build/eco TOP_ODB=build/eco/6_final.odb \
+	  HANDOFF=build/handoff_eco HANDOFF_RUN=release_1_2
+	@mkdir -p $(BUILD)/checks; status=0; for level in corr:potoo_corr top:potoo_rng; do \
+	  before=$$([ $${level%%:*} = corr ] && echo $(FOOTPRINT_1_2_corr) || echo $(FOOTPRINT_1_2_top)); \
+	  echo "$${level#*:}: release 1.2 against this hand-off"; \
+	  $(PYTHON) scripts/lef_compare $$before $(HANDOFF)/$${level#*:}/$${level#*:}.lef > $(BUILD)/checks/footprint_$${level%%:*}.txt || status=1; \
+	  cat $(BUILD)/checks/footprint_$${level%%:*}.txt; \
+	  if grep -q ": DIFFERENT" $(BUILD)/checks/footprint_$${level%%:*}.txt || \
+	    ! grep -q "^pins: .*; 0 gone, 0 new, 0 with other shapes" $(BUILD)/checks/footprint_$${level%%:*}.txt || \
+	    grep "^obstruction" $(BUILD)/checks/footprint_$${level%%:*}.txt | grep -vq ", same$$"; then \
+	    echo "footprint-compare: $${level#*:}: FAIL"; status=1; else echo "footprint-compare: $${level#*:}: PASS"; fi; \
+	done; exit $$status
+
+footprint-compare-bad:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/lef_compare tests/cases/footprint_bad/before.lef tests/cases/footprint_bad/after.lef \
+	  > $(BUILD)/checks/footprint_bad.txt; cat $(BUILD)/checks/footprint_bad.txt
+	@if grep -q "^pins: .*; 0 gone, 0 new, 0 with other shapes" $(BUILD)/checks/footprint_bad.txt; then \
+	  echo "footprint-compare-bad: a moved pin passed"; exit 1; fi
+	@grep -q "^  shape b$$" $(BUILD)/checks/footprint_bad.txt || { echo "footprint-compare-bad: failed, but not on pin b"; exit 1; }
+	@echo "footprint-compare-bad: failed as it must"
