@@ -167,15 +167,17 @@ or a figure of release 1.0 or 1.1, to the shorter period.
 ==  ========================================  ========  ========================================  ==============================
 #   Failing case                              Severity  Fix                                       Covered by
 ==  ========================================  ========  ========================================  ==============================
-G1  The top's port budgets stay in ns, so at  medium    The budgets stay the specification's.     the port budget checks of the
+G1  The top's port budgets stay in ns, so at  low       The budgets stay the specification's.     the port budget checks of the
     7.692 ns the block keeps 1.003 ns less              The remaining times are derived in the    130 MHz configurations
     at each port than at 115 MHz. After the             timing budgets, section "Top-level        (sign-off ``sdc`` check),
     0.26 ns of uncertainty it keeps 3.93 ns             ports", and the 130 MHz configurations    ``make flat-timing`` with the
     after ``smp_*`` (7.692 - 0.26 - 3.5),               time every port against its budget at     ports
     2.63 ns after ``tlm_in``, 3.53 ns before            7.692 ns.
     ``rng_*`` and 3.13 ns before
-    ``tlm_out``.
-G2  Moved to 7.692 ns, release 1.1's margins  high      The partition is synthesized and          ``make fill-timing`` at 7.692
+    ``tlm_out``. The plan first gave these
+    without the uncertainty (4.19 ns for the
+    samples).
+G2  Moved to 7.692 ns, release 1.1's margins  medium    The partition is synthesized and          ``make fill-timing`` at 7.692
     did not hold with the fill seen. The                repaired against 7.692 ns, with 0.2 ns    ns at both levels and flat,
     partition projected +0.098 ns, and                  of setup kept for the fill                the broadcast plan sized for
     -0.063 ns with the fill, and the sample             (``SETUP_SLACK_MARGIN``), which gave      at least 0.6 ns
@@ -184,7 +186,7 @@ G2  Moved to 7.692 ns, release 1.1's margins  high      The partition is synthes
                                                         gets planned repeaters, sized to recover
                                                         at least 0.6 ns (plan, section "Sample
                                                         broadcast").
-G3  Release 1.0's worst top setup, +1.137     high      The top's SRAM clocks lead by 0.95 ns,    ``make sram-slack`` at 7.692
+G3  Release 1.0's worst top setup, +1.137     medium    The top's SRAM clocks lead by 0.95 ns,    ``make sram-slack`` at 7.692
     ns, was the read of a sample buffer, not            sized for the worse build, and the        ns on both levels,
     the sample broadcast that the later                 partition's by 0.9 ns. The capture        ``make fill-timing`` with the
     release records compare it with. That               registers are placed beside their         fill seen, the capture

@@ -3,18 +3,55 @@ POTOO-RNG integration
 
 POTOO-RNG is handed to the chip as one hard block, ``potoo_rng``, in IHP
 SG13G2. It holds four copies of the correlator partition ``potoo_corr`` and
-15 SRAMs, runs on ``clk`` at 115 MHz (release 1.2) and ``hk_clk`` at
-25 MHz, and is reached through its register port, its sample and range
+15 SRAMs, runs on ``clk`` at 130 MHz (release 2.0) or 115 MHz (release 1.2) and
+``hk_clk`` at 25 MHz, and is reached through its register port, its sample and range
 ports, the telemetry bus, scan and MBIST. The ports and registers are specified in the
 interface specification, and the timing budgets in the timing budgets
 document.
 
-Figures marked "release 1.2" were measured on the layouts and in the runs of
-release 1.2 (runs record "Release 1.2"), those marked "release 1.1" on release
+Figures marked "release 2.0" were measured on the layouts and in the runs of
+release 2.0 (runs record "Release 2.0"), those marked "release 1.2" on
+release 1.2's (runs record "Release 1.2"), those marked "release 1.1" on release
 1.1's (runs record "Release 1.1"), and those marked "release 1.0" on release
 1.0's (runs record "Release 1.0"). Release 1.1 adds spare cells and metal
 fill to release 1.0 and keeps its ports, pins and outline. Release 1.2
 changes the top's function in metal only and keeps all the rest.
+
+Release 2.0, the 130 MHz grade
+------------------------------
+
+Release 2.0 is the same channel closed at 130 MHz: ``clk`` at 7.692 ns in
+``func`` and ``mbist`` at the slow corner. ``shift`` stays at 40 ns and
+``hk_clk`` at 40 ns, and the port budgets in ns, the uncertainty and the
+derates are those of release 1.2. Its RTL is release 1.2's, with the lock
+qualification and ``ID`` version 2, so software sees no difference. Both
+levels are laid out afresh.
+
+The chip can take either grade in the same place. The top's and the
+partition's abstracts have the same size, the same pins with the same shapes
+and the same obstructions as release 1.2's. Only the pins' antenna data
+differ (``make footprint-compare``, release 2.0). The sign-off command's
+frozen check holds the ports, pin shapes, pin order and outline of the top
+against release 1.2's top and of the partition against release 1.1's, which
+release 1.2 carries.
+
+Views to take: every view of ``potoo_rng`` from ``make handoff`` of release
+2.0. The GDS, netlists, Liberty and SPEF are new. The SDC files set ``clk``
+to 7.692 ns in ``func`` and ``mbist`` and bound the crossings and resets to
+7.692 ns. The top's mean clock-to-output at the views' reference point is
+1.356 ns fast, 2.096 ns typical and 3.383 ns slow, against 1.275, 1.942 and
+3.118 ns in release 1.2, since the top's clock tree now feeds the SRAMs'
+capture registers beside their macros and the broadcast's repeaters. The
+chip must time the block with release 2.0's own views.
+
+The scan chains are new: 48 chains, 14,551 flops, the longest 315, in the
+map ``doc/scan_chains.tsv``, from which the chain test's patterns must be
+made again. The spare groups are placed afresh by the same rule, every cell
+within 200 um of a group.
+
+Sign-off power on the workload at the typical corner is 94.95 mW at 130 MHz
+against 84.31 mW at 115 MHz (1.126 times), each partition 20.01 mW against
+17.75 mW.
 
 Release 1.2
 -----------

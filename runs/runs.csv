@@ -42,3 +42,7 @@ release_1_1_top,2026-12-24,0771400,potoo_rng,release sign-off with density and f
 drc_extras_top_04,2026-12-24,935c6ef,potoo_rng,DRC with the extra rules and density (PASS),,,,,0,,
 release_1_2_corr,2026-12-24,f34bbab,potoo_corr,release sign-off with density (PASS),1.10,0.00,0.060,,0,373275,21376
 release_1_2_eco,2026-12-24,f34bbab,potoo_rng,ECO of release 1.1's top: release sign-off with density and frozen (PASS),0.56,0.00,0.219,,0,269237,15878
+drc_extras_eco_1_2,2026-12-24,f34bbab,potoo_rng,DRC with the extra rules and density on release 1.2's ECO (PASS),,,,,0,,
+grade_130_dev_05,2026-12-24,f103d7e,potoo_rng,routed; sign-off timing (frozen PASS),0.515,0.00,0.180,,,267450,16787
+release_2_0_corr,2026-12-24,6b5e4cd,potoo_corr,release sign-off with density and frozen (PASS),0.813,0.00,0.013,,0,372006,21412
+release_2_0_top,2026-12-24,6b5e4cd,potoo_rng,release sign-off with density and frozen (PASS),0.515,0.00,0.180,,0,267450,16787
