@@ -1,12 +1,25 @@
 POTOO-RNG release history
 =========================
 
-POTOO-RNG has had three releases, each with the core clock at 115 MHz
-(8.695 ns at the slow corner). Every release was built by one run on a fresh
+POTOO-RNG had three releases with the core clock at 115 MHz (8.695 ns at the
+slow corner) before release 2.0, the 130 MHz grade, which the README and the
+runs record "Release 2.0" describe. Every release was built by one run on a fresh
 clone with an empty ``build/``, and its runs record gives that run, its log
 excerpts and what was not run. A figure marked with a release comes from
 that release's run, and the last column of each table names the check that
-made it. Release 1.2 is the release signed off today.
+made it.
+
+Release 1.2 is rebuilt and signed off by ``make signoff-1-2``. It builds the
+commit ``57ac4d7``, the last of release 1.2's work, whose layout sources
+equal those of ``f34bbab``, in a worktree in ``build/release_1_2/src``, runs
+the whole sign-off of ``potoo_corr`` and ``potoo_rng_eco1`` from the current
+checkout, whose configurations point into that worktree, and then runs the
+release's own checks there (``make -C build/release_1_2/src eco-checks``).
+The release-only targets named below (``make eco-equiv``, ``eco-paths``,
+``eco-wire``, ``eco-compare``, ``signoff-top`` and the rest) are those of
+release 1.2's commit and run in its worktree. In the current checkout
+``make eco`` builds the worktree's ECO, and ``make signoff-top-1-1`` signs
+off release 1.1's top.
 
 .. list-table::
    :header-rows: 1

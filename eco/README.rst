@@ -2,12 +2,14 @@ Release 1.2 change
 ==================
 
 Release 1.2 is release 1.1's top with two changes of function (interface
-specification, section "Lock qualification", and the ``ID`` register). The
-frozen RTL, testbench and model stay as they are, so ``make`` still builds
-release 1.1. ``release_1_2.patch`` holds the change to all three. ``make
-eco-src`` applies it to a copy in ``build/eco/src`` and writes
-``build/eco/design.json``, whose paths lead into the copy and whose bench runs
-read their vectors there (``+cases``).
+specification, section "Lock qualification", and the ``ID`` register).
+``release_1_2.patch`` holds the change to the RTL, testbench and model. The
+current sources carry it since release 2.0. The ECO itself is built from
+release 1.2's commit in its worktree (``make release-1-2``, or ``make eco``),
+whose sources are release 1.1's, so this file and the rules below describe
+that commit. There ``make eco-src`` applies the patch to a copy in
+``build/eco/src`` and writes ``build/eco/design.json``, whose paths lead into
+the copy and whose bench runs read their vectors there (``+cases``).
 
 The patch changes:
 
