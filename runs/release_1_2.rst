@@ -522,3 +522,24 @@ them. It started at 16:22 and ended at 17:39 (4,588 s for the check)::
 
 As in every whole run, the partitions are black boxes that their own run
 passed and the SRAMs are the kit's black boxes.
+
+Rebuilt from release 2.0's checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the current sources carried release 1.2's function, release 1.2 was
+rebuilt and signed off by ``make signoff-1-2 THREADS=4`` on a fresh clone of
+``a492e07`` with an empty ``build/``, from 18:30 to 20:26 (117 minutes, exit
+0). The worktree of ``57ac4d7`` built both levels, releases 1.0 and 1.1 and
+the ECO, and the whole runs were made from the clone::
+
+  SIGNOFF PASS potoo_corr: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS potoo_rng_eco1: 32 passed; not applicable: rebuilt, faults
+  reroute check: 27 nets with other wiring (1 fill, 23 listed, 3 repair), 0 written differently
+  reroute check: PASS
+  arc trace slow / typ / fast, with and without fill: PASS
+
+The worktree's own checks (``eco-checks``, 30 bad cases failing as they
+must) and ``make eco-reroutes eco-arcs`` all passed. The partition's whole
+run gives ``lock`` as not applicable because the clone had no copy of the
+locked files beside it when that run began; the copy was in place before the
+ECO's run, which compares it and passes.

@@ -53,8 +53,8 @@ Verdicts of release 2.0 (commit `6b5e4cd`): `potoo_corr_130` and
 `potoo_rng_130` say `SIGNOFF PASS` in their whole runs (30 and 31 checks,
 `make signoff`, 94 minutes) and in their `--release` runs (31 and 32
 checks, with the lock), and every check across the levels passes with each
-bad case failing. CI's steps pass on a clean clone of `3db104e` (24 steps,
-11 minutes).
+bad case failing. CI's steps pass on a clean clone of `034c224` with an
+empty home (24 steps, 12 minutes).
 
 ## Status
 
@@ -67,7 +67,10 @@ checks with their bad cases, release 1.2's ECO and the trace of its figures,
 and the kit's extra DRC rules on release 1.2's GDS. Releases 1.0 to 1.2 are
 described in the [release history](doc/release_history.rst). Release 1.2 is
 still built and signed off by `make signoff-1-2`, from its commit `57ac4d7`,
-whose layout sources equal those of its signed-off commit `f34bbab`.
+whose layout sources equal those of its signed-off commit `f34bbab`: on a
+fresh clone of `a492e07` it gave `SIGNOFF PASS` for `potoo_corr` (30 checks)
+and `potoo_rng_eco1` (32 checks) and passed the release's own checks (117
+minutes on 4 threads).
 
 Open:
 
