@@ -144,11 +144,24 @@ clone predates that target, so it was run by hand on the clone's views)::
 The top's LEF of the release equals that of the development build byte for
 byte.
 
+The kit's extra DRC rules
+-------------------------
+
+The whole runs leave out the kit's extra DRC rules on the top. They ran on
+the release's top GDS with the top's configuration less ``extra_rules =
+false`` and with patience 4, the sign-off command's DRC alone on 4 threads,
+as ``make drc-extras-top`` runs it (the clone predates that target's
+``DRC_EXTRAS_CONFIG``, so the configuration was written by hand the same
+way), from 20:02 to 20:43::
+
+  PASS  drc          3 of 3 items passed, 2471 s
+  gds/wires: 0 shapes of the database are missing from the GDS
+  gds/cells: 0 cells differ between the GDS and the database
+  deck: ran 862 KLayout rules, density
+
 Not run or open
 ---------------
 
-* The kit's extra DRC rules on release 2.0's top GDS (``make
-  drc-extras-top``, about 76 minutes on 2 threads) were not run.
 * The partition's hold at the fast corner is +0.013 ns at a bank's BIST data
   pins.
 * ``make pin-tables``, ``clock-tree``, ``cell-plan`` and ``spare-map`` were

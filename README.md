@@ -41,7 +41,7 @@ command's extraction does not count.
 | Broadcast, resets, four-state, probes | pass, bad cases fail | pass | bench, `make check-broadcast check-xprop check-probes` |
 | Static IR drop | at most 1.5% a level, 3% summed | VDD 0.11% + 0.10%, VSS 0.06% + 0.08% | whole sign-off, `make ir-sum` |
 | Spare cells | every cell within 200 um of a group | partition 170.2 um, top 191.0 um | `make spare-check` |
-| Antennas, DRC, LVS, density | clean | clean (kit deck with density) | whole sign-off, `make antenna-strict` |
+| Antennas, DRC, LVS, density | clean | clean (kit deck with density; the top's extra rules too, 862 rules) | whole sign-off, `make antenna-strict`, `make drc-extras-top` |
 | Partition outline | at most 1,624,000 um2 | 1,569,282 um2 | sign-off goals |
 | Top outline | at most 9,046,000 um2 | 8,782,937 um2 | sign-off goals |
 | Pass length | at most 1,088 cycles | 1,055 | bench |
