@@ -334,7 +334,7 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
 
 # The 130 MHz design file runs two bench runs otherwise than the 115 MHz one did. At exactly 40 ns
 # against 7.692 ns the first transfers after hk_rst_n meet clk at five phases a cycle (26 clk periods
@@ -576,6 +576,41 @@ release-1-1: $(RELEASE_1_1)/top/final.def
 $(RELEASE_1_1)/top/final.def:
 	$(call rebuild_release,$(RELEASE_1_1),$(RELEASE_1_1_COMMIT),release_1_1,\
 	  mkdir -p $(RELEASE_1_1)/top && cp $(RELEASE_1_1_RESULTS)/6_1_fill.def $(RELEASE_1_1_RESULTS)/6_1_fill.v $(RELEASE_1_1)/top/)
+
+# release 2.0 rebuilt from its commit into build/release_2_0/, and each level's DEF and netlists of
+# this build against it
+RELEASE_2_0_COMMIT := 6b5e4cd
+RELEASE_2_0 := $(BUILD)/release_2_0
+COMPARE_FILES := corr/synth.v corr/final.v corr/final.def top/synth.v top/final.v top/final.def
+.PHONY: release-2-0 compare-2-0 compare-2-0-bad
+release-2-0: $(RELEASE_2_0)/src/build/top/final.def
+
+$(RELEASE_2_0)/src/build/top/final.def:
+	rm -rf $(RELEASE_2_0)
+	git -C $(REPO) worktree prune
+	git -C $(REPO) worktree add --detach $(RELEASE_2_0)/src $(RELEASE_2_0_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0)/src route-corr views-corr route-top THREADS=$(THREADS)
+
+compare-2-0: release-2-0 $(BUILD)/corr/final.def $(BUILD)/top/final.def
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/build_compare $(RELEASE_2_0)/src/build $(BUILD) $(COMPARE_FILES) > $(BUILD)/checks/compare_2_0.txt; \
+	status=$$?; cat $(BUILD)/checks/compare_2_0.txt; exit $$status
+
+# two folders that hold the same text under those names but for one line of the top's DEF must differ
+# there alone
+COMPARE_BAD := $(BUILD)/checks/compare_bad
+compare-2-0-bad:
+	@rm -rf $(COMPARE_BAD); for side in before after; do mkdir -p $(COMPARE_BAD)/$$side/corr $(COMPARE_BAD)/$$side/top; \
+	  for file in $(COMPARE_FILES); do cp rtl/top/potoo_rng.sv $(COMPARE_BAD)/$$side/$$file || exit 1; done; done
+	@sed -i '10s/$$/ /' $(COMPARE_BAD)/after/top/final.def
+	@if $(PYTHON) scripts/build_compare $(COMPARE_BAD)/before $(COMPARE_BAD)/after $(COMPARE_FILES) \
+	  > $(COMPARE_BAD)/compare.txt; then cat $(COMPARE_BAD)/compare.txt; \
+	  echo "compare-2-0-bad: the check passed a changed DEF"; exit 1; fi; \
+	cat $(COMPARE_BAD)/compare.txt; \
+	grep -q "^top/final.def: DIFFERENT from line 10," $(COMPARE_BAD)/compare.txt && \
+	  grep -q "^build_compare: 5 of 6 files equal" $(COMPARE_BAD)/compare.txt || \
+	  { echo "compare-2-0-bad: the check failed, but not on the changed line alone"; exit 1; }; \
+	echo "compare-2-0-bad: failed as it must"
 
 # antennas that a diode joined only by a higher metal leaves open, in both levels' GDS
 .PHONY: antenna-strict antenna-strict-bad
