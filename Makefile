@@ -334,7 +334,8 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
+  power-breakdown-bad
 
 # The 130 MHz design file runs two bench runs otherwise than the 115 MHz one did. At exactly 40 ns
 # against 7.692 ns the first transfers after hk_rst_n meet clk at five phases a cycle (26 clk periods
@@ -460,6 +461,37 @@ partition-shape-bad:
 	cat $(BUILD)/corr/partition_shape_bad.txt; grep -q "FAIL" $(BUILD)/corr/partition_shape_bad.txt || \
 	  { echo "partition-shape-bad: the check failed, but not on the shape"; exit 1; }; \
 	echo "partition-shape-bad: failed as it must"
+
+# sign-off power of both grades by class, unit and clock gate, from the power checks' own inputs
+.PHONY: power-breakdown power-breakdown-bad
+POWER_WORK := $(BUILD)/power_breakdown
+POWER_CORR_130 ?= $(SIGNOFF_corr)
+POWER_TOP_130 ?= $(SIGNOFF_top)
+POWER_CORR_115 ?= $(RELEASE_1_2_TREE)/build/signoff_full_corr
+POWER_TOP_115 ?= $(RELEASE_1_2_TREE)/build/signoff_full_eco
+POWER_ORIGIN ?=
+export POWER_ORIGIN
+POWER_RECORD ?= runs/power_breakdown.rst
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_130) --out $(POWER_WORK)/corr_130.tsv --threads $(THREADS)
+	$(PYTHON) scripts/power_breakdown measure --run $(POWER_TOP_130) --out $(POWER_WORK)/top_130.tsv --threads $(THREADS)
+	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_115) --out $(POWER_WORK)/corr_115.tsv --threads $(THREADS)
+	$(PYTHON) scripts/power_breakdown measure --run $(POWER_TOP_115) --out $(POWER_WORK)/top_115.tsv --threads $(THREADS)
+	$(PYTHON) scripts/power_breakdown record --origin "$$POWER_ORIGIN" --out $(POWER_RECORD) \
+	  --grade "130 MHz" $(POWER_CORR_130) $(POWER_WORK)/corr_130.tsv $(POWER_TOP_130) $(POWER_WORK)/top_130.tsv \
+	  --grade "115 MHz" $(POWER_CORR_115) $(POWER_WORK)/corr_115.tsv $(POWER_TOP_115) $(POWER_WORK)/top_115.tsv
+
+# a partition whose table holds 0.1 mW more than its sign-off report
+POWER_BAD := tests/cases/power_breakdown_bad
+power-breakdown-bad:
+	@mkdir -p $(POWER_WORK)
+	@if $(PYTHON) scripts/power_breakdown record --out $(POWER_WORK)/bad.rst \
+	  --grade bad $(POWER_BAD)/corr $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/top $(POWER_BAD)/top/table.tsv \
+	  > $(POWER_WORK)/bad.txt; then cat $(POWER_WORK)/bad.txt; echo "power-breakdown-bad: the check passed 0.1 mW too much"; exit 1; fi; \
+	cat $(POWER_WORK)/bad.txt; grep -q "FAIL potoo_corr_bad: power_mw" $(POWER_WORK)/bad.txt || \
+	  { echo "power-breakdown-bad: the check failed, but not on the total"; exit 1; }; \
+	echo "power-breakdown-bad: failed as it must"
 
 # the kit's extra DRC rules on the top's GDS, which the top's whole run leaves out as a release does;
 # DRC_EXTRAS_CONFIG=signoff/potoo_rng_eco1.toml DRC_EXTRAS_PARTITION=build/release_1_2/src/build/signoff_full_corr
