@@ -156,10 +156,14 @@ module potoo_tb;
   // hk_clk edges sit off the clk grid, so no bench drive meets an edge of the other clock
   real hk_period_ns;
   real hk_phase_ns;
+  real hk_stretch_ns;
 
+  // first_transfer lengthens one low phase while hk_rst_n holds the port in reset, to move hk_clk
+  // against clk; the stretch is read at the end of the low phase, never at the edge that sets it
   initial begin
     hk_period_ns = 40.0;
     hk_phase_ns = 3.001;
+    hk_stretch_ns = 0.0;
     void'($value$plusargs("hk_period_ns=%f", hk_period_ns));
     void'($value$plusargs("hk_phase_ns=%f", hk_phase_ns));
     hk_clk = 0;
@@ -169,6 +173,13 @@ module potoo_tb;
       #(hk_period_ns / 2.0);
       hk_clk = 0;
       #(hk_period_ns / 2.0);
+      if (hk_stretch_ns > 0.0) begin
+        if (hk_rst_n !== 1'b0) begin
+          fail("hk_clk stretched outside the housekeeping reset");
+        end
+        #(hk_stretch_ns);
+        hk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -2287,13 +2298,46 @@ module potoo_tb;
   // g: first transfer after hk_rst_n, at each request cycle and clk phase
   localparam int RELEASE_CASES = 60;
   localparam int RELEASE_PHASES = 8;
-
-  // with releases 42 hk_clk cycles apart, each case comes back 1.135 ns earlier against clk,
-  // so its 8 passes span the clk period
-  localparam int RELEASE_SPACING = 42;
+  localparam int RELEASE_SPACING = 32;
 
   int unsigned hk_rises;
   realtime clk_rise;
+
+  // Stretch of the next hk_clk low phase, in ps, that puts the rising edge `later` periods after
+  // the next one at `phase_ps` before a clk rising edge. The stretch grows by 1 ps while any hk_clk
+  // edge up to the next release would meet a clk edge, because such an edge is a race. `met_ps`
+  // gives the phase that the edge then has.
+  function automatic longint hk_stretch_ps(input longint phase_ps, input int later, output longint met_ps);
+    longint clk_ps;
+    longint high_ps;
+    longint half_ps;
+    longint next_rise;
+    longint stretch;
+    clk_ps = longint'(period_ns * 1000.0);
+    high_ps = longint'(clk_high * 1000.0);
+    half_ps = longint'(hk_period_ns * 500.0);
+    next_rise = longint'(($realtime - clk_rise) * 1000.0) + half_ps;
+    stretch = clk_ps - phase_ps - (next_rise + 2 * later * half_ps) % clk_ps;
+    stretch = (stretch % clk_ps + clk_ps) % clk_ps;
+    for (int tries = 0; tries < 100; tries++) begin
+      bit clear;
+      clear = 1;
+      for (int edge_index = 0; edge_index < 2 * (RELEASE_SPACING + 16); edge_index++) begin
+        longint at;
+        at = (next_rise + stretch + edge_index * half_ps) % clk_ps;
+        if (at == 0 || at == high_ps) begin
+          clear = 0;
+        end
+      end
+      if (clear) begin
+        met_ps = clk_ps - (next_rise + stretch + 2 * later * half_ps) % clk_ps;
+        return stretch;
+      end
+      stretch++;
+    end
+    met_ps = -1;
+    return -1;
+  endfunction
 
   task automatic test_first_transfer();
     real phases [0:RELEASE_CASES-1][0:RELEASE_PHASES-1];
@@ -2304,8 +2348,12 @@ module potoo_tb;
     bit done;
     int unsigned release_rise;
     real largest_gap;
+    longint phase_wanted;
     int fewest;
     int most;
+    bit sweep;
+    sweep = 1;
+    void'($value$plusargs("phase_sweep=%d", sweep));
     watchdog_limit = cycle + 150000;
     entry_state = {16'($urandom), 32'($urandom)};
     write_entry(5, entry_state);
@@ -2352,10 +2400,25 @@ module potoo_tb;
             fail($sformatf("table read %0d cycles before a housekeeping reset was not cut off", cut));
           end
         end
+        // the reset, and one cycle into it the phase of the taking edge: the passes of a case an
+        // eighth of the clk period apart, and each case at its own place within the eighth
         begin
           while (hk_rises < release_rise - 4) @(negedge hk_clk);
           hk_rst_n <= 0;
           reg_req <= 0;
+          if (sweep) begin
+            longint target;
+            longint stretch;
+            while (hk_rises < release_rise - 3) @(negedge hk_clk);
+            target = longint'(period_ns * 1000.0 * (RELEASE_CASES * (round / RELEASE_CASES) + case_index + 0.5)
+                              / (RELEASE_CASES * RELEASE_PHASES));
+            stretch = hk_stretch_ps(target, taking_edge + 2, phase_wanted);
+            if (stretch < 0) begin
+              fail($sformatf("round %0d: no stretch of hk_clk keeps its edges off those of clk", round));
+            end else begin
+              hk_stretch_ns = stretch / 1000.0;
+            end
+          end
           while (hk_rises < release_rise) @(negedge hk_clk);
           hk_rst_n <= 1;
         end
@@ -2376,6 +2439,10 @@ module potoo_tb;
                 ack_edge = hk_rises - release_rise;
                 if (ack_edge == taking_edge) begin
                   phases[case_index][round / RELEASE_CASES] = period_ns - (edge_time - last_clk_rise);
+                  if (sweep && longint'(phases[case_index][round / RELEASE_CASES] * 1000.0) != phase_wanted) begin
+                    fail($sformatf("round %0d: taking edge at a clk phase of %0.3f ns, set to %0.3f ns",
+                                   round, phases[case_index][round / RELEASE_CASES], phase_wanted / 1000.0));
+                  end
                 end
               end
             end
