@@ -334,7 +334,7 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses first-transfer-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
 
 # The 130 MHz design file runs two bench runs otherwise than the 115 MHz one did. At exactly 40 ns
 # against 7.692 ns the first transfers after hk_rst_n meet clk at five phases a cycle (26 clk periods
@@ -362,6 +362,42 @@ bench-misses:
 	  [ "$$(grep -c "^        fail run/" $(BENCH_MISSES)/bench.txt)" = 2 ] || status=1; \
 	  [ $$status = 0 ] || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the runs failed otherwise"; exit 1; }
 	@echo "bench-misses: both runs fail as recorded"
+
+# the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
+# $(3) bench file list
+BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+define verilate_bench
+	@mkdir -p $(1)
+	verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal --top-module potoo_tb \
+	  -f $(2) -f $(3) -v $(BENCH_CELLS)/sg13g2_udp.v -v $(BENCH_CELLS)/sg13g2_stdcell.v \
+	  -Mdir $(1)/obj -o potoo_tb > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# first_transfer with its phase sweep off at a clk period that the hk_clk period holds a whole
+# number of times, where every release meets one phase, must fail on the gap rule alone; at a clk
+# period of 13 ns or an hk_clk period of 20 ns it must fail on the acknowledge edge alone, which
+# also shows the gap rule holding there
+FIRST_TRANSFER_BAD := $(BUILD)/first_transfer_bad
+FIRST_TRANSFER_BAD_RUNS := gap:+period_ns=10,+phase_sweep=0 edge:+period_ns=13 edge:+period_ns=7.692,+hk_period_ns=20
+.PHONY: first-transfer-bad
+first-transfer-bad:
+	@rm -rf $(FIRST_TRANSFER_BAD); mkdir -p $(FIRST_TRANSFER_BAD)
+	@cat rtl/common/files.f rtl/corr/files.f rtl/top/files.f > $(FIRST_TRANSFER_BAD)/rtl.f
+	$(call verilate_bench,$(FIRST_TRANSFER_BAD),$(FIRST_TRANSFER_BAD)/rtl.f,tb/files.f)
+	@status=0; number=0; for case in $(FIRST_TRANSFER_BAD_RUNS); do \
+	  number=$$((number + 1)); rule=$${case%%:*}; args=$$(echo $${case#*:} | tr , ' '); log=$(FIRST_TRANSFER_BAD)/run_$$number.log; \
+	  timeout 120 $(FIRST_TRANSFER_BAD)/obj/potoo_tb +test=registers +first_transfer +max_fail=1000 $$args > $$log 2>&1; \
+	  gap=$$(grep -c "^BENCH FAIL: first transfers after hk_rst_n left a clk phase gap of" $$log); \
+	  edge=$$(grep -c "^BENCH FAIL: first .* after hk_rst_n, raised .*: reg_ack at edge" $$log); \
+	  all=$$(grep -c "^BENCH FAIL" $$log); \
+	  if grep -q "^BENCH PASS" $$log; then echo "first-transfer-bad: $$args passed"; status=1; \
+	  elif ! grep -q "^note: longest register transfer" $$log; then tail -3 $$log; echo "first-transfer-bad: $$args did not run to its end"; status=1; \
+	  elif [ $$rule = gap ] && [ $$gap = 1 ] && [ $$all = 1 ]; then \
+	    echo "first-transfer-bad: $$args fails on the gap rule alone: $$(grep -o "gap of .*ns" $$log)"; \
+	  elif [ $$rule = edge ] && [ $$edge -gt 0 ] && [ $$edge = $$all ]; then \
+	    echo "first-transfer-bad: $$args fails on the acknowledge edge alone, $$edge of 480 transfers, $$(grep -o "largest clk phase gap .*" $$log)"; \
+	  else grep "^BENCH FAIL" $$log | head -5; echo "first-transfer-bad: $$args failed, but not on the $$rule rule alone"; status=1; fi; \
+	done; exit $$status
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
