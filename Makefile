@@ -336,14 +336,12 @@ CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorp
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
   check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses first-transfer-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
 
-# The 130 MHz design file runs two bench runs otherwise than the 115 MHz one did. At exactly 40 ns
-# against 7.692 ns the first transfers after hk_rst_n meet clk at five phases a cycle (26 clk periods
-# span 5 hk_clk periods), so hk_clk runs at 40.1 ns there; and the random traffic of resets_hk with
-# seed 3 commits a table and starts a dwell, both accepted as specified, and then takes its own
-# refused TBL_BLOCK write for a failure, so the run takes seed 5. Both runs as they were must still
-# fail, on these two messages alone.
+# The 130 MHz design file runs resets_hk otherwise than the 115 MHz one did. With seed 3 its random
+# traffic commits a table and starts a dwell, both accepted as specified, and then takes its own
+# refused TBL_BLOCK write for a failure, so the run takes seed 5. The run as it was must still fail,
+# on this message alone.
 BENCH_MISSES := $(BUILD)/bench_misses
-BENCH_MISSES_RUNS := +test=registers +first_transfer|+test=resets_hk +seed=3
+BENCH_MISSES_RUNS := +test=resets_hk +seed=3
 .PHONY: bench-misses
 bench-misses:
 	@rm -rf $(BENCH_MISSES); mkdir -p $(BENCH_MISSES)
@@ -353,15 +351,14 @@ bench-misses:
 	@sed 's#^design = .*#design = "build/bench_misses/design.json"#' signoff/potoo_rng_130.toml > $(BENCH_MISSES)/potoo_rng_misses.toml
 	@if $(SIGNOFF) run $(BENCH_MISSES)/potoo_rng_misses.toml -j $(THREADS) --only design,bench \
 	  --out build/signoff_bench_misses > $(BENCH_MISSES)/bench.txt 2>&1; then \
-	  tail -5 $(BENCH_MISSES)/bench.txt; echo "bench-misses: both runs passed"; exit 1; fi
+	  tail -5 $(BENCH_MISSES)/bench.txt; echo "bench-misses: the run passed"; exit 1; fi
 	@grep -q "^PASS  design" $(BENCH_MISSES)/bench.txt || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the design check failed"; exit 1; }
-	@status=0; for message in "BENCH FAIL: first transfers after hk_rst_n left a clk phase gap of" \
-	  "BENCH FAIL: write of 0x0 to 0x7 refused (test resets_hk"; do \
+	@status=0; for message in "BENCH FAIL: write of 0x0 to 0x7 refused (test resets_hk"; do \
 	  if grep -qF "$$message" $(BENCH_MISSES)/bench.txt; then echo "bench-misses: seen: $$message"; \
 	  else echo "bench-misses: not seen: $$message"; status=1; fi; done; \
-	  [ "$$(grep -c "^        fail run/" $(BENCH_MISSES)/bench.txt)" = 2 ] || status=1; \
-	  [ $$status = 0 ] || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the runs failed otherwise"; exit 1; }
-	@echo "bench-misses: both runs fail as recorded"
+	  [ "$$(grep -c "^        fail run/" $(BENCH_MISSES)/bench.txt)" = 1 ] || status=1; \
+	  [ $$status = 0 ] || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the run failed otherwise"; exit 1; }
+	@echo "bench-misses: the run fails as recorded"
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list

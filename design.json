@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload",
       "+test=tracking",
-      "+test=registers +first_transfer +hk_period_ns=40.1",
+      "+test=registers +first_transfer",
       "+test=mbist",
       "+test=mbist_fault +fault_macro=u_corr2*u_bank1 +fault_expect=11",
       "+test=mbist_fault +fault_macro=u_code_table +fault_expect=2 +fault_word=200 +fault_bit=47 +fault_value=0",

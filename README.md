@@ -80,10 +80,9 @@ Open:
   and `make fill-timing` stands in.
 - The partition's hold at the fast corner is +0.013 ns, at a bank's BIST data
   pins, whose clock lead reached 0.64 to 0.69 ns of the 0.9 ns asked.
-- Two bench runs take other stimulus at 130 MHz than the bench's defaults
-  allow to pass: `registers +first_transfer` at `hk_clk` 40.1 ns, and
-  `resets_hk` with seed 5 ([tb/README.rst](tb/README.rst)). Their old forms
-  fail on the bench's own limits and are kept as misses by `make
+- One bench run takes other stimulus at 130 MHz than the bench's defaults
+  allow to pass: `resets_hk` with seed 5 ([tb/README.rst](tb/README.rst)).
+  Its old form fails on the bench's own limits and is kept as a miss by `make
   bench-misses`.
 - Three of release 1.2's lock checks can fail on release 1.1's RTL only
   through updates 0, 3 and 8 of their runs; the bench is locked.
