@@ -1210,15 +1210,44 @@ module potoo_tb;
     clear_flags();
   endtask
 
-  // LOCK_THRESH moved between the updates of the tracking scenario, then tracking started again after STOP
-  localparam int LOCK_UPDATES = 10;
+  // LOCK_THRESH of each update of a tracking run on the tracking scenario's blocks
+  logic [15:0] thresh_at [0:63];
+
+  // rng_lock of each update by the rule of release 1.2, from the prompt powers in track.hex; met
+  // gives each update's own comparison, which release 1.1's rule took for the lock
+  task automatic rule_locks(input int count, output logic [63:0] met, output logic [63:0] ruled);
+    met = '0;
+    ruled = '0;
+    for (int i = 0; i < count; i++) begin
+      met[i] = track_expect[i][63:48] >= thresh_at[i];
+      ruled[i] = met[i] && (i > 0) && met[i - 1];
+      lock_expect[i] = ruled[i];
+    end
+  endtask
+
+  // the updates of a started tracking run, each checked, with LOCK_THRESH written for the next one
+  // before it comes
+  task automatic updates_with_thresholds(int count, int limit);
+    for (int i = 0; i < count; i++) begin
+      wait_updates(i + 1, limit);
+      check_update(i);
+      if (i + 1 < count) begin
+        write_reg(LOCK_THRESH, thresh_at[i + 1]);
+        if (track_expect_next != i + 1) begin
+          fail($sformatf("LOCK_THRESH for update %0d written after that update", i + 1));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // LOCK_THRESH moved between the 24 updates of the tracking scenario, then tracking started again after STOP
+  localparam int LOCK_UPDATES = 24;
 
   task automatic tracking_lock_rule();
     logic [15:0] prompt [0:LOCK_UPDATES-1];
-    logic [15:0] thresh [0:LOCK_UPDATES-1];
-    logic [LOCK_UPDATES-1:0] wanted;
-    logic [LOCK_UPDATES-1:0] ruled;
-    bit above_before;
+    logic [63:0] met;
+    logic [63:0] ruled;
     int phase;
     int pass;
     load_scenario("tracking");
@@ -1228,38 +1257,62 @@ module potoo_tb;
       prompt[i] = track_expect[i][63:48];
     end
 
-    // each threshold is set from the prompt power that its own update will bring
-    thresh[0] = 16'h400;
+    // each threshold is set from the prompt power that its own update will bring: far above it
+    // (0x400 or 0), one above it, at it, one below it, or far below it (0xFFFF)
+    thresh_at[0] = 16'h400;
     lock_reason[0] = "first update after TRACK_START";
-    thresh[1] = 16'h400;
+    thresh_at[1] = 16'h400;
     lock_reason[1] = "second update in a row at or above LOCK_THRESH";
-    thresh[2] = prompt[2] + 1;
+    thresh_at[2] = prompt[2] + 1;
     lock_reason[2] = "prompt power one below LOCK_THRESH";
-    thresh[3] = prompt[3];
+    thresh_at[3] = prompt[3];
     lock_reason[3] = "at LOCK_THRESH after an update below it";
-    thresh[4] = prompt[4];
+    thresh_at[4] = prompt[4];
     lock_reason[4] = "at LOCK_THRESH twice in a row";
-    thresh[5] = prompt[5];
+    thresh_at[5] = prompt[5];
     lock_reason[5] = "at LOCK_THRESH three times in a row";
-    thresh[6] = prompt[5] + 1;
+    thresh_at[6] = prompt[5] + 1;
     lock_reason[6] = "LOCK_THRESH raised above the prompt power of the update before, which met its own";
-    thresh[7] = prompt[7] + 1;
+    thresh_at[7] = prompt[7] + 1;
     lock_reason[7] = "prompt power one below LOCK_THRESH";
-    thresh[8] = (prompt[7] < prompt[8]) ? prompt[7] : prompt[8];
+    thresh_at[8] = (prompt[7] < prompt[8]) ? prompt[7] : prompt[8];
     lock_reason[8] = "LOCK_THRESH lowered to the prompt power of the update before, which missed its own";
-    thresh[9] = 16'h400;
+    thresh_at[9] = 16'h400;
     lock_reason[9] = "second update in a row at or above LOCK_THRESH";
-    wanted = 10'b1001110010;
+    thresh_at[10] = prompt[10];
+    lock_reason[10] = "at LOCK_THRESH after an update above it";
+    thresh_at[11] = prompt[11] + 1;
+    lock_reason[11] = "one below LOCK_THRESH after an update at it";
+    thresh_at[12] = prompt[12] + 1;
+    lock_reason[12] = "one below LOCK_THRESH twice in a row";
+    thresh_at[13] = 16'hFFFF;
+    lock_reason[13] = "LOCK_THRESH 0xFFFF after an update one below";
+    thresh_at[14] = 16'hFFFF;
+    lock_reason[14] = "LOCK_THRESH 0xFFFF twice in a row";
+    thresh_at[15] = prompt[15] - 1;
+    lock_reason[15] = "one above LOCK_THRESH after an update far below it";
+    thresh_at[16] = 16'hFFFF;
+    lock_reason[16] = "LOCK_THRESH 0xFFFF after a single update above it";
+    thresh_at[17] = prompt[17];
+    lock_reason[17] = "at LOCK_THRESH after an update far below it";
+    thresh_at[18] = 16'hFFFF;
+    lock_reason[18] = "LOCK_THRESH 0xFFFF after an update at it";
+    thresh_at[19] = prompt[19] + 1;
+    lock_reason[19] = "one below LOCK_THRESH after an update far below it";
+    thresh_at[20] = prompt[20] - 1;
+    lock_reason[20] = "one above LOCK_THRESH after an update one below it";
+    thresh_at[21] = 16'hFFFF;
+    lock_reason[21] = "LOCK_THRESH 0xFFFF after an update one above it";
+    thresh_at[22] = 16'h0;
+    lock_reason[22] = "LOCK_THRESH 0 after an update far below it";
+    thresh_at[23] = prompt[23];
+    lock_reason[23] = "at LOCK_THRESH after an update above it";
 
-    // the vectors must still give the pattern that the reasons describe
-    above_before = 0;
-    for (int i = 0; i < LOCK_UPDATES; i++) begin
-      ruled[i] = (prompt[i] >= thresh[i]) && above_before;
-      above_before = prompt[i] >= thresh[i];
-      lock_expect[i] = ruled[i];
-    end
-    if (ruled !== wanted || prompt[6] <= prompt[5]) begin
-      fail($sformatf("vectors: the tracking scenario's prompt powers give the lock pattern %b, not %b", ruled, wanted));
+    // the vectors must still give the comparisons and the locks that the reasons describe
+    rule_locks(LOCK_UPDATES, met, ruled);
+    if (met[LOCK_UPDATES-1:0] !== 24'hD2877B || ruled[LOCK_UPDATES-1:0] !== 24'h800672 || prompt[6] <= prompt[5]) begin
+      fail($sformatf("vectors: the tracking scenario's prompt powers give the comparisons %b and the locks %b, not %b and %b",
+                     met[LOCK_UPDATES-1:0], ruled[LOCK_UPDATES-1:0], 24'hD2877B, 24'h800672));
       return;
     end
 
@@ -1268,46 +1321,33 @@ module potoo_tb;
     load_entries(4 * pass, 4, 4 * pass);
     commit_table(0);
     write_reg(DLL_GAIN, config_words[6]);
-    write_reg(LOCK_THRESH, thresh[0]);
+    write_reg(LOCK_THRESH, thresh_at[0]);
     write_reg(TRACK_INDEX, config_words[7]);
     expect_tracking(0, LOCK_UPDATES);
     command(TRACK_START);
     stream(0, LOCK_UPDATES * BLOCK, 1);
-    for (int i = 0; i < LOCK_UPDATES; i++) begin
-      wait_updates(i + 1, 3 * BLOCK);
-      check_update(i);
-      if (i + 1 < LOCK_UPDATES) begin
-        write_reg(LOCK_THRESH, thresh[i + 1]);
-        if (track_expect_next != i + 1) begin
-          fail($sformatf("LOCK_THRESH for update %0d written after that update", i + 1));
-          return;
-        end
-      end
-    end
+    updates_with_thresholds(LOCK_UPDATES, 3 * BLOCK);
     command(STOP);
     wait_mode(MODE_IDLE, 2500, "STOP of tracking with LOCK_THRESH moved");
     if (rng_lock !== 1'b0) begin
       fail("rng_lock still set after STOP ended tracking");
     end
 
-    // a new run on the same blocks, after a run that ended locked
+    // a new run on the same blocks, after a run that ended locked, with both updates at LOCK_THRESH
     write_reg(CTRL, 0);
     write_reg(CTRL, 1);
     load_entries(4 * pass, 4, 4 * pass);
     commit_table(0);
-    write_reg(LOCK_THRESH, config_words[5]);
-    for (int i = 0; i < 2; i++) begin
-      lock_expect[i] = track_expect[i][0];
-    end
-    lock_reason[0] = "first update after tracking was stopped and started again";
-    lock_reason[1] = "second update after tracking was started again";
+    thresh_at[0] = prompt[0];
+    lock_reason[0] = "first update after tracking was stopped and started again, at LOCK_THRESH";
+    thresh_at[1] = prompt[1];
+    lock_reason[1] = "second update after tracking was started again, at LOCK_THRESH";
+    rule_locks(2, met, ruled);
+    write_reg(LOCK_THRESH, thresh_at[0]);
     expect_tracking(0, 2);
     command(TRACK_START);
     stream(0, 2 * BLOCK, 1);
-    for (int i = 0; i < 2; i++) begin
-      wait_updates(i + 1, 3 * BLOCK);
-      check_update(i);
-    end
+    updates_with_thresholds(2, 3 * BLOCK);
     command(STOP);
     wait_mode(MODE_IDLE, 2500, "STOP of the restarted tracking");
     write_reg(CTRL, 0);
@@ -2088,6 +2128,8 @@ module potoo_tb;
   // core reset in the transform drain after the last pass of a block, and between loop updates
   task automatic resets_in_drain_and_loop();
     logic [31:0] cycles;
+    logic [63:0] met;
+    logic [63:0] ruled;
     int pass;
     int cuts [3] = '{2, 60, 300};
     load_scenario("workload");
@@ -2106,21 +2148,26 @@ module potoo_tb;
       checked_dwell($sformatf("after a core reset %0d cycles after the last pass", cuts[i]));
     end
 
-    // two updates, then the reset while the loop waits for the next block
+    // two updates at LOCK_THRESH, then the reset while the loop waits for the next block
     load_scenario("tracking");
     pass = config_words[7][9:0] / (4 * correlators);
     write_reg(CTRL, 1);
     load_entries(4 * pass, 4, 4 * pass);
     commit_table(0);
     write_reg(DLL_GAIN, config_words[6]);
-    write_reg(LOCK_THRESH, config_words[5]);
+    thresh_at[0] = track_expect[0][63:48];
+    lock_reason[0] = "first update at LOCK_THRESH before a core reset";
+    thresh_at[1] = track_expect[1][63:48];
+    lock_reason[1] = "second update at LOCK_THRESH before a core reset";
+    rule_locks(2, met, ruled);
+    write_reg(LOCK_THRESH, thresh_at[0]);
     write_reg(TRACK_INDEX, config_words[7]);
     expect_tracking(0, 2);
     command(TRACK_START);
     stream(0, 2 * BLOCK, 1);
-    wait_updates(2, 4 * BLOCK);
+    updates_with_thresholds(2, 4 * BLOCK);
     if (rng_lock !== 1'b1) begin
-      fail("rng_lock not set by two updates at or above LOCK_THRESH before the core reset");
+      fail("rng_lock not set by two updates at LOCK_THRESH before the core reset");
     end
     wait_cycles(100);
     core_reset_pulse(core_reset_cycles());
@@ -2131,22 +2178,22 @@ module potoo_tb;
     end
     expect_reset_values("after a core reset between loop updates");
 
-    // the same tracking again from its start, then a dwell
+    // the same tracking again from its start, one above LOCK_THRESH and then at it, then a dwell
     write_reg(CTRL, 1);
     load_entries(4 * pass, 4, 4 * pass);
     commit_table(0);
     write_reg(DLL_GAIN, config_words[6]);
-    write_reg(LOCK_THRESH, config_words[5]);
+    thresh_at[0] = track_expect[0][63:48] - 1;
+    lock_reason[0] = "first update after a core reset between loop updates, one above LOCK_THRESH";
+    thresh_at[1] = track_expect[1][63:48];
+    lock_reason[1] = "second update after a core reset between loop updates, at LOCK_THRESH";
+    rule_locks(2, met, ruled);
+    write_reg(LOCK_THRESH, thresh_at[0]);
     write_reg(TRACK_INDEX, config_words[7]);
-    lock_reason[0] = "first update after a core reset between loop updates";
-    lock_reason[1] = "second update after a core reset between loop updates";
     expect_tracking(0, 2);
     command(TRACK_START);
     stream(0, 2 * BLOCK, 1);
-    for (int i = 0; i < 2; i++) begin
-      wait_updates(i + 1, 4 * BLOCK);
-      check_update(i);
-    end
+    updates_with_thresholds(2, 4 * BLOCK);
     command(STOP);
     wait_mode(MODE_IDLE, 2500, "STOP of tracking after the reset");
     write_reg(CTRL, 0);
