@@ -334,7 +334,7 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses first-transfer-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses first-transfer-bad lock-rule-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
 
 # The 130 MHz design file runs resets_hk otherwise than the 115 MHz one did. With seed 3 its random
 # traffic commits a table and starts a dwell, both accepted as specified, and then takes its own
@@ -394,6 +394,37 @@ first-transfer-bad:
 	  elif [ $$rule = edge ] && [ $$edge -gt 0 ] && [ $$edge = $$all ]; then \
 	    echo "first-transfer-bad: $$args fails on the acknowledge edge alone, $$edge of 480 transfers, $$(grep -o "largest clk phase gap .*" $$log)"; \
 	  else grep "^BENCH FAIL" $$log | head -5; echo "first-transfer-bad: $$args failed, but not on the $$rule rule alone"; status=1; fi; \
+	done; exit $$status
+
+# release 1.1's lock rule on a copy of the RTL, with ID version 2 kept: every run that checks rng_lock
+# must fail on its lock checks alone, and each must tell the two rules apart at no fewer updates than
+# listed (run:updates). An update counts once however many lock messages it gives at its rng_valid.
+# LOCK_RULE_BENCH takes another bench file, such as an earlier commit's, to count its updates.
+LOCK_RULE_BAD := $(BUILD)/lock_rule_bad
+LOCK_RULE_BENCH ?= tb/potoo_tb.sv
+LOCK_RULE_RUNS ?= workload:1 tracking:11 registers:1 resets_core:2 review:1 doppler:32
+.PHONY: lock-rule-bad
+lock-rule-bad:
+	@rm -rf $(LOCK_RULE_BAD); mkdir -p $(LOCK_RULE_BAD)/src
+	@cp -r rtl $(LOCK_RULE_BAD)/src/ && patch -s -p1 -d $(LOCK_RULE_BAD)/src < tests/cases/lock_rule_bad/code_dll.patch || \
+	  { echo "lock-rule-bad: tests/cases/lock_rule_bad/code_dll.patch does not apply"; exit 1; }
+	@cat rtl/common/files.f rtl/corr/files.f rtl/top/files.f | sed 's#^rtl/#$(LOCK_RULE_BAD)/src/rtl/#' > $(LOCK_RULE_BAD)/rtl.f
+	@grep -v '^tb/potoo_tb.sv$$' tb/files.f > $(LOCK_RULE_BAD)/tb.f && echo $(LOCK_RULE_BENCH) >> $(LOCK_RULE_BAD)/tb.f
+	$(call verilate_bench,$(LOCK_RULE_BAD),$(LOCK_RULE_BAD)/rtl.f,$(LOCK_RULE_BAD)/tb.f)
+	@status=0; for case in $(LOCK_RULE_RUNS); do \
+	  run=$${case%%:*}; least=$${case#*:}; log=$(LOCK_RULE_BAD)/$$run.log; \
+	  timeout 300 $(LOCK_RULE_BAD)/obj/potoo_tb +test=$$run +period_ns=7.692 +max_fail=1000 > $$log 2>&1; \
+	  all=$$(grep -c "^BENCH FAIL" $$log); \
+	  lock=$$(grep -c "^BENCH FAIL: \(rng_lock of update\|rng_lock set by the first update\|STATUS.LOCK of update\)" $$log); \
+	  updates=$$(grep "^BENCH FAIL: \(rng_lock of update\|rng_lock set by the first update\)" $$log | \
+	    sed -n 's/.*, cycle \([0-9]*\), time .*/\1/p' | sort -u | wc -l); \
+	  if grep -q "^BENCH PASS" $$log; then echo "lock-rule-bad: $$run passed"; status=1; \
+	  elif ! grep -q "^note: longest register transfer" $$log; then tail -3 $$log; echo "lock-rule-bad: $$run did not run to its end"; status=1; \
+	  elif [ $$lock = 0 ] || [ $$lock != $$all ]; then grep "^BENCH FAIL" $$log | \
+	    grep -v "^BENCH FAIL: \(rng_lock of update\|rng_lock set by the first update\|STATUS.LOCK of update\)" | head -5; \
+	    echo "lock-rule-bad: $$run failed, but not on its lock checks alone"; status=1; \
+	  elif [ $$updates -lt $$least ]; then echo "lock-rule-bad: $$run tells the rules apart at $$updates updates, fewer than $$least"; status=1; \
+	  else echo "lock-rule-bad: $$run fails on its lock checks alone: updates told apart $$updates, messages $$all"; fi; \
 	done; exit $$status
 
 # the stage count reads both synthesized levels

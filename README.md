@@ -84,8 +84,6 @@ Open:
   allow to pass: `resets_hk` with seed 5 ([tb/README.rst](tb/README.rst)).
   Its old form fails on the bench's own limits and is kept as a miss by `make
   bench-misses`.
-- Three of release 1.2's lock checks can fail on release 1.1's RTL only
-  through updates 0, 3 and 8 of their runs; the bench is locked.
 - Surviving mutant top 18 (the core acknowledge cleared a cycle late), which
   changes no behaviour that the specification defines.
 - The top's spares are 3.23% of its cells, above the aim of 1 to 2%.
