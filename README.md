@@ -103,7 +103,7 @@ Open:
 | `make eco-reroutes`, `make eco-arcs` | On release 1.2's build in its worktree, each net whose wiring differs between release 1.1's top and the ECO, with its reason, against the ECO's list and the frozen check's count, and each arc of the top's Liberty views that moved against release 1.1's, traced to the clock or data stage behind it, with and without the fill. `make eco-arcs` needs the ECO's hand-off views and, when they are missing, makes them by `make -C build/release_1_2/src handoff TOP_OUT=build/eco TOP_ODB=build/eco/6_final.odb HANDOFF=build/handoff_eco HANDOFF_RUN=release_1_2` |
 | `make ci` | The test command that CI runs |
 | `make footprint-compare` | Each level's hand-off abstract against release 1.2's: size, pins, pin shapes and obstructions |
-| `make bench-misses` | The two bench runs that the 130 MHz design file runs otherwise, in their old forms, which must fail on the bench's own limits |
+| `make bench-misses` | The bench run that the 130 MHz design file runs otherwise, in its old form, which must fail on the bench's own limits |
 | `make grt-corr`, `make grt-top` | Each level to global route, with its worst paths, SRAM reads and broadcast hop in `grt_timing.rpt` |
 | `make model` | The reference model's self-test and the bench's vector files |
 | `make place-corr`, `make place-top` | Synthesis and layout of a level through detailed placement |
