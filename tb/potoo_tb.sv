@@ -159,7 +159,7 @@ module potoo_tb;
   real hk_stretch_ns;
 
   // first_transfer lengthens one low phase while hk_rst_n holds the port in reset, to move hk_clk
-  // against clk; the stretch is read at the end of the low phase, never at the edge that sets it
+  // against clk. The stretch is read at the end of the low phase, never at the edge that sets it.
   initial begin
     hk_period_ns = 40.0;
     hk_phase_ns = 3.001;
@@ -1213,8 +1213,8 @@ module potoo_tb;
   // LOCK_THRESH of each update of a tracking run on the tracking scenario's blocks
   logic [15:0] thresh_at [0:63];
 
-  // rng_lock of each update by the rule of release 1.2, from the prompt powers in track.hex; met
-  // gives each update's own comparison, which release 1.1's rule took for the lock
+  // rng_lock of each update by the rule of release 1.2, from the prompt powers in track.hex, and
+  // in met each update's own comparison, which release 1.1's rule took for the lock
   task automatic rule_locks(input int count, output logic [63:0] met, output logic [63:0] ruled);
     met = '0;
     ruled = '0;
