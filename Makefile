@@ -334,17 +334,15 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad bench-misses bench-1-2 \
-  checks-bad-1-2 eco-reroutes-bad eco-arcs-bad power-breakdown-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad bench-misses \
+  first-transfer-bad lock-rule-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad power-breakdown-bad
 
-# The 130 MHz design file runs two bench runs otherwise than the 115 MHz one did. At exactly 40 ns
-# against 7.692 ns the first transfers after hk_rst_n meet clk at five phases a cycle (26 clk periods
-# span 5 hk_clk periods), so hk_clk runs at 40.1 ns there; and the random traffic of resets_hk with
-# seed 3 commits a table and starts a dwell, both accepted as specified, and then takes its own
-# refused TBL_BLOCK write for a failure, so the run takes seed 5. Both runs as they were must still
-# fail, on these two messages alone.
+# The 130 MHz design file runs resets_hk otherwise than the 115 MHz one did. With seed 3 its random
+# traffic commits a table and starts a dwell, both accepted as specified, and then takes its own
+# refused TBL_BLOCK write for a failure, so the run takes seed 5. The run as it was must still fail,
+# on this message alone.
 BENCH_MISSES := $(BUILD)/bench_misses
-BENCH_MISSES_RUNS := +test=registers +first_transfer|+test=resets_hk +seed=3
+BENCH_MISSES_RUNS := +test=resets_hk +seed=3
 .PHONY: bench-misses
 bench-misses:
 	@rm -rf $(BENCH_MISSES); mkdir -p $(BENCH_MISSES)
@@ -354,15 +352,81 @@ bench-misses:
 	@sed 's#^design = .*#design = "build/bench_misses/design.json"#' signoff/potoo_rng_130.toml > $(BENCH_MISSES)/potoo_rng_misses.toml
 	@if $(SIGNOFF) run $(BENCH_MISSES)/potoo_rng_misses.toml -j $(THREADS) --only design,bench \
 	  --out build/signoff_bench_misses > $(BENCH_MISSES)/bench.txt 2>&1; then \
-	  tail -5 $(BENCH_MISSES)/bench.txt; echo "bench-misses: both runs passed"; exit 1; fi
+	  tail -5 $(BENCH_MISSES)/bench.txt; echo "bench-misses: the run passed"; exit 1; fi
 	@grep -q "^PASS  design" $(BENCH_MISSES)/bench.txt || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the design check failed"; exit 1; }
-	@status=0; for message in "BENCH FAIL: first transfers after hk_rst_n left a clk phase gap of" \
-	  "BENCH FAIL: write of 0x0 to 0x7 refused (test resets_hk"; do \
+	@status=0; for message in "BENCH FAIL: write of 0x0 to 0x7 refused (test resets_hk"; do \
 	  if grep -qF "$$message" $(BENCH_MISSES)/bench.txt; then echo "bench-misses: seen: $$message"; \
 	  else echo "bench-misses: not seen: $$message"; status=1; fi; done; \
-	  [ "$$(grep -c "^        fail run/" $(BENCH_MISSES)/bench.txt)" = 2 ] || status=1; \
-	  [ $$status = 0 ] || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the runs failed otherwise"; exit 1; }
-	@echo "bench-misses: both runs fail as recorded"
+	  [ "$$(grep -c "^        fail run/" $(BENCH_MISSES)/bench.txt)" = 1 ] || status=1; \
+	  [ $$status = 0 ] || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the run failed otherwise"; exit 1; }
+	@echo "bench-misses: the run fails as recorded"
+
+# the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
+# $(3) bench file list
+BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+define verilate_bench
+	@mkdir -p $(1)
+	verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal --top-module potoo_tb \
+	  -f $(2) -f $(3) -v $(BENCH_CELLS)/sg13g2_udp.v -v $(BENCH_CELLS)/sg13g2_stdcell.v \
+	  -Mdir $(1)/obj -o potoo_tb > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# first_transfer with its phase sweep off at a clk period that the hk_clk period holds a whole
+# number of times, where every release meets one phase, must fail on the gap rule alone; at a clk
+# period of 13 ns or an hk_clk period of 20 ns it must fail on the acknowledge edge alone, which
+# also shows the gap rule holding there
+FIRST_TRANSFER_BAD := $(BUILD)/first_transfer_bad
+FIRST_TRANSFER_BAD_RUNS := gap:+period_ns=10,+phase_sweep=0 edge:+period_ns=13 edge:+period_ns=7.692,+hk_period_ns=20
+.PHONY: first-transfer-bad
+first-transfer-bad:
+	@rm -rf $(FIRST_TRANSFER_BAD); mkdir -p $(FIRST_TRANSFER_BAD)
+	@cat rtl/common/files.f rtl/corr/files.f rtl/top/files.f > $(FIRST_TRANSFER_BAD)/rtl.f
+	$(call verilate_bench,$(FIRST_TRANSFER_BAD),$(FIRST_TRANSFER_BAD)/rtl.f,tb/files.f)
+	@status=0; number=0; for case in $(FIRST_TRANSFER_BAD_RUNS); do \
+	  number=$$((number + 1)); rule=$${case%%:*}; args=$$(echo $${case#*:} | tr , ' '); log=$(FIRST_TRANSFER_BAD)/run_$$number.log; \
+	  timeout 120 $(FIRST_TRANSFER_BAD)/obj/potoo_tb +test=registers +first_transfer +max_fail=1000 $$args > $$log 2>&1; \
+	  gap=$$(grep -c "^BENCH FAIL: first transfers after hk_rst_n left a clk phase gap of" $$log); \
+	  edge=$$(grep -c "^BENCH FAIL: first .* after hk_rst_n, raised .*: reg_ack at edge" $$log); \
+	  all=$$(grep -c "^BENCH FAIL" $$log); \
+	  if grep -q "^BENCH PASS" $$log; then echo "first-transfer-bad: $$args passed"; status=1; \
+	  elif ! grep -q "^note: longest register transfer" $$log; then tail -3 $$log; echo "first-transfer-bad: $$args did not run to its end"; status=1; \
+	  elif [ $$rule = gap ] && [ $$gap = 1 ] && [ $$all = 1 ]; then \
+	    echo "first-transfer-bad: $$args fails on the gap rule alone: $$(grep -o "gap of .*ns" $$log)"; \
+	  elif [ $$rule = edge ] && [ $$edge -gt 0 ] && [ $$edge = $$all ]; then \
+	    echo "first-transfer-bad: $$args fails on the acknowledge edge alone, $$edge of 480 transfers, $$(grep -o "largest clk phase gap .*" $$log)"; \
+	  else grep "^BENCH FAIL" $$log | head -5; echo "first-transfer-bad: $$args failed, but not on the $$rule rule alone"; status=1; fi; \
+	done; exit $$status
+
+# release 1.1's lock rule on a copy of the RTL, with ID version 2 kept: every run that checks rng_lock
+# must fail on its lock checks alone, and each must tell the two rules apart at no fewer updates than
+# listed (run:updates). An update counts once however many lock messages it gives at its rng_valid.
+# LOCK_RULE_BENCH takes another bench file, such as an earlier commit's, to count its updates.
+LOCK_RULE_BAD := $(BUILD)/lock_rule_bad
+LOCK_RULE_BENCH ?= tb/potoo_tb.sv
+LOCK_RULE_RUNS ?= workload:1 tracking:11 registers:1 resets_core:2 review:1 doppler:32
+.PHONY: lock-rule-bad
+lock-rule-bad:
+	@rm -rf $(LOCK_RULE_BAD); mkdir -p $(LOCK_RULE_BAD)/src
+	@cp -r rtl $(LOCK_RULE_BAD)/src/ && patch -s -p1 -d $(LOCK_RULE_BAD)/src < tests/cases/lock_rule_bad/code_dll.patch || \
+	  { echo "lock-rule-bad: tests/cases/lock_rule_bad/code_dll.patch does not apply"; exit 1; }
+	@cat rtl/common/files.f rtl/corr/files.f rtl/top/files.f | sed 's#^rtl/#$(LOCK_RULE_BAD)/src/rtl/#' > $(LOCK_RULE_BAD)/rtl.f
+	@grep -v '^tb/potoo_tb.sv$$' tb/files.f > $(LOCK_RULE_BAD)/tb.f && echo $(LOCK_RULE_BENCH) >> $(LOCK_RULE_BAD)/tb.f
+	$(call verilate_bench,$(LOCK_RULE_BAD),$(LOCK_RULE_BAD)/rtl.f,$(LOCK_RULE_BAD)/tb.f)
+	@status=0; for case in $(LOCK_RULE_RUNS); do \
+	  run=$${case%%:*}; least=$${case#*:}; log=$(LOCK_RULE_BAD)/$$run.log; \
+	  timeout 300 $(LOCK_RULE_BAD)/obj/potoo_tb +test=$$run +period_ns=7.692 +max_fail=1000 > $$log 2>&1; \
+	  all=$$(grep -c "^BENCH FAIL" $$log); \
+	  lock=$$(grep -c "^BENCH FAIL: \(rng_lock of update\|rng_lock set by the first update\|STATUS.LOCK of update\)" $$log); \
+	  updates=$$(grep "^BENCH FAIL: \(rng_lock of update\|rng_lock set by the first update\)" $$log | \
+	    sed -n 's/.*, cycle \([0-9]*\), time .*/\1/p' | sort -u | wc -l); \
+	  if grep -q "^BENCH PASS" $$log; then echo "lock-rule-bad: $$run passed"; status=1; \
+	  elif ! grep -q "^note: longest register transfer" $$log; then tail -3 $$log; echo "lock-rule-bad: $$run did not run to its end"; status=1; \
+	  elif [ $$lock = 0 ] || [ $$lock != $$all ]; then grep "^BENCH FAIL" $$log | \
+	    grep -v "^BENCH FAIL: \(rng_lock of update\|rng_lock set by the first update\|STATUS.LOCK of update\)" | head -5; \
+	    echo "lock-rule-bad: $$run failed, but not on its lock checks alone"; status=1; \
+	  elif [ $$updates -lt $$least ]; then echo "lock-rule-bad: $$run tells the rules apart at $$updates updates, fewer than $$least"; status=1; \
+	  else echo "lock-rule-bad: $$run fails on its lock checks alone: updates told apart $$updates, messages $$all"; fi; \
+	done; exit $$status
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
