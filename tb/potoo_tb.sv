@@ -291,6 +291,8 @@ module potoo_tb;
   logic [127:0] track_expect [0:63];
   logic [48:0] track_seen [0:63];
   bit track_unmodelled;
+  // set in random traffic, whose updates only the port rules judge
+  bit updates_unmodelled;
   int track_expect_count;
   int track_expect_next;
 
@@ -315,7 +317,7 @@ module potoo_tb;
       run_updates <= run_updates + 1;
     end
 
-    if (core_was_reset && !reset_edge && rng_valid === 1'b1) begin
+    if (core_was_reset && !reset_edge && rng_valid === 1'b1 && !updates_unmodelled) begin
       rng_valid_count <= rng_valid_count + 1;
       if (track_expect_next < 64) begin
         track_seen[track_expect_next] <= {rng_lock, rng_epoch, rng_chip, rng_frac};
@@ -2170,7 +2172,7 @@ module potoo_tb;
     bit done;
     bit first_err;
     bit first_done;
-    watchdog_limit = 200000;
+    watchdog_limit = 400000;
     load_scenario("workload");
     write_reg(TBL_ADDR, 64);
     for (int e = 64; e < 128; e++) begin
@@ -2227,8 +2229,9 @@ module potoo_tb;
     check_entries(64, 64);
 
     // both together, from random traffic
+    known_entries(64, 64);
     for (int round = 0; round < 6; round++) begin
-      random_traffic(40 + $urandom_range(0, 40));
+      random_traffic(60 + $urandom_range(0, 40));
       @(negedge hk_clk);
       rst_n <= 0;
       hk_rst_n <= 0;
@@ -2242,9 +2245,11 @@ module potoo_tb;
         fail($sformatf("LOCK_THRESH read in the first cycle after both resets: done %b err %b data 0x%0h", done, err, rdata));
       end
       wait_core_out_of_reset();
+      updates_unmodelled = 0;
       expect_reset_values($sformatf("after both resets, round %0d", round));
       check_entries(64, 64);
     end
+    traffic_note();
 
     // with the core held in reset the port answers at once, and the two synchronizer flops hold it
     // in reset over the first two hk_clk edges after hk_rst_n rises, so reg_ack must rise at the third
@@ -2424,41 +2429,586 @@ module potoo_tb;
     expect_reg(LOCK_THRESH, lock_value, "LOCK_THRESH after the first transfers");
   endtask
 
-  // requests of every kind, for a random start state
-  task automatic random_traffic(int count);
-    logic [7:0] address;
-    logic [31:0] rdata;
+  // random traffic against a scoreboard of the port
+  // MBIST_CYCLES is at least this, so a run seen running sooner after its start has not ended
+  localparam int MBIST_SHORTEST = 10240;
+
+  bit traffic_on;
+  logic [3:0] modes_seen;
+  bit armed_step;
+  logic [1:0] ctrl_shadow;
+  logic [7:0] dwell_len_shadow;
+  logic [31:0] track_index_shadow;
+  bit entry_known [0:255];
+  int refused_entries [$];
+  logic [15:0] held_high;
+  bit held_known;
+  bit mbist_maybe;
+  int unsigned mbist_start_cycle;
+
+  // counts for the note
+  int traffic_transfers;
+  int traffic_refused;
+  int traffic_undecided;
+  int traffic_commands;
+  int commands_undecided;
+  int traffic_starts;
+  int traffic_mbist_runs;
+  logic [15:0] blocks_seen;
+
+  typedef struct {
+    logic [31:0] blocks;
+    logic [31:0] status;
+    logic [31:0] block;
+  } channel_view_t;
+
+  // only a start steps from idle to armed, so the modes seen after that step are its own doing
+  task automatic watch_modes();
+    logic [1:0] last;
+    last = rng_mode;
+    while (traffic_on) begin
+      @(posedge clk);
+      if (last == 2'(MODE_IDLE) && rng_mode == 2'(MODE_ARMED)) begin
+        armed_step = 1;
+      end else if (!armed_step) begin
+        modes_seen[rng_mode] = 1'b1;
+      end
+      last = rng_mode;
+    end
+  endtask
+
+  task automatic mark_modes();
+    modes_seen = 4'b0001 << rng_mode;
+    armed_step = 0;
+  endtask
+
+  function automatic string modes_text(logic [3:0] modes);
+    string text;
+    text = "";
+    for (int m = 0; m < 4; m++) begin
+      if (modes[m]) begin
+        text = {text, (text == "") ? "" : " and ", $sformatf("%0d", m)};
+      end
+    end
+    return {"rng_mode ", text};
+  endfunction
+
+  function automatic bit writable(logic [7:0] address);
+    case (address)
+      CTRL, CMD, FLAGS, DWELL_LEN, TBL_BLOCK, TBL_ADDR, TBL_WLO, TBL_WHI, TRACK_INDEX, LOCK_THRESH, DLL_GAIN,
+      TRACK_BASE:
+        return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // BLK_COUNT is read first before a command and last after it, so that a block completed between
+  // the two reads of BLK_COUNT accounts for every change of the other registers that it causes
+  task automatic view_channel(output channel_view_t view, input bit closing);
+    if (!closing) begin
+      read_reg(BLK_COUNT, view.blocks);
+    end
+    read_reg(STATUS, view.status);
+    read_reg(TBL_BLOCK, view.block);
+    if (closing) begin
+      read_reg(BLK_COUNT, view.blocks);
+    end
+    blocks_seen = view.blocks[15:0];
+  endtask
+
+  // outcomes: bit 1 set where acceptance, bit 0 where refusal follows from a state that the core may have met
+  task automatic judge(string what, bit err, logic [1:0] outcomes, string why);
+    traffic_transfers++;
+    traffic_refused += err;
+    if (outcomes == 2'b11) begin
+      traffic_undecided++;
+    end else if (err && !outcomes[0]) begin
+      fail($sformatf("%s refused where acceptance was predicted (%s)", what, why));
+    end else if (!err && !outcomes[1]) begin
+      fail($sformatf("%s accepted where refusal was predicted (%s)", what, why));
+    end
+  endtask
+
+  // a transfer that the register map alone decides
+  task automatic traffic_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] rdata);
     bit err;
     bit done;
+    bit refused;
+    refused = !mapped(address) || (write ? !writable(address) : address == CMD);
+    transfer(write, address, data, rdata, err, done);
+    judge($sformatf("%s of 0x%0h", write ? "write" : "read", address), err, refused ? 2'b01 : 2'b10, "register map");
+    if (err) begin
+      return;
+    end
+    if (write) begin
+      case (address)
+        DWELL_LEN: dwell_len_shadow = data[7:0];
+        TRACK_INDEX: track_index_shadow = data & named_bits(TRACK_INDEX);
+        default: ;
+      endcase
+    end else begin
+      case (address)
+        CTRL: check("CTRL read in random traffic", rdata, {30'd0, ctrl_shadow});
+        DWELL_LEN: check("DWELL_LEN read in random traffic", rdata, {24'd0, dwell_len_shadow});
+        TRACK_INDEX: check("TRACK_INDEX read in random traffic", rdata, track_index_shadow);
+        default: ;
+      endcase
+    end
+  endtask
+
+  function automatic bit start_accepted(logic [31:0] code, int mode, bit mbist, bit valid, logic [15:0] blocks,
+                                        logic [15:0] block);
+    logic signed [15:0] distance;
+    bit open;
+    distance = blocks - block;
+    open = mode == MODE_IDLE && !mbist && distance <= 0;
+    case (code)
+      TBL_COMMIT: return open;
+      DWELL_START: return open && valid && dwell_len_shadow != 0;
+      default: return open && valid && dwell_len_shadow != 0 && int'(track_index_shadow[9:0]) < 64 * correlators;
+    endcase
+  endfunction
+
+  // Each state read before the command may have changed once before the core carried it out, and
+  // the value read after it is then the one met, so every pairing of the two reads is tried.
+  function automatic logic [1:0] start_outcomes(logic [31:0] code, logic [3:0] modes, channel_view_t prior,
+                                                 channel_view_t later);
+    logic [1:0] outcomes;
+    outcomes = 0;
+    for (int m = 0; m < 4; m++) begin
+      for (int pick = 0; pick < 16; pick++) begin
+        if (modes[m]) begin
+          if (start_accepted(code, m, pick[0] ? later.status[3] : prior.status[3],
+                             pick[1] ? later.status[2] : prior.status[2],
+                             pick[2] ? later.blocks[15:0] : prior.blocks[15:0],
+                             pick[3] ? later.block[15:0] : prior.block[15:0])) begin
+            outcomes[1] = 1;
+          end else begin
+            outcomes[0] = 1;
+          end
+        end
+      end
+    end
+    return outcomes;
+  endfunction
+
+  // a run that was running before the command may have ended and restarted unless it is younger than
+  // the shortest run
+  function automatic logic [1:0] mbist_outcomes(logic [3:0] modes, channel_view_t prior, channel_view_t later,
+                                                 bit still_running);
+    logic [1:0] outcomes;
+    outcomes = 0;
+    for (int m = 0; m < 4; m++) begin
+      for (int pick = 0; pick < 4; pick++) begin
+        bit running;
+        running = prior.status[3] && (pick[1] || still_running);
+        if (modes[m]) begin
+          if (m == MODE_IDLE && !(pick[0] ? later.status[4] : prior.status[4]) && !ctrl_shadow[0] && !running) begin
+            outcomes[1] = 1;
+          end else begin
+            outcomes[0] = 1;
+          end
+        end
+      end
+    end
+    return outcomes;
+  endfunction
+
+  function automatic string command_name(logic [31:0] code);
+    case (code)
+      DWELL_START: return "DWELL_START";
+      TRACK_START: return "TRACK_START";
+      STOP: return "STOP";
+      TBL_COMMIT: return "TBL_COMMIT";
+      MBIST_START: return "MBIST_START";
+      default: return $sformatf("command code %0d", code);
+    endcase
+  endfunction
+
+  task automatic traffic_command(logic [31:0] code);
+    channel_view_t prior;
+    channel_view_t later;
+    logic [3:0] modes;
+    logic [31:0] rdata;
+    logic [31:0] flags;
+    logic [1:0] outcomes;
+    int unsigned requested;
+    bit still_running;
+    bit start;
+    bit err;
+    bit done;
+    string what;
+    what = command_name(code);
+    start = code == DWELL_START || code == TRACK_START;
+    mark_modes();
+    view_channel(prior, 0);
+    transfer(1, CMD, code, rdata, err, done);
+    requested = transfer_start;
+    modes = modes_seen;
+    still_running = mbist_maybe && cycle - mbist_start_cycle < MBIST_SHORTEST;
+    view_channel(later, 1);
+    read_reg(FLAGS, flags);
+
+    case (code)
+      DWELL_START, TRACK_START, TBL_COMMIT: outcomes = start_outcomes(code, modes, prior, later);
+      STOP: outcomes = 2'b10;
+      MBIST_START: outcomes = mbist_outcomes(modes, prior, later, still_running);
+      default: outcomes = 2'b01;
+    endcase
+    traffic_commands++;
+    commands_undecided += (outcomes == 2'b11);
+    judge(what, err, outcomes, $sformatf("%s, STATUS 0x%0h then 0x%0h, BLK_COUNT %0d then %0d, TBL_BLOCK %0d then %0d",
+                                         modes_text(modes), prior.status, later.status, prior.blocks,
+                                         later.blocks, prior.block, later.block));
+
+    // flags and state that the outcome seen implies
+    what = {what, err ? " refused" : " accepted"};
+    check({"FLAGS.START_REFUSED after ", what}, flags[START_REFUSED], err && (start || code == TBL_COMMIT));
+    check({"FLAGS.MBIST_REFUSED after ", what}, flags[MBIST_REFUSED], err && code == MBIST_START);
+    if (armed_step != (start && !err)) begin
+      fail($sformatf("rng_mode %s a step from idle to armed after %s", armed_step ? "took" : "did not take", what));
+    end
+    if (!prior.status[2] && later.status[2] && !(code == TBL_COMMIT && !err)) begin
+      fail({"STATUS.TBL_VALID set after ", what});
+    end
+    if (code == TBL_COMMIT && !err && !later.status[2] && later.blocks == prior.blocks) begin
+      fail({"STATUS.TBL_VALID clear after ", what, " with no block completed"});
+    end
+    if (code == STOP || (code == MBIST_START && !err)) begin
+      check({"STATUS.TBL_VALID after ", what}, later.status[2], 0);
+    end
+    if (code == MBIST_START && !err && !later.status[3]) begin
+      fail({"STATUS.MBIST_RUN clear after ", what});
+    end
+    if (!prior.status[3] && later.status[3] && !(code == MBIST_START && !err)) begin
+      fail({"STATUS.MBIST_RUN set after ", what});
+    end
+
+    // a pass may write back entries 0 to 63, and MBIST every entry
+    if (start && !err) begin
+      traffic_starts++;
+      for (int e = 0; e < 64; e++) begin
+        entry_known[e] = 0;
+      end
+    end
+    if (code == MBIST_START && !err) begin
+      traffic_mbist_runs++;
+      mbist_maybe = 1;
+      mbist_start_cycle = requested;
+      for (int e = 0; e < 256; e++) begin
+        entry_known[e] = 0;
+      end
+      refused_entries.delete();
+    end
+    if (code == STOP && rng_mode !== 2'(MODE_IDLE)) begin
+      wait_mode(MODE_IDLE, 2500, "STOP in random traffic");
+    end
+    if (flags[2:1] != 0) begin
+      write_reg(FLAGS, flags & ((1 << START_REFUSED) | (1 << MBIST_REFUSED)));
+    end
+  endtask
+
+  task automatic traffic_block_write(logic [31:0] value);
+    logic [31:0] prior;
+    logic [31:0] later;
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] rdata;
+    logic [3:0] modes;
+    bit err;
+    bit done;
+    read_reg(TBL_BLOCK, prior);
+    mark_modes();
+    transfer(1, TBL_BLOCK, value, rdata, err, done);
+    modes = modes_seen;
+    read_reg(TBL_BLOCK, later);
+    read_reg(STATUS, status);
+    read_reg(FLAGS, flags);
+    judge("TBL_BLOCK write", err, {modes[MODE_IDLE], modes[3:1] != 0},
+          $sformatf("0x%0h over %0d, %s", value, prior, modes_text(modes)));
+    if (!err) begin
+      check("TBL_BLOCK after an accepted write", later, value & 32'hFFFF);
+      check("STATUS.TBL_VALID after an accepted TBL_BLOCK write", status[2], 0);
+    end else if (later != prior && later != 32'((prior + 1) & 32'hFFFF)) begin
+      fail($sformatf("TBL_BLOCK %0d after a refused write of 0x%0h, %0d before", later, value, prior));
+    end
+    check("FLAGS.START_REFUSED after a TBL_BLOCK write", flags[START_REFUSED], 0);
+    if (armed_step) begin
+      fail("rng_mode stepped from idle to armed around a TBL_BLOCK write");
+    end
+    if (flags[START_REFUSED]) begin
+      write_reg(FLAGS, 1 << START_REFUSED);
+    end
+  endtask
+
+  // the table port is open while MODE is idle and no MBIST runs
+  function automatic logic [1:0] table_outcomes(logic [3:0] modes, logic [31:0] status_before,
+                                                 logic [31:0] status_after);
+    bit may_run;
+    bit may_rest;
+    may_run = mbist_maybe && (status_before[3] || status_after[3]);
+    may_rest = !mbist_maybe || !status_before[3] || !status_after[3];
+    return {modes[MODE_IDLE] && may_rest, modes[3:1] != 0 || may_run};
+  endfunction
+
+  task automatic forget_refused(int entry);
+    for (int i = refused_entries.size() - 1; i >= 0; i--) begin
+      if (refused_entries[i] == entry) begin
+        refused_entries.delete(i);
+      end
+    end
+  endtask
+
+  task automatic traffic_table_write(int entry);
+    logic [47:0] state;
+    logic [31:0] rdata;
+    logic [31:0] address;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] flags;
+    logic [3:0] modes;
+    bit err;
+    bit done;
+    state = {16'($urandom), 32'($urandom)};
+    traffic_access(1, TBL_ADDR, entry, rdata);
+    traffic_access(1, TBL_WLO, state[31:0], rdata);
+    mark_modes();
+    status_before = 0;
+    if (mbist_maybe) begin
+      read_reg(STATUS, status_before);
+    end
+    transfer(1, TBL_WHI, {16'($urandom), state[47:32]}, rdata, err, done);
+    modes = modes_seen;
+    read_reg(TBL_ADDR, address);
+    read_reg(STATUS, status_after);
+    read_reg(FLAGS, flags);
+    judge("TBL_WHI write", err, table_outcomes(modes, status_before, status_after),
+          $sformatf("entry %0d, %s, STATUS 0x%0h then 0x%0h", entry, modes_text(modes), status_before, status_after));
+    check($sformatf("TBL_ADDR after a TBL_WHI write %s", err ? "refused" : "accepted"), address,
+          err ? entry : (entry + 1) % 256);
+    check("FLAGS.START_REFUSED after a TBL_WHI write", flags[START_REFUSED], 0);
+    if (!err) begin
+      check("STATUS.TBL_VALID after an accepted TBL_WHI write", status_after[2], 0);
+      table_shadow[entry] = state;
+      entry_known[entry] = 1;
+      forget_refused(entry);
+    end else if (entry_known[entry]) begin
+      refused_entries.push_back(entry);
+    end
+    if (armed_step) begin
+      fail("rng_mode stepped from idle to armed around a TBL_WHI write");
+    end
+    if (flags[START_REFUSED]) begin
+      write_reg(FLAGS, 1 << START_REFUSED);
+    end
+  endtask
+
+  task automatic traffic_table_read(int entry);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] rdata;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] flags;
+    logic [3:0] modes;
+    bit err;
+    bit done;
+    traffic_access(1, TBL_ADDR, entry, rdata);
+    mark_modes();
+    status_before = 0;
+    if (mbist_maybe) begin
+      read_reg(STATUS, status_before);
+    end
+    transfer(0, TBL_RLO, 0, low, err, done);
+    modes = modes_seen;
+    status_after = 0;
+    if (mbist_maybe) begin
+      read_reg(STATUS, status_after);
+    end
+    traffic_access(0, TBL_RHI, 0, high);
+    read_reg(FLAGS, flags);
+    judge("TBL_RLO read", err, table_outcomes(modes, status_before, status_after),
+          $sformatf("entry %0d, %s, STATUS 0x%0h then 0x%0h", entry, modes_text(modes), status_before, status_after));
+    check("FLAGS.START_REFUSED after a TBL_RLO read", flags[START_REFUSED], 0);
+    if (!err) begin
+      if (entry_known[entry]) begin
+        check($sformatf("table entry %0d read in random traffic", entry), {high, low}, {16'd0, table_shadow[entry]});
+      end
+      table_shadow[entry] = {high[15:0], low};
+      entry_known[entry] = 1;
+      forget_refused(entry);
+      held_high = high[15:0];
+      held_known = 1;
+    end else if (held_known) begin
+      check("TBL_RHI after a refused TBL_RLO read", high, {16'd0, held_high});
+    end
+    if (armed_step) begin
+      fail("rng_mode stepped from idle to armed around a TBL_RLO read");
+    end
+    if (flags[START_REFUSED]) begin
+      write_reg(FLAGS, 1 << START_REFUSED);
+    end
+  endtask
+
+  task automatic traffic_ctrl(logic [31:0] value);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit change;
+    change = value[0] != ctrl_shadow[0];
+    traffic_access(1, CTRL, value, rdata);
+    ctrl_shadow = value[1:0];
+    if (change) begin
+      read_reg(STATUS, status);
+      check("STATUS.TBL_VALID after INGRESS_EN changed", status[2], 0);
+      // while MBIST runs the ingress stays stopped and clears BLK_COUNT only when MBIST is done
+      if (value[0] && !mbist_maybe) begin
+        expect_reg(BLK_COUNT, 0, "BLK_COUNT after INGRESS_EN was set");
+      end
+    end
+  endtask
+
+  // MBIST leaves the table undefined, so entries 64 to 127 are written again for the checks after the resets
+  task automatic traffic_mbist_done(bit wait_end);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    read_reg(MBIST_STAT, data);
+    while (data[1]) begin
+      if (!wait_end) begin
+        return;
+      end
+      if (cycle - start > 30000) begin
+        fail("MBIST of the random traffic not done within 30000 cycles");
+        return;
+      end
+      wait_hk(20);
+      read_reg(MBIST_STAT, data);
+    end
+    check("MBIST_STAT after MBIST in random traffic", data, 1);
+    expect_reg(MBIST_FAIL, 0, "MBIST_FAIL after MBIST in random traffic");
+    mbist_maybe = 0;
+    write_reg(TBL_ADDR, 64);
+    for (int e = 64; e < 128; e++) begin
+      write_reg(TBL_WLO, table_shadow[e][31:0]);
+      write_reg(TBL_WHI, {16'd0, table_shadow[e][47:32]});
+      entry_known[e] = 1;
+    end
+  endtask
+
+  task automatic known_entries(int first, int count);
+    for (int e = 0; e < 256; e++) begin
+      entry_known[e] = e >= first && e < first + count;
+    end
+    refused_entries.delete();
+    mbist_maybe = 0;
+  endtask
+
+  task automatic traffic_note();
+    $display("note: random traffic: %0d transfers, %0d predicted and %0d undecided, %0d refused; %0d commands, %0d undecided, %0d starts and %0d MBIST runs accepted",
+             traffic_transfers, traffic_transfers - traffic_undecided, traffic_undecided, traffic_refused,
+             traffic_commands, commands_undecided, traffic_starts, traffic_mbist_runs);
+  endtask
+
+  // a read-back takes an entry whose refused write is still to be checked, else one whose value the
+  // bench knows, because the SRAM models hold unknown values in words that were never written
+  function automatic int entry_to_read();
+    if (refused_entries.size() > 0) begin
+      return refused_entries[0];
+    end
+    for (int tries = 0; tries < 16; tries++) begin
+      int entry;
+      entry = $urandom_range(64, 255);
+      if (entry_known[entry]) begin
+        return entry;
+      end
+    end
+    return $urandom_range(64, 127);
+  endfunction
+
+  // requests of every kind, for a random state at the resets
+  task automatic random_traffic(int count);
+    logic [31:0] data;
+    traffic_on = 1;
+    updates_unmodelled = 1;
+    fork
+      watch_modes();
+    join_none
+    read_reg(CTRL, data);
+    ctrl_shadow = data[1:0];
+    read_reg(DWELL_LEN, data);
+    dwell_len_shadow = data[7:0];
+    read_reg(TRACK_INDEX, data);
+    track_index_shadow = data;
+    read_reg(BLK_COUNT, data);
+    blocks_seen = data[15:0];
+    held_known = 0;
+    write_reg(FLAGS, (1 << START_REFUSED) | (1 << MBIST_REFUSED));
+
     for (int i = 0; i < count; i++) begin
-      case ($urandom_range(0, 9))
-        0: write_reg(CTRL, $urandom_range(0, 3));
-        1: begin
+      if (mbist_maybe) begin
+        traffic_mbist_done(0);
+      end
+      case ($urandom_range(0, 19))
+        0: traffic_ctrl({$urandom_range(0, 1), $urandom_range(0, 7) != 0});
+        1, 2, 3: begin
           logic [31:0] code;
           code = $urandom_range(1, 4);
-          transfer(1, CMD, code, rdata, err, done);
+          if ($urandom_range(0, 9) == 0) begin
+            code = MBIST_START;
+          end else if ($urandom_range(0, 19) == 0) begin
+            code = $urandom_range(0, 1) ? 0 : $urandom_range(6, 15);
+          end
+          traffic_command(code);
         end
-        2: write_reg(DWELL_LEN, $urandom_range(1, 3));
-        3: write_reg(TBL_BLOCK, $urandom_range(0, 3));
-        4: begin
-          write_reg(TBL_ADDR, $urandom_range(0, 63));
-          transfer(1, TBL_WLO, $urandom, rdata, err, done);
-          transfer(1, TBL_WHI, $urandom, rdata, err, done);
+        4, 5: begin
+          traffic_command(TBL_COMMIT);
+          traffic_command($urandom_range(0, 1) ? DWELL_START : TRACK_START);
         end
-        5: write_reg(TRACK_INDEX, {12'd0, 4'($urandom), 6'd0, 10'($urandom_range(0, 64 * correlators - 1))});
-        6: write_reg(LOCK_THRESH, $urandom);
-        7: if (stream_left == 0) stream($urandom_range(0, 4 * BLOCK), $urandom_range(100, 2 * BLOCK), $urandom_range(1, 3));
-        8: write_reg(FLAGS, $urandom);
+        6: traffic_access(1, DWELL_LEN, $urandom_range(0, 3), data);
+        7, 8: traffic_block_write(16'(blocks_seen + $urandom_range(0, 3) - 1));
+        9, 10: begin
+          if ($urandom_range(0, 2) == 0) begin
+            traffic_table_read(entry_to_read());
+          end else begin
+            traffic_table_write($urandom_range(0, 1) ? $urandom_range(0, 63) : $urandom_range(128, 255));
+          end
+        end
+        11: begin
+          int phase;
+          phase = $urandom_range(0, 64 * correlators - 1);
+          if ($urandom_range(0, 9) == 0 && 64 * correlators < 1024) begin
+            phase = $urandom_range(64 * correlators, 1023);
+          end
+          traffic_access(1, TRACK_INDEX, {12'd0, 4'($urandom), 6'd0, 10'(phase)}, data);
+        end
+        12: traffic_access(1, LOCK_THRESH, $urandom, data);
+        13, 14, 16: if (stream_left == 0) stream($urandom_range(0, 4 * BLOCK), $urandom_range(BLOCK, 4 * BLOCK), $urandom_range(1, 2));
+        15: traffic_access(1, FLAGS, $urandom, data);
         default: begin
-          // the table port and CMD stay out, so that entries 64 and up keep their values
+          // the table port only in its own steps above, so that entries 64 to 127 keep their values
+          logic [7:0] address;
+          bit write;
           address = $urandom;
-          if (address == CMD || (address >= TBL_ADDR && address <= TBL_RHI)) begin
+          write = $urandom_range(0, 1);
+          if ((address >= TBL_ADDR && address <= TBL_RHI) || (write && address == CMD)) begin
             address = PEAK_INDEX;
           end
-          transfer($urandom_range(0, 1), address, $urandom, rdata, err, done);
+          if (write && address == TBL_BLOCK) begin
+            traffic_block_write($urandom);
+          end else if (write && address == CTRL) begin
+            traffic_ctrl($urandom);
+          end else begin
+            traffic_access(write, address, $urandom, data);
+          end
         end
       endcase
     end
+
+    if (mbist_maybe) begin
+      traffic_mbist_done(1);
+    end
+    traffic_on = 0;
+    repeat (2) @(posedge clk);
   endtask
 
   // h: stop, starts refused and not held, stale tables and a dwell after idle blocks
