@@ -126,6 +126,8 @@ check-probes:
 # named instance; a case gives its define, bench, run (plusargs after commas), probe and instance
 # a define whose name in lower case names a patch in tests/cases/gate_probes_bad runs on a copy of
 # the RTL with that patch applied
+# a case whose probe is "bench" must instead end on the BENCH FAIL message that follows it (spaces
+# written as commas), as the first failure of the run
 PROBE_BAD_CASES := \
   OPEN_CODE_GATE:corr:workload:code_clk:corr_tb.dut \
   OPEN_TRANSFORM_GATE:corr:workload:fft_clk:corr_tb.dut \
@@ -138,7 +140,9 @@ PROBE_BAD_CASES := \
   FLAG_MID_PASS:top:registers:flags:potoo_tb.dut \
   PORT_HK_20NS:top:registers,+hk_period_ns=20:ack:potoo_tb.dut.u_reg_port \
   MUTANT_TOP_108:top:workload:sequencer:potoo_tb.dut.u_corr0 \
-  MUTANT_TOP_109:top:resets_core:strobe:potoo_tb.dut.u_corr2
+  MUTANT_TOP_109:top:resets_core:strobe:potoo_tb.dut.u_corr2 \
+  TBL_BLOCK_WHILE_ARMED:top:resets_hk,+period_ns=7.692:bench:TBL_BLOCK,write,accepted,where,refusal,was,predicted \
+  TBL_BLOCK_REFUSED_VALID:top:resets_hk,+period_ns=7.692:bench:TBL_BLOCK,write,refused,where,acceptance,was,predicted
 
 check-probes-bad:
 	@rm -rf $(PROBES)/bad; mkdir -p $(PROBES)/bad
@@ -156,7 +160,16 @@ check-probes-bad:
 	  $(PROBE_SIM) -D$$define $$files tb/gate_probes.sv tests/cases/gate_probes_bad/gate_forces.sv \
 	    --top $$top --top gate_forces $$run > $$name.log 2> $$name.err; echo $$? > $$name.status; \
 	  echo "-D$$define $$run" > $$name.args; \
-	  if [ "$$(cat $$name.status)" = 0 ]; then \
+	  if [ $$tag = bench ]; then \
+	    message="BENCH FAIL: $$(echo $$instance | tr , ' ')"; \
+	    if grep -q "^BENCH PASS" $$name.log; then \
+	      echo "check-probes-bad: $$define passed"; status=1; \
+	    elif ! grep -m1 "BENCH FAIL" $$name.log | grep -qF "$$message"; then \
+	      tail -n 3 $$name.log $$name.err; echo "check-probes-bad: $$define did not fail first with $$message"; status=1; \
+	    else \
+	      echo "check-probes-bad: $$define fails as it must: $$(grep -m1 "BENCH FAIL" $$name.log)"; \
+	    fi; \
+	  elif [ "$$(cat $$name.status)" = 0 ]; then \
 	    echo "check-probes-bad: $$define passed"; status=1; \
 	  elif ! grep -q "PROBE FAIL $$tag $$instance\.u_probe" $$name.log $$name.err; then \
 	    tail -3 $$name.err; echo "check-probes-bad: $$define failed, but not on the $$tag probe in $$instance"; status=1; \
