@@ -334,7 +334,8 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad bench-misses bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
+  seed-sweep seed-sweep-bad
 
 # The 130 MHz design file runs two bench runs otherwise than the 115 MHz one did. At exactly 40 ns
 # against 7.692 ns the first transfers after hk_rst_n meet clk at five phases a cycle (26 clk periods
@@ -362,6 +363,31 @@ bench-misses:
 	  [ "$$(grep -c "^        fail run/" $(BENCH_MISSES)/bench.txt)" = 2 ] || status=1; \
 	  [ $$status = 0 ] || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the runs failed otherwise"; exit 1; }
 	@echo "bench-misses: both runs fail as recorded"
+
+# every run of both benches at both clk periods and seeds 1 to 8, each bench built once by Verilator
+SWEEP_JOBS ?= 8
+.PHONY: seed-sweep seed-sweep-bad
+seed-sweep:
+	cd $(REPO) && $(PYTHON) scripts/seed_sweep design.json designs/potoo_corr.json --jobs $(SWEEP_JOBS) \
+	  --out $(BUILD)/seed_sweep
+
+# The random traffic of resets_hk as it was, restored on a copy of the bench, must fail the sweep,
+# and every failing run must fail on its own refused TBL_BLOCK write.
+SWEEP_BAD := $(BUILD)/seed_sweep_bad
+seed-sweep-bad:
+	@rm -rf $(SWEEP_BAD); mkdir -p $(SWEEP_BAD)
+	@cp $(REPO)/tb/potoo_tb.sv $(SWEEP_BAD)/potoo_tb.sv && \
+	  patch -s $(SWEEP_BAD)/potoo_tb.sv < $(REPO)/tests/cases/seed_sweep_bad/old_random_traffic.patch || \
+	  { echo "seed-sweep-bad: the old random traffic does not apply"; exit 1; }
+	@cd $(REPO) && if $(PYTHON) scripts/seed_sweep design.json --test resets_hk --replace tb/potoo_tb.sv=$(SWEEP_BAD)/potoo_tb.sv \
+	  --jobs $(SWEEP_JOBS) --out $(SWEEP_BAD)/sweep > $(SWEEP_BAD)/sweep.txt 2>&1; then \
+	  cat $(SWEEP_BAD)/sweep.txt; echo "seed-sweep-bad: the sweep passed the old random traffic"; exit 1; fi
+	@cat $(SWEEP_BAD)/sweep.txt; \
+	failed=$$(grep -c "^FAIL" $(SWEEP_BAD)/sweep.txt); \
+	refused=$$(grep -c "^FAIL potoo_tb +test=resets_hk .*: BENCH FAIL: write of 0x[0-9a-f]* to 0x7 refused" $(SWEEP_BAD)/sweep.txt); \
+	[ "$$failed" -gt 0 ] && [ "$$failed" = "$$refused" ] || \
+	  { echo "seed-sweep-bad: the sweep failed, but not on the refused TBL_BLOCK write alone"; exit 1; }; \
+	echo "seed-sweep-bad: $$refused runs fail as they must, on the refused TBL_BLOCK write"
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top
