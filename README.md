@@ -107,6 +107,7 @@ Open:
 | `make ci` | The test command that CI runs |
 | `make footprint-compare` | Each level's hand-off abstract against release 1.2's: size, pins, pin shapes and obstructions |
 | `make bench-misses` | The two bench runs that the 130 MHz design file runs otherwise, in their old forms, which must fail on the bench's own limits |
+| `make seed-sweep`, `make seed-sweep-bad` | Every run of both benches at 7.692 and 8.695 ns with seeds 1 to 8 in Verilator, `SWEEP_JOBS` (8) at a time; and the old random traffic of `resets_hk`, which must fail the sweep on its refused `TBL_BLOCK` write |
 | `make grt-corr`, `make grt-top` | Each level to global route, with its worst paths, SRAM reads and broadcast hop in `grt_timing.rpt` |
 | `make model` | The reference model's self-test and the bench's vector files |
 | `make place-corr`, `make place-top` | Synthesis and layout of a level through detailed placement |
