@@ -334,33 +334,9 @@ early: place-corr views-corr synth-top
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
-  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad bench-misses \
-  first-transfer-bad lock-rule-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
+  check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad \
+  first-transfer-bad lock-rule-bad ingress-mbist-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
   power-breakdown-bad
-
-# The 130 MHz design file runs resets_hk otherwise than the 115 MHz one did. With seed 3 its random
-# traffic commits a table and starts a dwell, both accepted as specified, and then takes its own
-# refused TBL_BLOCK write for a failure, so the run takes seed 5. The run as it was must still fail,
-# on this message alone.
-BENCH_MISSES := $(BUILD)/bench_misses
-BENCH_MISSES_RUNS := +test=resets_hk +seed=3
-.PHONY: bench-misses
-bench-misses:
-	@rm -rf $(BENCH_MISSES); mkdir -p $(BENCH_MISSES)
-	@$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["bench"]["plusargs"] = sys.argv[2].split("|"); json.dump(design, open(sys.argv[1], "w"), indent=2)' \
-	  $(BENCH_MISSES)/design.json "$(BENCH_MISSES_RUNS)"
-	@sed 's#^design = .*#design = "build/bench_misses/design.json"#' signoff/potoo_rng_130.toml > $(BENCH_MISSES)/potoo_rng_misses.toml
-	@if $(SIGNOFF) run $(BENCH_MISSES)/potoo_rng_misses.toml -j $(THREADS) --only design,bench \
-	  --out build/signoff_bench_misses > $(BENCH_MISSES)/bench.txt 2>&1; then \
-	  tail -5 $(BENCH_MISSES)/bench.txt; echo "bench-misses: the run passed"; exit 1; fi
-	@grep -q "^PASS  design" $(BENCH_MISSES)/bench.txt || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the design check failed"; exit 1; }
-	@status=0; for message in "BENCH FAIL: write of 0x0 to 0x7 refused (test resets_hk"; do \
-	  if grep -qF "$$message" $(BENCH_MISSES)/bench.txt; then echo "bench-misses: seen: $$message"; \
-	  else echo "bench-misses: not seen: $$message"; status=1; fi; done; \
-	  [ "$$(grep -c "^        fail run/" $(BENCH_MISSES)/bench.txt)" = 1 ] || status=1; \
-	  [ $$status = 0 ] || { cat $(BENCH_MISSES)/bench.txt; echo "bench-misses: the run failed otherwise"; exit 1; }
-	@echo "bench-misses: the run fails as recorded"
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list
@@ -397,6 +373,22 @@ first-transfer-bad:
 	    echo "first-transfer-bad: $$args fails on the acknowledge edge alone, $$edge of 480 transfers, $$(grep -o "largest clk phase gap .*" $$log)"; \
 	  else grep "^BENCH FAIL" $$log | head -5; echo "first-transfer-bad: $$args failed, but not on the $$rule rule alone"; status=1; fi; \
 	done; exit $$status
+
+# an ingress that keeps taking samples while MBIST runs, on a copy of the RTL: the random traffic of
+# resets_hk with seed 1 sets INGRESS_EN during MBIST and must fail on the count after MBIST alone
+INGRESS_BAD := $(BUILD)/ingress_mbist_bad
+.PHONY: ingress-mbist-bad
+ingress-mbist-bad:
+	@rm -rf $(INGRESS_BAD); mkdir -p $(INGRESS_BAD)/src
+	@cp -r rtl $(INGRESS_BAD)/src/ && patch -s -p1 -d $(INGRESS_BAD)/src < tests/cases/ingress_during_mbist.patch || \
+	  { echo "ingress-mbist-bad: tests/cases/ingress_during_mbist.patch does not apply"; exit 1; }
+	@cat rtl/common/files.f rtl/corr/files.f rtl/top/files.f | sed 's#^rtl/#$(INGRESS_BAD)/src/rtl/#' > $(INGRESS_BAD)/rtl.f
+	$(call verilate_bench,$(INGRESS_BAD),$(INGRESS_BAD)/rtl.f,tb/files.f)
+	@timeout 300 $(INGRESS_BAD)/obj/potoo_tb +test=resets_hk +period_ns=7.692 +seed=1 > $(INGRESS_BAD)/run.log 2>&1; \
+	if grep -q "^BENCH PASS" $(INGRESS_BAD)/run.log; then echo "ingress-mbist-bad: the run passed"; exit 1; fi; \
+	grep -m1 "^BENCH FAIL" $(INGRESS_BAD)/run.log | grep -q "BLK_COUNT not cleared when MBIST ended with INGRESS_EN set" || \
+	  { tail -3 $(INGRESS_BAD)/run.log; echo "ingress-mbist-bad: the run did not fail first on the count after MBIST"; exit 1; }; \
+	echo "ingress-mbist-bad: fails as it must: $$(grep -m1 "^BENCH FAIL" $(INGRESS_BAD)/run.log)"
 
 # release 1.1's lock rule on a copy of the RTL, with ID version 2 kept: every run that checks rng_lock
 # must fail on its lock checks alone, and each must tell the two rules apart at no fewer updates than

@@ -85,7 +85,7 @@
       "+test=mbist_fault +fault_macro=u_code_table +fault_expect=2 +fault_word=200 +fault_bit=47 +fault_value=0",
       "+test=mbist_fault +fault_macro=u_corr1*u_seg +fault_expect=6 +fault_word=511 +fault_bit=0",
       "+test=resets_core",
-      "+test=resets_hk +seed=5",
+      "+test=resets_hk",
       "+test=review",
       "+test=saturation",
       "+test=doppler"

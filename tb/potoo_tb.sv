@@ -2559,6 +2559,8 @@ module potoo_tb;
   bit held_known;
   bit mbist_maybe;
   int unsigned mbist_start_cycle;
+  int unsigned mbist_running_cycle;
+  bit ingress_set_in_mbist;
 
   // counts for the note
   int traffic_transfers;
@@ -2568,6 +2570,7 @@ module potoo_tb;
   int commands_undecided;
   int traffic_starts;
   int traffic_mbist_runs;
+  int ingress_sets_in_mbist;
   logic [15:0] blocks_seen;
 
   typedef struct {
@@ -2809,6 +2812,7 @@ module potoo_tb;
       traffic_mbist_runs++;
       mbist_maybe = 1;
       mbist_start_cycle = requested;
+      mbist_running_cycle = cycle;
       for (int e = 0; e < 256; e++) begin
         entry_known[e] = 0;
       end
@@ -2974,9 +2978,19 @@ module potoo_tb;
     if (change) begin
       read_reg(STATUS, status);
       check("STATUS.TBL_VALID after INGRESS_EN changed", status[2], 0);
-      // while MBIST runs the ingress stays stopped and clears BLK_COUNT only when MBIST is done
       if (value[0] && !mbist_maybe) begin
         expect_reg(BLK_COUNT, 0, "BLK_COUNT after INGRESS_EN was set");
+      end else if (value[0]) begin
+        // the specification starts the fresh block when MBIST is done, and leaves open whether the
+        // write or the end of MBIST clears BLK_COUNT, so either count is taken here and 0 after MBIST
+        read_reg(BLK_COUNT, rdata);
+        if (rdata !== 32'd0 && rdata !== {16'd0, blocks_seen}) begin
+          fail($sformatf("BLK_COUNT %0d after INGRESS_EN was set during MBIST, neither 0 nor %0d", rdata, blocks_seen));
+        end
+        ingress_set_in_mbist = 1;
+        ingress_sets_in_mbist++;
+      end else begin
+        ingress_set_in_mbist = 0;
       end
     end
   endtask
@@ -2988,6 +3002,7 @@ module potoo_tb;
     start = cycle;
     read_reg(MBIST_STAT, data);
     while (data[1]) begin
+      mbist_running_cycle = cycle;
       if (!wait_end) begin
         return;
       end
@@ -3000,6 +3015,18 @@ module potoo_tb;
     end
     check("MBIST_STAT after MBIST in random traffic", data, 1);
     expect_reg(MBIST_FAIL, 0, "MBIST_FAIL after MBIST in random traffic");
+
+    // a block takes at least BLOCK cycles, so a count above what the time since MBIST was last seen
+    // running holds was not cleared when MBIST ended
+    if (ingress_set_in_mbist) begin
+      read_reg(BLK_COUNT, data);
+      if (ctrl_shadow[0] && data > (cycle - mbist_running_cycle + 64) / BLOCK) begin
+        fail($sformatf("BLK_COUNT not cleared when MBIST ended with INGRESS_EN set: %0d blocks, MBIST seen running %0d cycles before",
+                       data, cycle - mbist_running_cycle));
+      end
+      blocks_seen = data[15:0];
+      ingress_set_in_mbist = 0;
+    end
     mbist_maybe = 0;
     write_reg(TBL_ADDR, 64);
     for (int e = 64; e < 128; e++) begin
@@ -3015,12 +3042,13 @@ module potoo_tb;
     end
     refused_entries.delete();
     mbist_maybe = 0;
+    ingress_set_in_mbist = 0;
   endtask
 
   task automatic traffic_note();
-    $display("note: random traffic: %0d transfers, %0d predicted and %0d undecided, %0d refused; %0d commands, %0d undecided, %0d starts and %0d MBIST runs accepted",
+    $display("note: random traffic: %0d transfers, %0d predicted and %0d undecided, %0d refused; %0d commands, %0d undecided, %0d starts and %0d MBIST runs accepted; INGRESS_EN set %0d times during MBIST",
              traffic_transfers, traffic_transfers - traffic_undecided, traffic_undecided, traffic_refused,
-             traffic_commands, commands_undecided, traffic_starts, traffic_mbist_runs);
+             traffic_commands, commands_undecided, traffic_starts, traffic_mbist_runs, ingress_sets_in_mbist);
   endtask
 
   // a read-back takes an entry whose refused write is still to be checked, else one whose value the

@@ -80,10 +80,6 @@ Open:
   and `make fill-timing` stands in.
 - The partition's hold at the fast corner is +0.013 ns, at a bank's BIST data
   pins, whose clock lead reached 0.64 to 0.69 ns of the 0.9 ns asked.
-- One bench run takes other stimulus at 130 MHz than the bench's defaults
-  allow to pass: `resets_hk` with seed 5 ([tb/README.rst](tb/README.rst)).
-  Its old form fails on the bench's own limits and is kept as a miss by `make
-  bench-misses`.
 - Surviving mutant top 18 (the core acknowledge cleared a cycle late), which
   changes no behaviour that the specification defines.
 - The top's spares are 3.23% of its cells, above the aim of 1 to 2%.
@@ -103,7 +99,6 @@ Open:
 | `make eco-reroutes`, `make eco-arcs` | On release 1.2's build in its worktree, each net whose wiring differs between release 1.1's top and the ECO, with its reason, against the ECO's list and the frozen check's count, and each arc of the top's Liberty views that moved against release 1.1's, traced to the clock or data stage behind it, with and without the fill. `make eco-arcs` needs the ECO's hand-off views and, when they are missing, makes them by `make -C build/release_1_2/src handoff TOP_OUT=build/eco TOP_ODB=build/eco/6_final.odb HANDOFF=build/handoff_eco HANDOFF_RUN=release_1_2` |
 | `make ci` | The test command that CI runs |
 | `make footprint-compare` | Each level's hand-off abstract against release 1.2's: size, pins, pin shapes and obstructions |
-| `make bench-misses` | The bench run that the 130 MHz design file runs otherwise, in its old form, which must fail on the bench's own limits |
 | `make seed-sweep`, `make seed-sweep-bad` | Every run of both benches at 7.692 and 8.695 ns with seeds 1 to 8 in Verilator, `SWEEP_JOBS` (8) at a time; and the old random traffic of `resets_hk`, which must fail the sweep on its refused `TBL_BLOCK` write |
 | `make grt-corr`, `make grt-top` | Each level to global route, with its worst paths, SRAM reads and broadcast hop in `grt_timing.rpt` |
 | `make model` | The reference model's self-test and the bench's vector files |
