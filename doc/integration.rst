@@ -20,6 +20,11 @@ changes the top's function in metal only and keeps all the rest.
 Release 2.0, the 130 MHz grade
 ------------------------------
 
+Release 2.1 changes only the benches. Its DEF and netlists equal release
+2.0's byte for byte, and so do the partition's abstract, Liberty views and
+SPEF (runs record "Release 2.1"), so what is said here of release 2.0 holds
+for release 2.1 as well, and either release's views can be taken.
+
 Release 2.0 is the same channel closed at 130 MHz: ``clk`` at 7.692 ns in
 ``func`` and ``mbist`` at the slow corner. ``shift`` stays at 40 ns and
 ``hk_clk`` at 40 ns, and the port budgets in ns, the uncertainty and the

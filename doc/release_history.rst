@@ -2,8 +2,9 @@ POTOO-RNG release history
 =========================
 
 POTOO-RNG had three releases with the core clock at 115 MHz (8.695 ns at the
-slow corner) before release 2.0, the 130 MHz grade, which the README and the
-runs record "Release 2.0" describe. Every release was built by one run on a fresh
+slow corner) before release 2.0, the 130 MHz grade. Release 2.1 keeps
+release 2.0's layouts and corrects the benches, and the README gives its
+figures. Every release was built by one run on a fresh
 clone with an empty ``build/``, and its runs record gives that run, its log
 excerpts and what was not run. A figure marked with a release comes from
 that release's run, and the last column of each table names the check that
@@ -48,6 +49,19 @@ off release 1.1's top.
      - ``potoo_corr`` SIGNOFF PASS (31 checks), ``potoo_rng_eco1`` SIGNOFF
        PASS (32 checks)
      - `Release 1.2 <../runs/release_1_2.rst>`__
+   * - 2.0
+     - ``6b5e4cd``
+     - The 130 MHz grade at both levels, with release 1.2's function and
+       footprint
+     - ``potoo_corr_130`` SIGNOFF PASS (31 checks), ``potoo_rng_130`` SIGNOFF
+       PASS (32 checks)
+     - `Release 2.0 <../runs/release_2_0.rst>`__
+   * - 2.1
+     - ``e186181``
+     - The benches corrected at both grades, on release 2.0's layouts
+     - ``potoo_corr_130`` SIGNOFF PASS (31 checks), ``potoo_rng_130``
+       SIGNOFF PASS (32 checks)
+     - `Release 2.1 <../runs/release_2_1.rst>`__
 
 Release 1.0
 -----------
@@ -536,3 +550,84 @@ Open at release 1.2
 * In ``shift`` the reset input ``hk_rst_n`` bypasses its synchronizer, and
   the crossings check takes that entry on its reason without verifying it.
 * The known weaknesses are those of release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``6b5e4cd``. It closes both levels at 130 MHz: ``clk``
+at 7.692 ns in ``func`` and ``mbist`` at the slow corner and 40 ns in
+``shift``, and ``hk_clk`` at 40 ns. Its RTL carries release 1.2's function,
+and both levels keep release 1.2's footprint: the partition's ports and pins
+as release 1.1 placed them, and the top's outline and pins. The partition was
+implemented again at the new period, the sample broadcast got repeaters along
+the spine (``flow/broadcast.tcl``), and the top's SRAM capture registers were
+placed beside their macros (``flow/sram_capture.tcl``). The design review's
+cases G1 to G3 hold the reasons.
+
+Its layouts and figures come from one run on a fresh clone of ``6b5e4cd``
+with an empty ``build/``: ``make signoff`` (94 minutes), the ``--release``
+runs of ``potoo_corr_130`` and ``potoo_rng_130``, ``make handoff`` and the
+comparison of the abstracts with release 1.2's. The whole runs gave the lock
+as not applicable, because the clone had no copy of the locked files beside
+it when ``make signoff`` began, and both release runs compared it and passed.
+Setup at the slow corner was +0.813 ns in the partition and +0.515 ns at the
+top, hold at the fast corner +0.013 and +0.180 ns, flat timing +0.555 and
++0.013 ns, and the broadcast hop into the partitions +1.586 ns. The sign-off
+power on the workload at the typical corner was 94.95 mW against 84.31 mW at
+115 MHz. The kit's extra DRC rules passed on the top's GDS (862 rules).
+
+The run is recorded in runs record `Release 2.0
+<../runs/release_2_0.rst>`__, with excerpts in ``runs/release_2_0_corr.txt``,
+``runs/release_2_0_top.txt`` and ``runs/release_2_0_levels.txt``. The
+placement study behind the broadcast and capture changes is in runs record
+`130 MHz grade: placement and global route
+<../runs/grade_130_place.rst>`__.
+
+Open at release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+* The partition's hold at the fast corner is +0.013 ns, at a bank's BIST
+  data pins.
+* Two bench runs took other stimulus than the bench's defaults to pass at
+  7.692 ns: ``registers +first_transfer`` at an ``hk_clk`` of 40.1 ns, and
+  ``resets_hk`` with seed 5. Their old forms were kept as misses.
+* Three of release 1.2's lock checks could fail on release 1.1's RTL only
+  through updates 0, 3 and 8 of their runs.
+* The sign-off extraction counts no metal fill, the top's spares are 3.23% of
+  its cells, top mutant 18 survives, and ``hk_rst_n`` bypasses its
+  synchronizer in ``shift``, as before.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit ``e186181``. It keeps release 2.0's layouts and
+corrects the benches, whose causes of failure at 7.692 ns lay in the bench.
+The random traffic of ``resets_hk`` predicts every request as the interface
+specification decides it, from ``rng_mode`` and the registers read before
+and after it, and draws ``MBIST_START`` too. ``first_transfer`` sweeps the
+phase between the clocks itself, by lengthening one low phase of ``hk_clk``
+in each housekeeping reset. The lock checks reach every order of two updates
+against the threshold, and release 1.1's lock rule now fails ``tracking`` at
+11 updates instead of 7. The design files run every run with ``hk_clk`` at
+40 ns and its own seed, ``make seed-sweep`` runs every run of both benches at
+7.692 and 8.695 ns with seeds 1 to 8 in CI, and ``make bench-misses`` is gone.
+No design fault was found, so no layout source changed. Release 1.2 keeps its
+own bench in its own commit.
+
+Its layouts and figures come from one run on a fresh clone of ``e186181``
+with an empty ``build/`` and the locked files beside it: ``make signoff`` (78
+minutes), the ``--release`` runs of both configurations, ``make handoff``,
+``make footprint-compare`` and ``make compare-2-0``. Both levels say
+``SIGNOFF PASS`` in their whole and release runs (31 and 32 checks), every
+check across the levels passes with each bad case failing, and the DEF and
+the synthesized and final netlists of both levels equal those of release 2.0
+rebuilt from its commit. The figures equal release 2.0's. The mutants of both
+levels leave the same survivors as before (top 18, 26, 28, 108 and 109,
+partition 12, 26, 29 and 100), which the probes answer but for top 18.
+
+The run is recorded in runs record `Release 2.1 <../runs/release_2_1.rst>`__,
+with excerpts in ``runs/release_2_1_corr.txt``, ``runs/release_2_1_top.txt``
+and ``runs/release_2_1_levels.txt``. The sign-off power of both grades is
+split by class, unit and clock gate in runs record `Sign-off power breakdown
+<../runs/power_breakdown.rst>`__.
+

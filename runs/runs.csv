@@ -47,3 +47,5 @@ grade_130_dev_05,2026-12-24,f103d7e,potoo_rng,routed; sign-off timing (frozen PA
 release_2_0_corr,2026-12-24,6b5e4cd,potoo_corr,release sign-off with density and frozen (PASS),0.813,0.00,0.013,,0,372006,21412
 release_2_0_top,2026-12-24,6b5e4cd,potoo_rng,release sign-off with density and frozen (PASS),0.515,0.00,0.180,,0,267450,16787
 drc_extras_top_130,2026-12-24,6b5e4cd,potoo_rng,DRC with the extra rules and density on release 2.0's top (PASS),,,,,0,,
+release_2_1_corr,2026-12-24,e186181,potoo_corr,release sign-off with density and frozen (PASS),0.813,0.00,0.013,,0,372006,21412
+release_2_1_top,2026-12-24,e186181,potoo_rng,release sign-off with density and frozen (PASS),0.515,0.00,0.180,,0,267450,16787
