@@ -28,21 +28,21 @@ Verdicts
 in ``release_2_1_corr.txt``, ``release_2_1_top.txt`` and
 ``release_2_1_levels.txt``.
 
-=========================  ===============================================  =================
-Run                        Verdict                                          Time
-=========================  ===============================================  =================
-potoo_corr_130, whole      SIGNOFF PASS, 31 passed (N/A rebuilt, levels,    to 23:10, DRC
-                           faults)                                          799 s
-potoo_rng_130, whole       SIGNOFF PASS, 32 passed (N/A rebuilt, faults)    to 23:38
-potoo_corr_130, release    SIGNOFF PASS, 31 passed (N/A rebuilt, levels,    23:10 to 23:23
-                           faults)
-potoo_rng_130, release     SIGNOFF PASS, 32 passed (N/A rebuilt, faults)    23:38 to 00:17
-checks across the levels   every check passes, every bad case fails as it   after the whole
-                           must                                             runs, to 00:11
-``make handoff``           exit 0, 13 views a level                         00:17
-``make footprint-compare`` PASS at both levels against release 1.2          00:18
-``make compare-2-0``       6 of 6 files equal                               00:19
-=========================  ===============================================  =================
+===========================  ===============================================  =================
+Run                          Verdict                                          Time
+===========================  ===============================================  =================
+potoo_corr_130, whole        SIGNOFF PASS, 31 passed (N/A rebuilt, levels,    to 23:10, DRC
+                             faults)                                          799 s
+potoo_rng_130, whole         SIGNOFF PASS, 32 passed (N/A rebuilt, faults)    to 23:38
+potoo_corr_130, release      SIGNOFF PASS, 31 passed (N/A rebuilt, levels,    23:10 to 23:23
+                             faults)
+potoo_rng_130, release       SIGNOFF PASS, 32 passed (N/A rebuilt, faults)    23:38 to 00:17
+checks across the levels     every check passes, every bad case fails as it   after the whole
+                             must                                             runs, to 00:11
+``make handoff``             exit 0, 13 views a level                         00:17
+``make footprint-compare``   PASS at both levels against release 1.2          00:18
+``make compare-2-0``         6 of 6 files equal                               00:19
+===========================  ===============================================  =================
 
 Both whole runs compared the lock and passed it. Every figure of both
 levels' reports equals release 2.0's: setup +0.813 and +0.515 ns at the slow
@@ -62,7 +62,7 @@ it. The rows stay.
 Layouts against release 2.0
 ---------------------------
 
-``make compare-2-0`` rebuilt release 2.0 from ``6b5e4cd`` in a worktree
+``make compare-2-0``         6 of 6 files equal                               00:19
 (``build/release_2_0/src``) and compared each level's DEF and its
 synthesized and final netlists with this build's::
 
@@ -135,7 +135,13 @@ ingress-mbist-bad``).
 
 ``make seed-sweep`` runs every run of both benches at both periods with
 seeds 1 to 8, 368 runs in all, and passes (90 s with 8 jobs, 70 s of it
-building). ``make seed-sweep-bad`` fails the sweep on the old random traffic
+building). The same script with ``--seeds 16`` ran all 23 runs with seeds 1
+to 16 at both periods, 736 runs, and every one passed (162 s with 6 jobs)::
+
+  random traffic: 17911 transfers, 8 undecided
+  seed sweep: 736 runs, 736 passed, 0 failed, 161.8 s wall (85.4 s building), 6 jobs
+
+``make seed-sweep-bad`` fails the sweep on the old random traffic
 at 11 of 16 runs (33 s). The CI run on a clean clone of ``e186181``, with an
 empty home, passed its 30 steps in 724 s, against 766 s for release 2.0's 24
 steps. The new steps took 90 s (seed sweep, 8 threads), 33 s (its bad case),

@@ -45,7 +45,7 @@ command's extraction does not count.
 | MBIST, March C- | at most 25,000 cycles | 10,256 | bench `mbist` |
 | Scan chains | at most 48, none over 400 flops, shift passes | 48 chains, 14,551 flops, longest 315 | `make check-scan scan-shift` |
 | Broadcast, resets, four-state, probes | pass, bad cases fail | pass | bench, `make check-broadcast check-xprop check-probes` |
-| Bench seeds | every run at 7.692 and 8.695 ns, seeds 1 to 8 (`resets_hk` 1 to 16) | 368 runs pass (`resets_hk`: 32 of 32) | `make seed-sweep` |
+| Bench seeds | every run of both benches at 7.692 and 8.695 ns, seeds 1 to 16 | 736 runs pass (CI sweeps seeds 1 to 8, 368 runs) | `make seed-sweep`, `scripts/seed_sweep --seeds 16` |
 | Mutants and coverage | survivors listed with a reason | top 90% killed (18, 26, 28, 108, 109 survive), partition 90%; lines 99.0% / 100% | whole sign-off, `make check-probes-bad` |
 | Static IR drop | at most 1.5% a level, 3% summed | VDD 0.11% + 0.10%, VSS 0.06% + 0.08% | whole sign-off, `make ir-sum` |
 | Spare cells | every cell within 200 um of a group | partition 170.2 um, top 191.0 um | `make spare-check` |
