@@ -125,7 +125,7 @@ module potoo_corr
   clk_gate u_code_gate (
     .clk       (clk),
     .en        (code_clk_en),
-    .scan_mode (scan_mode),
+    .test_en   (scan_en),
     .gclk      (code_clk)
   );
 
@@ -139,7 +139,7 @@ module potoo_corr
   clk_gate u_corr_gate (
     .clk       (clk),
     .en        (corr_clk_en),
-    .scan_mode (scan_mode),
+    .test_en   (scan_en),
     .gclk      (corr_clk)
   );
 
@@ -315,7 +315,7 @@ module potoo_corr
   clk_gate u_fft_gate (
     .clk       (clk),
     .en        (fft_clk_en),
-    .scan_mode (scan_mode),
+    .test_en   (scan_en),
     .gclk      (fft_clk)
   );
 

@@ -3,7 +3,7 @@ module code_dll
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             loop_init,
   input  logic [9:0]       init_phase,
   input  logic [3:0]       init_bin,
@@ -144,7 +144,7 @@ module code_dll
   clk_gate u_clk_gate (
     .clk       (clk),
     .en        (gate_en),
-    .scan_mode (scan_mode),
+    .test_en   (scan_en),
     .gclk      (gclk)
   );
 

@@ -372,7 +372,7 @@ module potoo_rng (
   code_dll u_code_dll (
     .clk         (clk),
     .rst_n       (rst_sync_n),
-    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .loop_init    (loop_init),
     .init_phase  (loop_phase),
     .init_bin    (loop_bin),
