@@ -5,6 +5,7 @@ module mbist_engine #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
   input  logic             start,
   output logic             done,
   output logic [PORTS-1:0] fail,
@@ -49,6 +50,17 @@ module mbist_engine #(
   logic             expect_d1;
   logic             expect_d2;
 
+  // The engine stops while idle. Every register holds in IDLE, since the pins and the compare
+  // strobes have drained by the end of DRAIN, so a refused or absent start needs no edge.
+  logic gclk;
+
+  clk_gate u_clk_gate (
+    .clk     (clk),
+    .en      (start | (phase != IDLE) | ~rst_n),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
   // March C- element decode
   assign down = (element == 3'd3) || (element == 3'd4);
   assign next_down = (element == 3'd2) || (element == 3'd3);
@@ -72,7 +84,7 @@ module mbist_engine #(
   assign addr_ports = sweep_ports & ~(SHORT & {PORTS{addr[8]}});
 
   // sequencer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       phase <= IDLE;
       sweep <= 1'b0;
@@ -148,7 +160,7 @@ module mbist_engine #(
   end
 
   // memory pins, one cycle after the sequencer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       bist_en <= '0;
       bist_men <= '0;
@@ -167,7 +179,7 @@ module mbist_engine #(
   end
 
   // compare strobe, aligned with the word in the wrapper's capture register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       check_d1 <= '0;
       check_d2 <= '0;
@@ -185,7 +197,7 @@ module mbist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (start) begin

@@ -1,5 +1,6 @@
 module correlator (
   input  logic               clk,
+  input  logic               dump_clk,
   input  logic               rst_n,
   input  logic               pair_valid,
   input  logic               segment_end,
@@ -36,11 +37,9 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid & segment_end) begin
-      dump_i <= sum_i;
-      dump_q <= sum_q;
-    end
+  always_ff @(posedge dump_clk) begin
+    dump_i <= sum_i;
+    dump_q <= sum_q;
   end
 
 endmodule

@@ -1,5 +1,6 @@
 module pass_sequencer (
   input  logic       clk,
+  input  logic       dump_clk,
   input  logic       rst_n,
   input  logic       start,
   input  logic [3:0] start_pass,
@@ -40,10 +41,8 @@ module pass_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid & segment_end) begin
-      dump_segment <= pair_count[9:6];
-    end
+  always_ff @(posedge dump_clk) begin
+    dump_segment <= pair_count[9:6];
   end
 
   // flags of the running pass

@@ -100,6 +100,7 @@ module potoo_corr
 
   pass_sequencer u_pass_sequencer (
     .clk          (clk),
+    .dump_clk     (dump_clk),
     .rst_n        (core_rst_n),
     .start        (ctl_start_q),
     .start_pass   (ctl_pass_q),
@@ -143,6 +144,19 @@ module potoo_corr
     .gclk      (corr_clk)
   );
 
+  // The dump registers load at each segment end, once every 64 pairs of a pass.
+  logic dump_clk;
+  logic dump_clk_en;
+
+  assign dump_clk_en = (pair_valid & segment_end) | ~core_rst_n;
+
+  clk_gate u_dump_gate (
+    .clk     (clk),
+    .en      (dump_clk_en),
+    .test_en (scan_en),
+    .gclk    (dump_clk)
+  );
+
   // long code
   logic [FILL:0] window;
 
@@ -168,6 +182,7 @@ module potoo_corr
 
     correlator u_correlator (
       .clk         (corr_clk),
+      .dump_clk    (dump_clk),
       .rst_n       (core_rst_n),
       .pair_valid  (smp_valid_q),
       .segment_end (segment_end),
@@ -233,6 +248,7 @@ module potoo_corr
   ) u_mbist (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .start         (bist_start_q),
     .done          (mbist_done),
     .fail          (mbist_fail),
@@ -355,6 +371,7 @@ module potoo_corr
   power_accum u_power_accum (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_en    (scan_en),
     .x_valid    (x_valid),
     .x_re       (x_re),
     .x_im       (x_im),

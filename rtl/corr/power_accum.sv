@@ -1,6 +1,7 @@
 module power_accum (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
   input  logic               x_valid,
   input  logic signed [15:0] x_re,
   input  logic signed [15:0] x_im,
@@ -26,8 +27,50 @@ module power_accum (
   output logic               res_done
 );
 
+  // clock gates
+  // The stage registers load only while a bin is in flight. Between transforms their inputs
+  // may still move, but nothing reads a stage whose valid is low.
+  logic        half_valid;
+  logic        sum_valid;
+  logic        low_valid;
+  logic        p_valid;
+  logic [3:0]  p_bin;
+  logic        write_pending;
+  logic [1:0]  res_left;
+  logic        pipe_clk;
+  logic        word_clk;
+  logic        old_clk;
+  logic        res_clk;
+
+  clk_gate u_pipe_gate (
+    .clk     (clk),
+    .en      (x_valid | half_valid | sum_valid | low_valid | p_valid | ~rst_n),
+    .test_en (test_en),
+    .gclk    (pipe_clk)
+  );
+
+  clk_gate u_word_gate (
+    .clk     (clk),
+    .en      (p_valid | ~rst_n),
+    .test_en (test_en),
+    .gclk    (word_clk)
+  );
+
+  clk_gate u_old_gate (
+    .clk     (clk),
+    .en      ((p_valid & (p_bin[1:0] == 2'd2)) | ~rst_n),
+    .test_en (test_en),
+    .gclk    (old_clk)
+  );
+
+  clk_gate u_res_gate (
+    .clk     (clk),
+    .en      (write_pending | (res_left != 2'd0) | ~rst_n),
+    .test_en (test_en),
+    .gclk    (res_clk)
+  );
+
   // squares from 8-bit halves: X = 256 a + b, X^2 = 65536 a^2 + 512 a b + b^2
-  logic               half_valid;
   logic [3:0]         half_corr;
   logic [3:0]         half_bin;
   logic               half_final;
@@ -47,7 +90,7 @@ module power_accum (
   assign b_re = {1'b0, x_re[7:0]};
   assign b_im = {1'b0, x_im[7:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       half_valid <= 1'b0;
     end else begin
@@ -55,7 +98,7 @@ module power_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     aa_re <= a_re * a_re;
     aa_im <= a_im * a_im;
     ab_re <= a_re * b_re;
@@ -67,7 +110,6 @@ module power_accum (
     half_final <= x_final;
   end
 
-  logic               sum_valid;
   logic [3:0]         sum_corr;
   logic [3:0]         sum_bin;
   logic               sum_final;
@@ -75,7 +117,7 @@ module power_accum (
   logic signed [17:0] sum_ab;
   logic [16:0]        sum_bb;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
@@ -83,7 +125,7 @@ module power_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     sum_aa <= 17'(aa_re) + 17'(aa_im);
     sum_ab <= 18'(ab_re) + 18'(ab_im);
     sum_bb <= 17'(bb_re) + 17'(bb_im);
@@ -92,14 +134,13 @@ module power_accum (
     sum_final <= half_final;
   end
 
-  logic               low_valid;
   logic [3:0]         low_corr;
   logic [3:0]         low_bin;
   logic               low_final;
   logic [16:0]        low_aa;
   logic signed [27:0] low_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       low_valid <= 1'b0;
     end else begin
@@ -107,7 +148,7 @@ module power_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     low_sum <= (28'(sum_ab) <<< 9) + 28'(signed'({1'b0, sum_bb}));
     low_aa <= sum_aa;
     low_corr <= sum_corr;
@@ -116,16 +157,14 @@ module power_accum (
   end
 
   // P = min((Xre^2 + Xim^2) >> 12, 65535)
-  logic               p_valid;
   logic [3:0]         p_corr;
-  logic [3:0]         p_bin;
   logic               p_final;
   logic [15:0]        p_power;
   logic signed [33:0] energy;
 
   assign energy = (34'(signed'({1'b0, low_aa})) <<< 16) + 34'(low_sum);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
     end else begin
@@ -133,7 +172,7 @@ module power_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     p_power <= (energy[33:28] != 6'd0) ? 16'hffff : energy[27:12];
     p_corr <= low_corr;
     p_bin <= low_bin;
@@ -142,7 +181,6 @@ module power_accum (
 
   // read-modify-write of one bank word for every four bins
   logic [63:0] p_word;
-  logic        write_pending;
   logic        write_final;
   logic [3:0]  write_corr;
   logic [1:0]  write_quad;
@@ -160,10 +198,8 @@ module power_accum (
   assign write_addr = {pass[2:0], write_corr, write_quad};
   assign read_request = low_valid & (low_bin[1:0] == 2'd0) & ~first;
 
-  always_ff @(posedge clk) begin
-    if (p_valid && p_bin[1:0] == 2'd2) begin
-      old_word <= bank_high ? bank1_dout : bank0_dout;
-    end
+  always_ff @(posedge old_clk) begin
+    old_word <= bank_high ? bank1_dout : bank0_dout;
   end
 
   // local copies of the pass flags, settled long before the first bin
@@ -191,10 +227,8 @@ module power_accum (
   assign bank_addr = write_pending ? write_addr : read_addr;
   assign bank_din = new_word;
 
-  always_ff @(posedge clk) begin
-    if (p_valid) begin
-      p_word <= {p_power, p_word[63:16]};
-    end
+  always_ff @(posedge word_clk) begin
+    p_word <= {p_power, p_word[63:16]};
   end
 
   always_ff @(posedge clk) begin
@@ -207,14 +241,13 @@ module power_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     write_corr <= p_corr;
     write_quad <= p_bin[3:2];
   end
 
   // result stream on the last block of a dwell, four bins per word
   logic [47:0] res_hold;
-  logic [1:0]  res_left;
   logic [2:0]  done_delay;
 
   always_ff @(posedge clk) begin
@@ -242,7 +275,7 @@ module power_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge res_clk) begin
     if (write_pending) begin
       res_power <= new_word[15:0];
       res_hold <= new_word[63:16];

@@ -513,6 +513,7 @@ module potoo_rng (
   ) u_mbist (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .test_en       (scan_en),
     .start         (bist_start),
     .done          (top_bist_done),
     .fail          (top_bist_fail),
