@@ -20,7 +20,7 @@ MAKEOVERRIDES :=
 TOP_OUT ?= $(BUILD)/top
 override TOP_OUT := $(abspath $(TOP_OUT))
 TOP_ODB ?= $(RESULTS_top)/6_final.odb
-SIGNOFF_top ?= build/signoff_full_top_130
+SIGNOFF_top ?= build/signoff_full_top_130lp
 
 # reports of checks on another top go into its folder, so that the routed top's stay
 TOP_REPORTS := $(if $(filter $(BUILD)/top,$(TOP_OUT)),$(BUILD),$(TOP_OUT))
@@ -321,15 +321,15 @@ check-floorplan-top-bad:
 # sign-off command, each run in a folder of its own, both levels even when the first fails
 bench:
 	@status=0; \
-	$(SIGNOFF) run signoff/potoo_rng_130.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_top || status=1; \
-	$(SIGNOFF) run signoff/potoo_corr_130.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_corr || status=1; \
+	$(SIGNOFF) run signoff/potoo_rng_130lp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_top || status=1; \
+	$(SIGNOFF) run signoff/potoo_corr_130lp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench_corr || status=1; \
 	exit $$status
 
 early: place-corr views-corr synth-top
 	@status=0; \
-	$(SIGNOFF) run signoff/potoo_corr_130.toml -j $(THREADS) --early $(RESULTS_corr)/3_place.def \
+	$(SIGNOFF) run signoff/potoo_corr_130lp.toml -j $(THREADS) --early $(RESULTS_corr)/3_place.def \
 	  --out build/signoff_early_corr || status=1; \
-	$(SIGNOFF) run signoff/potoo_rng_130.toml -j $(THREADS) --early $(NETLIST_top) --out build/signoff_early_top || status=1; \
+	$(SIGNOFF) run signoff/potoo_rng_130lp.toml -j $(THREADS) --early $(NETLIST_top) --out build/signoff_early_top || status=1; \
 	exit $$status
 
 CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorplan-bad check-floorplan-top-bad \
@@ -452,9 +452,9 @@ check-broadcast: synth-corr synth-top
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# every level to GDS at 130 MHz, the whole sign-off of both levels, then the project's own checks
+# release 2.2: every level to GDS, the whole sign-off of both levels, then the project's own checks
 # across the levels
-SIGNOFF_corr := build/signoff_full_corr_130
+SIGNOFF_corr := build/signoff_full_corr_130lp
 SRAM_SIGNOFF_corr := $(SIGNOFF_corr)
 LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack check-scan scan-shift \
   check-broadcast check-xprop check-probes check-views spare-check fill-timing \
@@ -462,10 +462,10 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
   spare-check-bad fill-timing-bad fill-extraction
 
-signoff: route-corr views-corr route-top release-1-2
+signoff: route-corr views-corr route-top release-2-1
 	@status=0; \
-	$(SIGNOFF) run signoff/potoo_corr_130.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
-	$(SIGNOFF) run signoff/potoo_rng_130.toml -j $(THREADS) --out $(SIGNOFF_top) || status=1; \
+	$(SIGNOFF) run signoff/potoo_corr_130lp.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
+	$(SIGNOFF) run signoff/potoo_rng_130lp.toml -j $(THREADS) --out $(SIGNOFF_top) || status=1; \
 	$(MAKE) --no-print-directory level-checks || status=1; \
 	exit $$status
 
@@ -580,7 +580,7 @@ power-breakdown-bad:
 # runs them on release 1.2's
 .PHONY: drc-extras-top
 DRC_EXTRAS := $(BUILD)/drc_extras_top
-DRC_EXTRAS_CONFIG ?= signoff/potoo_rng_130.toml
+DRC_EXTRAS_CONFIG ?= signoff/potoo_rng_130lp.toml
 DRC_EXTRAS_PARTITION ?= $(SIGNOFF_corr)
 drc-extras-top:
 	@[ -s $(DRC_EXTRAS_PARTITION)/report.json ] || \
@@ -749,6 +749,7 @@ antenna-strict-bad:
 include $(REPO)/flow/handoff.mk
 include $(REPO)/flow/fill.mk
 include $(REPO)/flow/release_1_2.mk
+include $(REPO)/flow/release_2_1.mk
 include $(REPO)/flow/eco_trace.mk
 
 clean:

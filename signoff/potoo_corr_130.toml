@@ -1,30 +1,34 @@
+# release 2.1's partition at 130 MHz, from its worktree
 include = "signoff/potoo_corr_130.limits.toml"
-design = "designs/potoo_corr.json"
+design = "build/release_2_1/designs/potoo_corr.json"
+
+[vars]
+release = "build/release_2_1/src"
 
 [files]
-synth = "build/corr/synth.v"
-def = "build/corr/final.def"
-gds = "build/corr/final.gds"
+synth = "$release/build/corr/synth.v"
+def = "$release/build/corr/final.def"
+gds = "$release/build/corr/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/potoo_corr_func.sdc"]
+sdc = ["$release/constraints/potoo_corr_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/potoo_corr_shift.sdc"]
+sdc = ["$release/constraints/potoo_corr_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/potoo_corr_mbist.sdc"]
+sdc = ["$release/constraints/potoo_corr_mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 # port budgets, one set for all four instances
 [[timing.port]]

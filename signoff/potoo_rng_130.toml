@@ -1,14 +1,16 @@
+# release 2.1's top at 130 MHz, from its worktree
 include = "signoff/potoo_rng_130.limits.toml"
-design = "design.json"
+design = "build/release_2_1/designs/potoo_rng.json"
 
 # partition views, which an early run can replace with -D corr_views=DIR
 [vars]
-corr_views = "build/corr/views"
+release = "build/release_2_1/src"
+corr_views = "build/release_2_1/src/build/corr/views"
 
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$release/build/top/synth.v"
+def = "$release/build/top/final.def"
+gds = "$release/build/top/final.gds"
 
 # The top holds over 10,000 cells, so its whole run leaves out the kit's extra DRC rules, as a
 # release does. They run on the same GDS in `make drc-extras-top`, whose configuration is this one
@@ -19,37 +21,37 @@ extra_rules = false
 
 [[mode]]
 name = "func"
-sdc = ["constraints/potoo_rng_func.sdc"]
+sdc = ["$release/constraints/potoo_rng_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/potoo_rng_shift.sdc"]
+sdc = ["$release/constraints/potoo_rng_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/potoo_rng_mbist.sdc"]
+sdc = ["$release/constraints/potoo_rng_mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/sram_model.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+model = ["$release/tb/models/sram_model.sv", "$release/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "potoo_corr"
 lef = "$corr_views/potoo_corr.lef"
-gds = "build/corr/final.gds"
-report = "build/signoff_full_corr_130/report.json"
+gds = "$release/build/corr/final.gds"
+report = "$release/build/signoff_full_corr_130/report.json"
 lib = { slow = "$corr_views/potoo_corr_slow.lib", typical = "$corr_views/potoo_corr_typ.lib", fast = "$corr_views/potoo_corr_fast.lib" }
 
 # functional ports in shift keep their functional budgets
