@@ -373,9 +373,10 @@ routed netlists and kept beside these documents as a table.
 ===============  =====  ==============================================
 Port             Width  Use
 ===============  =====  ==============================================
-``scan_mode``    1      1 for the whole test, so clock gates are open and
-                        ``hk_rst_n`` bypasses its synchronizer
-``scan_en``      1      1 to shift, 0 to capture
+``scan_mode``    1      1 for the whole test, so that ``hk_rst_n`` bypasses
+                        its synchronizer
+``scan_en``      1      1 to shift, 0 to capture; clock gates are open while
+                        it is 1 and follow their enables at capture
 ``scan_in``      48     chain inputs
 ``scan_out``     48     chain outputs
 ===============  =====  ==============================================

@@ -94,9 +94,9 @@ Port                    Dir    Width  Description
 ``reg_rdata``           out    32     Read data, valid with ack
 ``tlm_in``              in     72     Telemetry frame bus from data handling
 ``tlm_out``             out    72     Telemetry frame bus to the modulator
-``scan_en``             in     1      Scan shift enable
-``scan_mode``           in     1      Scan test mode (clock gates open,
-                                      housekeeping reset bypassed)
+``scan_en``             in     1      Scan shift enable (clock gates open)
+``scan_mode``           in     1      Scan test mode (housekeeping reset
+                                      bypassed)
 ``scan_in``             in     48     Scan chain inputs
 ``scan_out``            out    48     Scan chain outputs
 ======================  =====  =====  ==========================================

@@ -559,14 +559,21 @@ is bounded to one ``clk`` period. The partition has ``clk`` alone.
 
 Clock gates (``sg13g2_slgcp_1``) cut the clock of the correlator array and
 code generator outside a pass, of the transform when it is idle, and of the
-loop filter between updates. Their test enable is ``scan_mode``.
+loop filter between updates. From release 2.2 further gates cut the clock of
+registers that load under a common enable (section Clock gating by load
+enable). The test enable of every gate is ``scan_en``. A gate is then open
+while the chains shift and follows its enable at the capture edge, so that
+scan capture observes the enable's logic. In release 2.1 and earlier the
+test enable was ``scan_mode``, which held every gate open through capture.
 
 A synchronous reset reaches a register only through clock edges, so every
 gate's enable is ORed with the core reset of its level (``!rst_n`` in
 ``code_dll``, the partition's registered reset in ``potoo_corr``). The gated
 registers then clear at the same edges as the free-running registers of
 their level, whatever the gate's other terms. A new gate must follow the
-same rule.
+same rule. Its enable starts at a register or at shallow logic after one, so
+that the gate's setup check closes with its clock lead, and no gate sits in
+an SRAM macro's clock.
 
 Test structures
 ---------------
