@@ -15,6 +15,7 @@ SCAN := $(TOP_REPORTS)/scan
 SCAN_THREADS ?= 2
 
 .PHONY: check-scan check-scan-bad scan-shift scan-shift-bad scan-map sram-slack sram-slack-bad
+.PHONY: scan-capture scan-capture-bad scan-capture-placed scan-capture-placed-bad
 
 # netlists and maps, as paths from the repository root
 SCAN_NETLIST_corr ?= build/corr/final.v
@@ -60,9 +61,10 @@ check-scan-bad:
 
 # shift simulation, from X, with the kit's cell models and the bench's SRAM models
 SCAN_CELLS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SCAN_SIM = $(SIM_EXE) sim --threads 1 --build-threads $(SCAN_THREADS) --seed 1 -nospecify \
+SCAN_SIM_OPTIONS = sim --threads 1 --build-threads $(SCAN_THREADS) --seed 1 -nospecify \
   -v $(SCAN_CELLS)/sg13g2_udp.v -v $(SCAN_CELLS)/sg13g2_stdcell.v \
-  tb/models/sram_model_pkg.sv tb/models/sram_model.sv $(addprefix -v ,$(sort $(wildcard $(REPO)/tb/models/RM_*.v))) --top scan_shift_tb
+  tb/models/sram_model_pkg.sv tb/models/sram_model.sv $(addprefix -v ,$(sort $(wildcard $(REPO)/tb/models/RM_*.v)))
+SCAN_SIM = $(SIM_EXE) $(SCAN_SIM_OPTIONS) --top scan_shift_tb
 
 # the SRAM models flag every BIST enable change, which shifting makes at random, so only the bench's lines are shown
 # $(1) run name, $(2) defines, $(3) netlists, $(4) lengths
@@ -103,6 +105,92 @@ scan-shift-bad:
 	grep -q "^SCAN SHIFT FAIL: [0-9]* of" $(SCAN)/shift_bad.log || \
 	  { echo "scan-shift-bad: the simulation failed, but not on a chain"; exit 1; }; \
 	echo "scan-shift-bad: failed as it must"
+
+# capture with each clock gate's enable stuck at 0, against a fault-free run of the same pattern; the
+# gates are read from the netlists, and the registers of each level's core reset are named so that
+# patterns which release that reset are tried first
+SCAN_CAPTURE_SIM = $(SIM_EXE) $(SCAN_SIM_OPTIONS) --top scan_capture_tb
+SCAN_CORE_RESETS ?= u_ingress.rst_n_q u_rst_core.stage2_q
+SCAN_CAPTURE_OPTIONS ?= --seeds 64 --tries 12 --timeout 900 $(addprefix --core-reset ,$(SCAN_CORE_RESETS))
+SCAN_CAPTURE_BAD := tests/cases/scan_capture_bad/sce_on_scan_mode.sed
+
+# $(1) run name, $(2) top module, $(3) netlists, the level's first, $(4) lengths, $(5) more options
+define scan_capture_run
+	$(PYTHON) scripts/scan_capture --top $(2) $(addprefix --netlist ,$(3)) --lengths $(4) --work $(SCAN)/$(1) \
+	  --sim "$(SCAN_CAPTURE_SIM) $(if $(filter potoo_rng,$(2)),-DSCAN_TOP) $(3) tb/scan_capture_tb.sv" \
+	  $(SCAN_CAPTURE_OPTIONS) $(5) > $(SCAN)/$(1).txt; \
+	echo $$? > $(SCAN)/$(1).status; cat $(SCAN)/$(1).txt
+endef
+
+# $(1) run name: passes only when it ran to its end and gave every gate equal chains
+define scan_capture_expect_equal
+	if [ "$$(cat $(SCAN)/$(1).status)" = 0 ]; then echo "$@: $(1) passed with SCE on scan_mode"; exit 1; fi; \
+	grep -Eq "^SCAN CAPTURE FAIL: ([0-9]+) of \1 gates leave the unloaded chains unchanged" $(SCAN)/$(1).txt && \
+	  ! grep -q "enable never 1" $(SCAN)/$(1).txt || \
+	  { echo "$@: $(1) failed, but not on equal chains for every gate"; exit 1; }
+endef
+
+# $(1) netlist, $(2) its copy with every clock gate's SCE on scan_mode
+define scan_capture_rewire
+	sed -f $(SCAN_CAPTURE_BAD) $(1) > $(2); \
+	gates=$$(grep -c "^ *sg13g2_slgcp_1 " $(2)); rewired=$$(grep -c "\.SCE(scan_mode)" $(2)); \
+	if [ "$$gates" = 0 ] || [ "$$gates" != "$$rewired" ]; then \
+	  echo "$@: $$rewired of $$gates clock gate cells rewired in $(2)"; exit 1; fi
+endef
+
+# $(1) partition netlist, $(2) run name: a map one flop longer than chain 0 must stop the first run there
+define scan_capture_expect_short
+	first=$$(head -1 $(SCAN)/corr_lengths.hex); \
+	{ printf '%x\n' $$((0x$$first + 1)); tail -n +2 $(SCAN)/corr_lengths.hex; } > $(SCAN)/capture_bad/long_lengths.hex; \
+	$(call scan_capture_run,$(2),potoo_corr,$(1),$(SCAN)/capture_bad/long_lengths.hex); \
+	if [ "$$(cat $(SCAN)/$(2).status)" = 0 ]; then echo "$@: $(2) passed a chain shorter than the map"; exit 1; fi; \
+	grep -q "SCAN CAPTURE FAIL: 1 of [0-9]* chains not of their mapped length" $(SCAN)/$(2).txt || \
+	  { echo "$@: $(2) failed, but not on the length of chain 0"; exit 1; }
+endef
+
+scan-capture:
+	@mkdir -p $(SCAN)
+	@cd $(REPO); status=0; \
+	$(scan_lengths); \
+	$(call scan_capture_run,capture_corr,potoo_corr,$(SCAN_NETLIST_corr),$(SCAN)/corr_lengths.hex); \
+	$(call scan_capture_run,capture_top,potoo_rng,$(SCAN_NETLIST_top) $(SCAN_NETLIST_corr),$(SCAN)/top_lengths.hex); \
+	for run in capture_corr capture_top; do \
+	  [ "$$(cat $(SCAN)/$$run.status)" = 0 ] || { echo "scan-capture: $$run failed"; status=1; }; done; \
+	exit $$status
+
+# the top's own gates only, since its partitions' are those of the partition run
+scan-capture-bad:
+	@mkdir -p $(SCAN)/capture_bad
+	@cd $(REPO); \
+	$(scan_lengths); \
+	$(call scan_capture_rewire,$(SCAN_NETLIST_corr),$(SCAN)/capture_bad/corr.v); \
+	$(call scan_capture_rewire,$(SCAN_NETLIST_top),$(SCAN)/capture_bad/top.v); \
+	$(call scan_capture_run,capture_bad_corr,potoo_corr,$(SCAN)/capture_bad/corr.v,$(SCAN)/corr_lengths.hex); \
+	$(call scan_capture_run,capture_bad_top,potoo_rng,$(SCAN)/capture_bad/top.v $(SCAN)/capture_bad/corr.v,$(SCAN)/top_lengths.hex,--own); \
+	$(call scan_capture_expect_equal,capture_bad_corr); \
+	$(call scan_capture_expect_equal,capture_bad_top); \
+	$(call scan_capture_expect_short,$(SCAN_NETLIST_corr),capture_bad_short); \
+	echo "scan-capture-bad: failed as it must"
+
+# the placed partition, for a run without the routed levels
+SCAN_PLACED_corr ?= build/corr/placed.v
+
+scan-capture-placed: $(REPO)/$(SCAN_PLACED_corr)
+	@mkdir -p $(SCAN)
+	@cd $(REPO); \
+	$(scan_lengths); \
+	$(call scan_capture_run,capture_placed,potoo_corr,$(SCAN_PLACED_corr),$(SCAN)/corr_lengths.hex); \
+	[ "$$(cat $(SCAN)/capture_placed.status)" = 0 ] || { echo "scan-capture-placed: failed"; exit 1; }
+
+scan-capture-placed-bad: $(REPO)/$(SCAN_PLACED_corr)
+	@mkdir -p $(SCAN)/capture_bad
+	@cd $(REPO); \
+	$(scan_lengths); \
+	$(call scan_capture_rewire,$(SCAN_PLACED_corr),$(SCAN)/capture_bad/placed.v); \
+	$(call scan_capture_run,capture_bad_placed,potoo_corr,$(SCAN)/capture_bad/placed.v,$(SCAN)/corr_lengths.hex); \
+	$(call scan_capture_expect_equal,capture_bad_placed); \
+	$(call scan_capture_expect_short,$(SCAN_PLACED_corr),capture_bad_placed_short); \
+	echo "scan-capture-placed-bad: failed as it must"
 
 # setup slack of every macro path at the slow corner, on the signed-off layouts
 SRAM_MODES := --mode func --mode mbist
