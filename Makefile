@@ -336,7 +336,7 @@ CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorp
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
   check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad \
   first-transfer-bad lock-rule-bad ingress-mbist-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
-  power-breakdown-bad
+  power-breakdown-bad scan-capture-placed scan-capture-placed-bad
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list
@@ -456,9 +456,10 @@ ci: $(CI_STEPS)
 # across the levels
 SIGNOFF_corr := build/signoff_full_corr_130
 SRAM_SIGNOFF_corr := $(SIGNOFF_corr)
-LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack check-scan scan-shift \
+LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack check-scan scan-shift scan-capture \
   check-broadcast check-xprop check-probes check-views spare-check fill-timing \
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
+  scan-capture-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
   spare-check-bad fill-timing-bad fill-extraction
 
