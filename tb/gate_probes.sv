@@ -18,7 +18,7 @@ endmodule
 module corr_probes (
   input logic         clk,
   input logic         core_rst_n,
-  input logic         scan_mode,
+  input logic         test_en,
   input logic         code_clk,
   input logic         corr_clk,
   input logic         fft_clk,
@@ -49,7 +49,7 @@ module corr_probes (
   logic corr_idle = 1'b0;
   logic fft_idle = 1'b0;
 
-  assign running = armed && core_rst_n && !scan_mode;
+  assign running = armed && core_rst_n && !test_en;
 
   always @(posedge clk) begin
     code_idle <= running && !pass_active && !start && !seed_load;
@@ -206,7 +206,7 @@ endmodule
 module loop_probe (
   input logic clk,
   input logic core_rst_n,
-  input logic scan_mode,
+  input logic test_en,
   input logic gclk,
   input logic settled,
   input logic loop_init,
@@ -223,7 +223,7 @@ module loop_probe (
   logic idle = 1'b0;
 
   always @(posedge clk) begin
-    idle <= armed && core_rst_n && !scan_mode && settled && !loop_init && !loop_stop && !pass_start && !result;
+    idle <= armed && core_rst_n && !test_en && settled && !loop_init && !loop_stop && !pass_start && !result;
   end
 
   a_loop_clk_idle: assert property (@(negedge clk) idle |-> !gclk)
@@ -353,10 +353,14 @@ module port_probe (
 
 endmodule
 
+// A bind that names a signal the design no longer has would otherwise get an implicit net, held
+// unknown, and leave its probe silently off, so the binds are compiled without implicit nets.
+`default_nettype none
+
 bind potoo_corr corr_probes u_probes (
   .clk             (clk),
   .core_rst_n      (core_rst_n),
-  .scan_mode       (scan_mode),
+  .test_en         (scan_en),
   .code_clk        (code_clk),
   .corr_clk        (corr_clk),
   .fft_clk         (fft_clk),
@@ -380,7 +384,7 @@ bind potoo_corr corr_probes u_probes (
 bind code_dll loop_probe u_probe (
   .clk        (clk),
   .core_rst_n (rst_n),
-  .scan_mode  (scan_mode),
+  .test_en    (scan_en),
   .gclk       (u_clk_gate.gclk),
   .settled    (state == IDLE || state == WAIT),
   .loop_init  (loop_init),
@@ -407,3 +411,5 @@ bind reg_port port_probe u_probe_port (
   .hk_rst_n   (hk_rst_n),
   .ack_core   (ack_core)
 );
+
+`default_nettype wire
