@@ -353,6 +353,234 @@ module port_probe (
 
 endmodule
 
+// One clock gate against the load condition of the registers behind it, which its unit's probe
+// derives from the unit's own registers and ports. The gate must pass an edge exactly where they
+// load, and an edge at every clk edge taken in core reset. Each unit that gates a clock has a probe
+// module, bound as u_probe_gates, with one gate_probe named after each of its gates.
+module gate_probe #(
+  parameter string NAME = ""
+) (
+  input logic clk,
+  input logic core_rst_n,
+  input logic test_en,
+  input logic gclk,
+  input logic load
+);
+
+  logic armed;
+
+  probe_armed u_armed (.clk(clk), .core_rst_n(core_rst_n), .armed(armed));
+
+  logic in_reset = 1'b0;
+  logic loading = 1'b0;
+  logic idle = 1'b0;
+  logic unknown = 1'b0;
+
+  always @(posedge clk) begin
+    in_reset <= armed && core_rst_n === 1'b0;
+    loading <= armed && core_rst_n === 1'b1 && load === 1'b1;
+    idle <= armed && core_rst_n === 1'b1 && test_en === 1'b0 && load === 1'b0;
+    unknown <= armed && core_rst_n === 1'b1 && $isunknown(load);
+  end
+
+  a_gate_idle: assert property (@(negedge clk) idle |-> !gclk)
+    else $error("PROBE FAIL %s_clk %m: edge with nothing to load", NAME);
+
+  a_gate_load: assert property (@(negedge clk) loading |-> gclk)
+    else $error("PROBE FAIL %s_clk %m: no edge where its registers load", NAME);
+
+  a_gate_known: assert property (@(negedge clk) !unknown)
+    else $error("PROBE FAIL %s_clk %m: load condition unknown", NAME);
+
+  a_gate_reset: assert property (@(negedge clk) in_reset |-> gclk === 1'b1)
+    else $error("PROBE FAIL %s_reset %m: no edge in core reset", NAME);
+
+  // counts for the summary
+  longint clk_edges = 0;
+  longint open_edges = 0;
+  longint load_cycles = 0;
+  longint idle_cycles = 0;
+  longint reset_cycles = 0;
+
+  always @(posedge clk) if (armed) clk_edges++;
+  always @(posedge gclk) if (armed) open_edges++;
+
+  always @(negedge clk) begin
+    load_cycles += (loading === 1'b1);
+    idle_cycles += (idle === 1'b1);
+    reset_cycles += (in_reset === 1'b1);
+  end
+
+  // the gate's own path, without the unit probe's instance
+  string gate;
+
+  initial begin
+    string probe;
+    int gate_dot;
+    int unit_dot;
+
+    probe = $sformatf("%m");
+    gate_dot = -1;
+    unit_dot = -1;
+    for (int index = 0; index < probe.len(); index++) begin
+      if (probe[index] == ".") begin
+        unit_dot = gate_dot;
+        gate_dot = index;
+      end
+    end
+    gate = {probe.substr(0, unit_dot - 1), probe.substr(gate_dot, probe.len() - 1)};
+  end
+
+  final begin
+    $display("PROBE gate %s clk_edges %0d open %0d loads %0d idle %0d reset %0d",
+             gate, clk_edges, open_edges, load_cycles, idle_cycles, reset_cycles);
+    $display("note: gate %s open at %0.2f%% of clk edges (%0d of %0d, %0d in core reset)",
+             gate, 100.0 * open_edges / (clk_edges > 0 ? clk_edges : 1), open_edges, clk_edges, reset_cycles);
+  end
+
+endmodule
+
+// The dump registers load at the last pair of each segment. The pass is followed here from the
+// sequencer's inputs, so that the segment ends do not come from the counter behind the enable.
+module dump_probe (
+  input logic clk,
+  input logic core_rst_n,
+  input logic test_en,
+  input logic dump_clk,
+  input logic start,
+  input logic smp_valid
+);
+
+  logic active = 1'b0;
+  logic [9:0] pairs = '0;
+
+  always @(posedge clk) begin
+    if (core_rst_n !== 1'b1) begin
+      active <= 1'b0;
+      pairs <= '0;
+    end else if (start === 1'b1) begin
+      active <= 1'b1;
+      pairs <= '0;
+    end else if (active && smp_valid === 1'b1) begin
+      pairs <= pairs + 10'd1;
+      if (&pairs) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  gate_probe #(.NAME("dump")) u_dump_gate (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .test_en    (test_en),
+    .gclk       (dump_clk),
+    .load       (active && smp_valid && &pairs[5:0])
+  );
+
+endmodule
+
+// A bin takes four stages to reach p_valid, and every fourth bin writes its word one cycle later.
+// The stages are followed here from x_valid, so that no stage valid behind the gates is read.
+module accum_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       test_en,
+  input logic       x_valid,
+  input logic [3:0] x_bin,
+  input logic       last,
+  input logic       pipe_clk,
+  input logic       word_clk,
+  input logic       old_clk,
+  input logic       res_clk
+);
+
+  logic [3:0] valid = '0;
+  logic [1:0] lane [4];
+  logic       pending = 1'b0;
+  logic [1:0] left = '0;
+
+  always @(posedge clk) begin
+    lane <= '{x_bin[1:0], lane[0], lane[1], lane[2]};
+    if (rst_n !== 1'b1) begin
+      valid <= '0;
+      pending <= 1'b0;
+      left <= '0;
+    end else begin
+      valid <= {valid[2:0], x_valid};
+      pending <= valid[3] && lane[3] == 2'd3;
+      if (pending && last) begin
+        left <= 2'd3;
+      end else if (left != 2'd0) begin
+        left <= left - 2'd1;
+      end
+    end
+  end
+
+  // stages, bin word, old word, result words
+  gate_probe #(.NAME("pipe")) u_pipe_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (pipe_clk),
+    .load       (x_valid || valid != 4'd0)
+  );
+
+  gate_probe #(.NAME("word")) u_word_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (word_clk),
+    .load       (valid[3])
+  );
+
+  gate_probe #(.NAME("old")) u_old_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (old_clk),
+    .load       (valid[3] && lane[3] == 2'd2)
+  );
+
+  gate_probe #(.NAME("res")) u_res_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (res_clk),
+    .load       (pending || left != 2'd0)
+  );
+
+endmodule
+
+// An MBIST run lasts from its start until done rises, and the engine holds while idle.
+module mbist_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic test_en,
+  input logic gclk,
+  input logic start,
+  input logic done
+);
+
+  logic started = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      started <= 1'b0;
+    end else if (start === 1'b1) begin
+      started <= 1'b1;
+    end
+  end
+
+  gate_probe #(.NAME("mbist")) u_clk_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (gclk),
+    .load       (start || (started && !done))
+  );
+
+endmodule
+
 // A bind that names a signal the design no longer has would otherwise get an implicit net, held
 // unknown, and leave its probe silently off, so the binds are compiled without implicit nets.
 `default_nettype none
@@ -410,6 +638,37 @@ bind reg_port port_probe u_probe_port (
   .core_rst_n (rst_n),
   .hk_rst_n   (hk_rst_n),
   .ack_core   (ack_core)
+);
+
+bind potoo_corr dump_probe u_probe_gates (
+  .clk        (clk),
+  .core_rst_n (core_rst_n),
+  .test_en    (scan_en),
+  .dump_clk   (dump_clk),
+  .start      (ctl_start_q),
+  .smp_valid  (smp_valid_q)
+);
+
+bind power_accum accum_probe u_probe_gates (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .test_en  (test_en),
+  .x_valid  (x_valid),
+  .x_bin    (x_bin),
+  .last     (last),
+  .pipe_clk (pipe_clk),
+  .word_clk (word_clk),
+  .old_clk  (old_clk),
+  .res_clk  (res_clk)
+);
+
+bind mbist_engine mbist_probe u_probe_gates (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .test_en (test_en),
+  .gclk    (gclk),
+  .start   (start),
+  .done    (done)
 );
 
 `default_nettype wire
