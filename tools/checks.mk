@@ -128,6 +128,7 @@ check-probes:
 # the RTL with that patch applied
 # a case whose probe is "bench" must instead end on the BENCH FAIL message that follows it (spaces
 # written as commas), as the first failure of the run
+# several instances joined by + must each fail, as a patch of a module used at both levels does
 PROBE_BAD_CASES := \
   OPEN_CODE_GATE:corr:workload:code_clk:corr_tb.dut \
   OPEN_TRANSFORM_GATE:corr:workload:fft_clk:corr_tb.dut \
@@ -142,7 +143,19 @@ PROBE_BAD_CASES := \
   MUTANT_TOP_108:top:workload:sequencer:potoo_tb.dut.u_corr0 \
   MUTANT_TOP_109:top:resets_core:strobe:potoo_tb.dut.u_corr2 \
   TBL_BLOCK_WHILE_ARMED:top:resets_hk,+period_ns=7.692:bench:TBL_BLOCK,write,accepted,where,refusal,was,predicted \
-  TBL_BLOCK_REFUSED_VALID:top:resets_hk,+period_ns=7.692:bench:TBL_BLOCK,write,refused,where,acceptance,was,predicted
+  TBL_BLOCK_REFUSED_VALID:top:resets_hk,+period_ns=7.692:bench:TBL_BLOCK,write,refused,where,acceptance,was,predicted \
+  TIE_DUMP_GATE:corr:workload:dump_clk:corr_tb.dut \
+  TIE_PIPE_GATE:corr:workload:pipe_clk:corr_tb.dut.u_power_accum \
+  TIE_WORD_GATE:corr:workload:word_clk:corr_tb.dut.u_power_accum \
+  TIE_OLD_GATE:corr:workload:old_clk:corr_tb.dut.u_power_accum \
+  TIE_RES_GATE:corr:workload:res_clk:corr_tb.dut.u_power_accum \
+  TIE_MBIST_GATE:top:mbist:mbist_clk:potoo_tb.dut.u_mbist+potoo_tb.dut.u_corr0.u_mbist \
+  DROP_DUMP_RESET:corr:resets:dump_reset:corr_tb.dut \
+  DROP_PIPE_RESET:corr:resets:pipe_reset:corr_tb.dut.u_power_accum \
+  DROP_WORD_RESET:corr:resets:word_reset:corr_tb.dut.u_power_accum \
+  DROP_OLD_RESET:corr:resets:old_reset:corr_tb.dut.u_power_accum \
+  DROP_RES_RESET:corr:resets:res_reset:corr_tb.dut.u_power_accum \
+  DROP_MBIST_RESET:top:mbist:mbist_reset:potoo_tb.dut.u_mbist+potoo_tb.dut.u_corr0.u_mbist
 
 check-probes-bad:
 	@rm -rf $(PROBES)/bad; mkdir -p $(PROBES)/bad
@@ -160,6 +173,9 @@ check-probes-bad:
 	  $(PROBE_SIM) -D$$define $$files tb/gate_probes.sv tests/cases/gate_probes_bad/gate_forces.sv \
 	    --top $$top --top gate_forces $$run > $$name.log 2> $$name.err; echo $$? > $$name.status; \
 	  echo "-D$$define $$run" > $$name.args; \
+	  missing=; for one in $$(echo $$instance | tr + ' '); do \
+	    grep -q "PROBE FAIL $$tag $$one\.u_probe" $$name.log $$name.err || missing="$$missing $$one"; \
+	  done; \
 	  if [ $$tag = bench ]; then \
 	    message="BENCH FAIL: $$(echo $$instance | tr , ' ')"; \
 	    if grep -q "^BENCH PASS" $$name.log; then \
@@ -171,8 +187,8 @@ check-probes-bad:
 	    fi; \
 	  elif [ "$$(cat $$name.status)" = 0 ]; then \
 	    echo "check-probes-bad: $$define passed"; status=1; \
-	  elif ! grep -q "PROBE FAIL $$tag $$instance\.u_probe" $$name.log $$name.err; then \
-	    tail -3 $$name.err; echo "check-probes-bad: $$define failed, but not on the $$tag probe in $$instance"; status=1; \
+	  elif [ -n "$$missing" ]; then \
+	    tail -3 $$name.err; echo "check-probes-bad: $$define failed, but not on the $$tag probe in$$missing"; status=1; \
 	  elif $(PYTHON) scripts/probe_check report --$$2 $$name.log > $$name.report || \
 	      ! grep -q "PROBE FAIL $$tag" $$name.report; then \
 	    cat $$name.report; echo "check-probes-bad: the report did not fail $$define on its probe"; status=1; \
