@@ -387,10 +387,10 @@ module gate_probe #(
     else $error("PROBE FAIL %s_clk %m: edge with nothing to load", NAME);
 
   a_gate_load: assert property (@(negedge clk) loading |-> gclk)
-    else $error("PROBE FAIL %s_clk %m: no edge where its registers load", NAME);
+    else $error("PROBE FAIL %s_load %m: no edge where its registers load", NAME);
 
   a_gate_known: assert property (@(negedge clk) !unknown)
-    else $error("PROBE FAIL %s_clk %m: load condition unknown", NAME);
+    else $error("PROBE FAIL %s_known %m: load condition unknown", NAME);
 
   a_gate_reset: assert property (@(negedge clk) in_reset |-> gclk === 1'b1)
     else $error("PROBE FAIL %s_reset %m: no edge in core reset", NAME);
