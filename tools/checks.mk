@@ -155,7 +155,18 @@ PROBE_BAD_CASES := \
   DROP_WORD_RESET:corr:resets:word_reset:corr_tb.dut.u_power_accum \
   DROP_OLD_RESET:corr:resets:old_reset:corr_tb.dut.u_power_accum \
   DROP_RES_RESET:corr:resets:res_reset:corr_tb.dut.u_power_accum \
-  DROP_MBIST_RESET:top:mbist:mbist_reset:potoo_tb.dut.u_mbist+potoo_tb.dut.u_corr0.u_mbist
+  DROP_MBIST_RESET:top:mbist:mbist_reset:potoo_tb.dut.u_mbist+potoo_tb.dut.u_corr0.u_mbist \
+  MISS_MBIST_START:corr:mbist:mbist_load:corr_tb.dut.u_mbist \
+  UNKNOWN_BIN_VALID:corr:workload:pipe_known:corr_tb.dut.u_power_accum
+
+# a run's log edited to lose two gates' lines, cut one short and meet no dump load, which the report
+# must fail with each of these messages (spaces written as commas)
+PROBE_REPORT_BAD := tests/cases/gate_probes_bad/report/corr_mbist_fault.log
+PROBE_REPORT_MESSAGES := \
+  cannot,parse,\'note:,gate,corr_tb.dut.u_power_accum.u_word_gate,open,at\' \
+  no,gate,summary,from,the,probe,in,corr_tb.dut.u_power_accum.u_res_gate \
+  no,share,of,open,edges,from,the,gate,probe,of,corr_tb.dut.u_power_accum.u_old_gate \
+  the,dump,gate,probe,met,no,load
 
 check-probes-bad:
 	@rm -rf $(PROBES)/bad; mkdir -p $(PROBES)/bad
@@ -195,4 +206,16 @@ check-probes-bad:
 	  else \
 	    echo "check-probes-bad: $$define fails as it must: $$(grep -h -m1 "PROBE FAIL" $$name.log $$name.err)"; \
 	  fi; \
-	done; exit $$status
+	done; \
+	if $(PYTHON) scripts/probe_check report --corr $(PROBE_REPORT_BAD) > $(PROBES)/bad/report.txt; then \
+	  echo "check-probes-bad: the report passed $(PROBE_REPORT_BAD)"; status=1; \
+	else \
+	  missing=; for message in $(PROBE_REPORT_MESSAGES); do \
+	    grep -qF "$$(echo $$message | tr , ' ')" $(PROBES)/bad/report.txt || missing="$$missing, $$(echo $$message | tr , ' ')"; \
+	  done; \
+	  if [ -n "$$missing" ]; then \
+	    echo "check-probes-bad: the report did not fail $(PROBE_REPORT_BAD) with$${missing#,}"; status=1; \
+	  else \
+	    echo "check-probes-bad: the report fails $(PROBE_REPORT_BAD) as it must"; \
+	  fi; \
+	fi; exit $$status
