@@ -3,6 +3,7 @@ module mbist_ctrl
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            cmd_mbist,
   output logic            cmd_accept,
   input  logic [1:0]      mode,
@@ -21,6 +22,7 @@ module mbist_ctrl
   logic [4:0] seen_low;
   logic [4:0] finished;
   logic       launch;
+  logic       run_clk;
 
   // a start during a run is refused, because a restart could move a BIST enable next to an access
   assign cmd_accept = (mode == MODE_IDLE) && !drain && !ingress_en && !running;
@@ -30,7 +32,16 @@ module mbist_ctrl
   // a done still held from the last run must fall before it counts
   assign finished = seen_low & engine_done;
 
-  always_ff @(posedge clk) begin
+  // run state, stopped outside a run
+  // bist_start still clears after its one cycle, because running holds the gate open on that edge.
+  clk_gate u_run_gate (
+    .clk     (clk),
+    .en      (launch || running || !rst_n),
+    .test_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (!rst_n) begin
       bist_start <= 1'b0;
       running <= 1'b0;

@@ -4,6 +4,7 @@ module pass_ctrl
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             cmd_dwell,
   input  logic             cmd_track,
   input  logic             cmd_stop,
@@ -136,6 +137,13 @@ module pass_ctrl
   logic [15:0]      block_distance;
   logic             track_ok;
 
+  logic             dwell_clk;
+  logic             dwell_clk_en;
+  logic             schedule_clk;
+  logic             schedule_clk_en;
+  logic             ctl_clk;
+  logic             ctl_clk_en;
+
   // phases that the sixteen passes of a dwell cover
   localparam int SEARCH_PHASES = 16 * 4 * CORRELATORS;
 
@@ -177,22 +185,15 @@ module pass_ctrl
     if (!rst_n) begin
       mode <= MODE_IDLE;
       step <= WAIT_BLOCK;
-      armed_track <= 1'b0;
       stop_pending <= 1'b0;
       abort_pending <= 1'b0;
       tbl_valid <= 1'b0;
-      tbl_block <= 16'd0;
-      dwell_blocks <= 8'd1;
-      block_index <= 8'd0;
       buf_hold <= 2'b00;
       current_buf <= 1'b0;
       ready <= 1'b0;
       ready_buf <= 1'b0;
-      pass_cycles <= 11'd0;
       peak_clear <= 1'b0;
       loop_init <= 1'b0;
-      loop_phase <= 10'd0;
-      loop_bin <= 4'd0;
       loop_stop <= 1'b0;
       loop_pass_start <= 1'b0;
       set_aborted <= 1'b0;
@@ -220,11 +221,6 @@ module pass_ctrl
         tbl_valid <= 1'b0;
         set_stale <= 1'b1;
       end
-      if (tbl_block_we) begin
-        tbl_block <= tbl_block_wdata;
-      end else if (block_end && !end_now) begin
-        tbl_block <= tbl_block + 16'd1;
-      end
 
       // completed blocks
       if (blk_done) begin
@@ -232,12 +228,6 @@ module pass_ctrl
         ready_buf <= blk_buf;
         if (block_match && mode != MODE_IDLE) begin
           buf_hold[blk_buf] <= 1'b1;
-        end
-      end
-
-      if (pass_end) begin
-        if (pass_cycle + 11'd1 > pass_cycles) begin
-          pass_cycles <= pass_cycle + 11'd1;
         end
       end
 
@@ -267,16 +257,10 @@ module pass_ctrl
             buf_hold <= 2'b00;
             if (start_accept) begin
               mode <= MODE_ARMED;
-              armed_track <= cmd_track;
               stop_pending <= 1'b0;
               abort_pending <= 1'b0;
-              dwell_blocks <= dwell_len;
-              block_index <= 8'd0;
-              pass_cycles <= 11'd0;
               peak_clear <= cmd_dwell;
               loop_init <= cmd_track;
-              loop_phase <= track_phase;
-              loop_bin <= track_bin;
             end else if (ready && !blk_done) begin
               ready <= 1'b0;
               if (tbl_valid) begin
@@ -301,7 +285,6 @@ module pass_ctrl
             if (block_end) begin
               buf_hold[current_buf] <= 1'b0;
               if (mode == MODE_ACQ) begin
-                block_index <= block_index + 8'd1;
                 step <= last_block ? DRAIN : WAIT_BLOCK;
               end else begin
                 step <= WAIT_BLOCK;
@@ -312,10 +295,7 @@ module pass_ctrl
             if (mode == MODE_ACQ && step == DRAIN && peak_done) begin
               if (auto_track && peak_power >= lock_thresh) begin
                 mode <= MODE_ARMED;
-                armed_track <= 1'b1;
                 loop_init <= 1'b1;
-                loop_phase <= peak_phase;
-                loop_bin <= peak_bin;
               end else begin
                 mode <= MODE_IDLE;
                 step <= WAIT_BLOCK;
@@ -331,8 +311,79 @@ module pass_ctrl
     end
   end
 
+  // dwell setup, block count and lock target
+  // Their own load conditions go through the start checks, end_now and the lock threshold, which
+  // are too deep for a gate enable. The gate follows the events that can lead to a load instead.
+  assign dwell_clk_en = !rst_n || tbl_block_we || pass_end ||
+                        (mode == MODE_IDLE && (cmd_dwell || cmd_track)) ||
+                        (mode == MODE_ACQ && step == DRAIN && peak_done);
+
+  clk_gate u_dwell_gate (
+    .clk     (clk),
+    .en      (dwell_clk_en),
+    .test_en (scan_en),
+    .gclk    (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk) begin
+    if (!rst_n) begin
+      armed_track <= 1'b0;
+      tbl_block <= 16'd0;
+      dwell_blocks <= 8'd1;
+      block_index <= 8'd0;
+      pass_cycles <= 11'd0;
+      loop_phase <= 10'd0;
+      loop_bin <= 4'd0;
+    end else begin
+      if (tbl_block_we) begin
+        tbl_block <= tbl_block_wdata;
+      end else if (block_end && !end_now) begin
+        tbl_block <= tbl_block + 16'd1;
+      end
+
+      if (pass_end) begin
+        if (pass_cycle + 11'd1 > pass_cycles) begin
+          pass_cycles <= pass_cycle + 11'd1;
+        end
+      end
+
+      if (!end_now) begin
+        if (mode == MODE_IDLE) begin
+          if (start_accept) begin
+            armed_track <= cmd_track;
+            dwell_blocks <= dwell_len;
+            block_index <= 8'd0;
+            pass_cycles <= 11'd0;
+            loop_phase <= track_phase;
+            loop_bin <= track_bin;
+          end
+        end else begin
+          if (block_end && mode == MODE_ACQ) begin
+            block_index <= block_index + 8'd1;
+          end
+          if (mode == MODE_ACQ && step == DRAIN && peak_done && auto_track && peak_power >= lock_thresh) begin
+            armed_track <= 1'b1;
+            loop_phase <= peak_phase;
+            loop_bin <= peak_bin;
+          end
+        end
+      end
+    end
+  end
+
   // pass schedule: seed reads, seed loads, start, sample pairs, write-backs
-  always_ff @(posedge clk) begin
+  // a claim needs ready and a running mode, which keeps end_now out of the enable
+  assign schedule_clk_en = !rst_n || (pass_state != PASS_IDLE) || read_active || (ready && mode != MODE_IDLE) ||
+                           (seed_next_valid != 4'd0);
+
+  clk_gate u_schedule_gate (
+    .clk     (clk),
+    .en      (schedule_clk_en),
+    .test_en (scan_en),
+    .gclk    (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
     if (!rst_n) begin
       pass_state <= PASS_IDLE;
       pass_number <= 4'd0;
@@ -407,12 +458,23 @@ module pass_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (seed_next_valid[p]) begin
-        seed_hold[p] <= seed_next[p];
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_seed
+    logic        seed_clk;
+    logic [47:0] hold;
+
+    // seed of partition p
+    clk_gate u_seed_gate (
+      .clk     (clk),
+      .en      (seed_next_valid[p] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (seed_clk)
+    );
+
+    always_ff @(posedge seed_clk) begin
+      hold <= seed_next[p];
     end
+
+    assign seed_hold[p] = hold;
   end
 
   // buffer and table access, into the wrapper pin registers
@@ -430,21 +492,35 @@ module pass_ctrl
     if (!rst_n) begin
       seed_load <= 4'd0;
       ctl_start <= 1'b0;
-      ctl_pass <= 4'd0;
-      ctl_first <= 1'b0;
-      ctl_last <= 1'b0;
-      ctl_slip <= 2'd0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         seed_load[p] <= (pass_state == PASS_READ) && (pass_cycle == 11'(2 + p));
       end
       ctl_start <= push;
-      if (push) begin
-        ctl_pass <= pass_number;
-        ctl_first <= (mode == MODE_TRACK) || (block_index == 8'd0);
-        ctl_last <= (mode == MODE_TRACK) || last_block;
-        ctl_slip <= (mode == MODE_TRACK) ? loop_slip : 2'd0;
-      end
+    end
+  end
+
+  // pass flags
+  assign ctl_clk_en = push || !rst_n;
+
+  clk_gate u_ctl_gate (
+    .clk     (clk),
+    .en      (ctl_clk_en),
+    .test_en (scan_en),
+    .gclk    (ctl_clk)
+  );
+
+  always_ff @(posedge ctl_clk) begin
+    if (!rst_n) begin
+      ctl_pass <= 4'd0;
+      ctl_first <= 1'b0;
+      ctl_last <= 1'b0;
+      ctl_slip <= 2'd0;
+    end else begin
+      ctl_pass <= pass_number;
+      ctl_first <= (mode == MODE_TRACK) || (block_index == 8'd0);
+      ctl_last <= (mode == MODE_TRACK) || last_block;
+      ctl_slip <= (mode == MODE_TRACK) ? loop_slip : 2'd0;
     end
   end
 

@@ -187,6 +187,7 @@ module potoo_rng (
   smp_ingress u_smp_ingress (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
@@ -268,6 +269,7 @@ module potoo_rng (
   pass_ctrl u_pass_ctrl (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .cmd_dwell       (cmd_dwell),
     .cmd_track       (cmd_track),
     .cmd_stop        (cmd_stop),
@@ -337,6 +339,7 @@ module potoo_rng (
   res_capture u_res_capture (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .res_valid (res_valid),
     .res_power (res_power),
     .res_pass  (res_pass),
@@ -354,6 +357,7 @@ module potoo_rng (
   peak_search u_peak_search (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .clear      (peak_clear),
     .res_valid  (row_valid),
     .res_power  (row_power),
@@ -409,6 +413,7 @@ module potoo_rng (
     .clk       (clk),
     .rst_n     (rst_sync_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -428,6 +433,7 @@ module potoo_rng (
   reg_file u_reg_file (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .access_valid     (access_valid),
     .access_we        (access_we),
     .access_addr      (access_addr),
@@ -491,6 +497,7 @@ module potoo_rng (
   mbist_ctrl u_mbist_ctrl (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .cmd_mbist   (cmd_mbist),
     .cmd_accept  (mbist_accept),
     .mode        (rng_mode),

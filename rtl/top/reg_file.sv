@@ -4,6 +4,7 @@ module reg_file
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        access_valid,
   input  logic        access_we,
   input  logic [7:0]  access_addr,
@@ -91,6 +92,18 @@ module reg_file
   logic [15:0] stage_hi;
   logic [15:0] held_hi;
   logic [2:0]  read_pipe;
+  logic        answer;
+
+  logic        dwell_clk;
+  logic        table_addr_clk;
+  logic        stage_lo_clk;
+  logic        stage_hi_clk;
+  logic        track_clk;
+  logic        base_clk;
+  logic        thresh_clk;
+  logic        gain_clk;
+  logic        answer_clk;
+  logic        held_clk;
 
   assign write = access_valid && access_we;
   assign read = access_valid && !access_we;
@@ -222,78 +235,198 @@ module reg_file
     end
   end
 
-  // writable registers
+  // control register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingress_en <= 1'b0;
       auto_track <= 1'b0;
+    end else if (write && access_addr == ADDR_CTRL) begin
+      ingress_en <= access_wdata[0];
+      auto_track <= access_wdata[1];
+    end
+  end
+
+  // DWELL_LEN
+  clk_gate u_dwell_gate (
+    .clk     (clk),
+    .en      ((write && access_addr == ADDR_DWELL_LEN) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk) begin
+    if (!rst_n) begin
       dwell_len <= DWELL_LEN_RESET;
+    end else begin
+      dwell_len <= access_wdata[7:0];
+    end
+  end
+
+  // TBL_ADDR, written or stepped by a table access
+  clk_gate u_table_addr_gate (
+    .clk     (clk),
+    .en      ((write && access_addr == ADDR_TBL_ADDR) || tbl_write || (read && access_addr == ADDR_TBL_RHI) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (table_addr_clk)
+  );
+
+  always_ff @(posedge table_addr_clk) begin
+    if (!rst_n) begin
       tbl_addr <= 8'd0;
+    end else if (access_addr == ADDR_TBL_ADDR) begin
+      tbl_addr <= access_wdata[7:0];
+    end else begin
+      tbl_addr <= tbl_addr + 8'd1;
+    end
+  end
+
+  // TBL_WLO
+  clk_gate u_stage_lo_gate (
+    .clk     (clk),
+    .en      ((write && access_addr == ADDR_TBL_WLO) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (stage_lo_clk)
+  );
+
+  always_ff @(posedge stage_lo_clk) begin
+    if (!rst_n) begin
       stage_lo <= 32'd0;
+    end else begin
+      stage_lo <= access_wdata;
+    end
+  end
+
+  // TBL_WHI
+  clk_gate u_stage_hi_gate (
+    .clk     (clk),
+    .en      (tbl_write || !rst_n),
+    .test_en (scan_en),
+    .gclk    (stage_hi_clk)
+  );
+
+  always_ff @(posedge stage_hi_clk) begin
+    if (!rst_n) begin
       stage_hi <= 16'd0;
+    end else begin
+      stage_hi <= access_wdata[15:0];
+    end
+  end
+
+  // TRACK_INDEX
+  clk_gate u_track_gate (
+    .clk     (clk),
+    .en      ((write && access_addr == ADDR_TRACK_INDEX) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    if (!rst_n) begin
       track_phase <= 10'd0;
       track_bin <= 4'd0;
+    end else begin
+      track_phase <= access_wdata[9:0];
+      track_bin <= access_wdata[19:16];
+    end
+  end
+
+  // TRACK_BASE
+  clk_gate u_base_gate (
+    .clk     (clk),
+    .en      ((write && access_addr == ADDR_TRACK_BASE) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (!rst_n) begin
       track_base <= 16'd0;
+    end else begin
+      track_base <= access_wdata[15:0];
+    end
+  end
+
+  // LOCK_THRESH
+  clk_gate u_thresh_gate (
+    .clk     (clk),
+    .en      ((write && access_addr == ADDR_LOCK_THRESH) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (thresh_clk)
+  );
+
+  always_ff @(posedge thresh_clk) begin
+    if (!rst_n) begin
       lock_thresh <= LOCK_THRESH_RESET;
+    end else begin
+      lock_thresh <= access_wdata[15:0];
+    end
+  end
+
+  // DLL_GAIN
+  clk_gate u_gain_gate (
+    .clk     (clk),
+    .en      ((write && access_addr == ADDR_DLL_GAIN) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    if (!rst_n) begin
       k1 <= K1_RESET;
       k2 <= K2_RESET;
     end else begin
-      if (write) begin
-        case (access_addr)
-          ADDR_CTRL: begin
-            ingress_en <= access_wdata[0];
-            auto_track <= access_wdata[1];
-          end
-          ADDR_DWELL_LEN:   dwell_len <= access_wdata[7:0];
-          ADDR_TBL_ADDR:    tbl_addr <= access_wdata[7:0];
-          ADDR_TBL_WLO:     stage_lo <= access_wdata;
-          ADDR_TBL_WHI: begin
-            if (table_ok) begin
-              stage_hi <= access_wdata[15:0];
-              tbl_addr <= tbl_addr + 8'd1;
-            end
-          end
-          ADDR_TRACK_INDEX: begin
-            track_phase <= access_wdata[9:0];
-            track_bin <= access_wdata[19:16];
-          end
-          ADDR_TRACK_BASE:  track_base <= access_wdata[15:0];
-          ADDR_LOCK_THRESH: lock_thresh <= access_wdata[15:0];
-          ADDR_DLL_GAIN: begin
-            k1 <= access_wdata[3:0];
-            k2 <= access_wdata[7:4];
-          end
-          default: begin
-          end
-        endcase
-      end
-      if (read && access_addr == ADDR_TBL_RHI) begin
-        tbl_addr <= tbl_addr + 8'd1;
-      end
+      k1 <= access_wdata[3:0];
+      k2 <= access_wdata[7:4];
     end
   end
 
   // response, three cycles later for a table read
+  assign answer = read_pipe[2] || (access_valid && !table_read);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pipe <= 3'd0;
-      held_hi <= 16'd0;
       access_done <= 1'b0;
-      access_err <= 1'b0;
-      access_rdata <= 32'd0;
     end else begin
       read_pipe <= {read_pipe[1:0], table_read};
-      access_done <= 1'b0;
-      if (read_pipe[2]) begin
-        held_hi <= tbl_dout[47:32];
-        access_done <= 1'b1;
-        access_err <= 1'b0;
-        access_rdata <= tbl_dout[31:0];
-      end else if (access_valid && !table_read) begin
-        access_done <= 1'b1;
-        access_err <= access_we ? write_err : read_err;
-        access_rdata <= (access_we || read_err) ? 32'd0 : read_value;
-      end
+      access_done <= answer;
+    end
+  end
+
+  // read data and refusal
+  clk_gate u_answer_gate (
+    .clk     (clk),
+    .en      (answer || !rst_n),
+    .test_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!rst_n) begin
+      access_err <= 1'b0;
+      access_rdata <= 32'd0;
+    end else if (read_pipe[2]) begin
+      access_err <= 1'b0;
+      access_rdata <= tbl_dout[31:0];
+    end else begin
+      access_err <= access_we ? write_err : read_err;
+      access_rdata <= (access_we || read_err) ? 32'd0 : read_value;
+    end
+  end
+
+  // upper half of a table read
+  clk_gate u_held_gate (
+    .clk     (clk),
+    .en      (read_pipe[2] || !rst_n),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      held_hi <= 16'd0;
+    end else begin
+      held_hi <= tbl_dout[47:32];
     end
   end
 

@@ -4,6 +4,7 @@ module reg_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -46,6 +47,7 @@ module reg_port (
   logic        ack_core;
   logic        err_core;
   logic [31:0] rdata_core;
+  logic        answer_clk;
 
   // housekeeping side
 
@@ -148,8 +150,6 @@ module reg_port (
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       ack_core <= 1'b0;
-      err_core <= 1'b0;
-      rdata_core <= 32'd0;
     end else begin
       case (core_state)
         CORE_IDLE: begin
@@ -161,8 +161,6 @@ module reg_port (
         CORE_BUSY: begin
           if (access_done) begin
             ack_core <= 1'b1;
-            err_core <= access_err;
-            rdata_core <= access_rdata;
             core_state <= CORE_ACK;
           end
         end
@@ -178,6 +176,24 @@ module reg_port (
           core_state <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // answer held for the housekeeping side
+  clk_gate u_answer_gate (
+    .clk     (clk),
+    .en      ((core_state == CORE_BUSY && access_done) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!rst_n) begin
+      err_core <= 1'b0;
+      rdata_core <= 32'd0;
+    end else begin
+      err_core <= access_err;
+      rdata_core <= access_rdata;
     end
   end
 

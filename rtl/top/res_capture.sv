@@ -1,6 +1,7 @@
 module res_capture (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       res_valid,
   input  logic [3:0][15:0] res_power,
   input  logic [3:0][3:0]  res_pass,
@@ -16,25 +17,38 @@ module res_capture (
 );
 
   logic lockstep;
+  logic row_clk;
 
   // partition 0 tags the whole row because the partitions run in lockstep
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
       done <= 1'b0;
+    end else begin
+      valid <= res_valid[0];
+      done <= res_done[0];
+    end
+  end
+
+  // result row
+  clk_gate u_row_gate (
+    .clk     (clk),
+    .en      (res_valid[0] || !rst_n),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (!rst_n) begin
       power <= '0;
       pass <= 4'd0;
       corr <= 4'd0;
       bin <= 4'd0;
     end else begin
-      valid <= res_valid[0];
-      done <= res_done[0];
-      if (res_valid[0]) begin
-        power <= res_power;
-        pass <= res_pass[0];
-        corr <= res_corr[0];
-        bin <= res_bin[0];
-      end
+      power <= res_power;
+      pass <= res_pass[0];
+      corr <= res_corr[0];
+      bin <= res_bin[0];
     end
   end
 
