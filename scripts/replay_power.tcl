@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] power_activity.tcl]
+
+foreach lib $::env(POWER_LIBS) { read_liberty $lib }
+
+# layout: a database that OpenROAD wrote, or a DEF with its LEFs
+if {[info exists ::env(POWER_ODB)]} {
+  read_db $::env(POWER_ODB)
+} else {
+  foreach lef $::env(POWER_LEFS) { read_lef $lef }
+  read_def $::env(POWER_DEF)
+}
+
+# parasitics: extracted, or estimated from the global route or from placement
+set parasitics $::env(POWER_PARASITICS)
+if {[file exists $parasitics]} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $parasitics] 1]
+  read_spef $parasitics
+  sta::set_path_divider /
+} else {
+  source $::env(POWER_RC)
+  if {$parasitics eq "global_routing"} {
+    read_guides $::env(POWER_GUIDES)
+  }
+  estimate_parasitics -$parasitics
+}
+
+set_cmd_units -time ns -capacitance pF -resistance kOhm
+source $::env(POWER_PORTS)
+lassign [apply_activity $::env(POWER_ACTIVITY) $::env(POWER_OUT).missing] annotated from_net missing
+puts "power: $annotated pins and ports annotated ($from_net from another pin of their net), $missing not"
+
+set scene [sta::cmd_scene]
+set rows {}
+foreach inst [sta::network_leaf_instances] {
+  lappend rows [list $inst [get_full_name $inst] [get_property $inst ref_name] {*}[sta::instance_power $inst $scene]]
+}
+
+# classes, with the clock defined only after the power, since a clock reaching a pin replaces its activity
+create_clock -name clk -period $::env(POWER_PERIOD) [get_ports clk]
+set sequential {}
+foreach inst [all_registers -cells] { dict set sequential [get_full_name $inst] 1 }
+set clock {}
+foreach pin [get_pins -hierarchical * -filter {direction == output}] {
+  if {[llength [get_property $pin clocks]]} { dict set clock [get_full_name [$pin instance]] 1 }
+}
+
+set out [open $::env(POWER_OUT) w]
+puts $out "# instance\tcell\tclass\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach row $rows {
+  lassign $row inst name cell
+  if {[string match RM_* $cell] || [lsearch -exact $::env(POWER_BLOCKS) $cell] >= 0} {
+    set class macro
+  } elseif {[dict exists $clock $name]} {
+    set class clock
+  } elseif {[dict exists $sequential $name]} {
+    set class sequential
+  } else {
+    set class combinational
+  }
+  puts $out [join [list [string map {\\ {}} $name] $cell $class {*}[lrange $row 3 end]] \t]
+}
+puts $out "# annotated $annotated missing $missing"
+close $out
+puts "power: table written"
