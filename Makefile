@@ -336,7 +336,7 @@ CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorp
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
   check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad \
   first-transfer-bad lock-rule-bad ingress-mbist-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
-  power-breakdown-bad
+  power-breakdown-bad power-replay-bad
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list
@@ -574,6 +574,163 @@ power-breakdown-bad:
 	cat $(POWER_WORK)/bad.txt; grep -q "FAIL potoo_corr_bad: power_mw" $(POWER_WORK)/bad.txt || \
 	  { echo "power-breakdown-bad: the check failed, but not on the total"; exit 1; }; \
 	echo "power-breakdown-bad: failed as it must"
+
+# power of the partition on two bases, on a signed-off layout or on a stage of the flow: its own bench's
+# workload, and a replay of u_corr0's ports as the top's workload drives them; the top counts its own
+# cells at its workload, with four partitions on either basis
+.PHONY: power-replay power-replay-bad power-stage
+REPLAY := $(BUILD)/power_replay
+REPLAY_SIGNOFF_corr ?= $(SIGNOFF_corr)
+REPLAY_SIGNOFF_top ?= $(SIGNOFF_top)
+REPLAY_SCOPE ?= u_corr0
+REPLAY_OPENROAD ?= openroad
+REPLAY_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+design_clocks = $(shell $(PYTHON) -c 'import json; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open("$(1)"))["clocks"]))')
+REPLAY_CLOCKS_corr := $(call design_clocks,$(REPO)/designs/potoo_corr.json)
+REPLAY_CLOCKS_top := $(call design_clocks,$(REPO)/design.json)
+clock_names = $(addprefix --clock ,$(filter-out 0% 1% 2% 3% 4% 5% 6% 7% 8% 9%,$(1)))
+REPLAY_PERIOD := $(word 2,$(REPLAY_CLOCKS_top))
+REPLAY_HK_PERIOD := $(word 4,$(REPLAY_CLOCKS_top))
+REPLAY_TOP_RUN := +verilator+seed+1 +test=workload +period_ns=$(REPLAY_PERIOD) +hk_period_ns=$(REPLAY_HK_PERIOD)
+REPLAY_CORR_RUN := +verilator+seed+1 +test=workload +period_ns=$(word 2,$(REPLAY_CLOCKS_corr))
+REPLAY_RECORDING := $(REPLAY)/record/$(REPLAY_SCOPE).rec
+REPLAY_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+REPLAY_RTL_corr := $(shell cat $(REPO)/rtl/common/files.f $(REPO)/rtl/corr/files.f)
+REPLAY_MODELS_corr := tb/models/sram_model_pkg.sv tb/models/sram_model.sv $(foreach sram,$(SRAMS_corr),tb/models/$(sram).v)
+file_args = $(addprefix --file ,$(1))
+
+# the top's workload at RTL, with the recorder bound to every partition and writing one
+$(REPLAY_RECORDING): $(shell cat $(REPO)/rtl/common/files.f $(REPO)/rtl/corr/files.f $(REPO)/rtl/top/files.f $(REPO)/tb/files.f) \
+  tb/corr_port_recorder.sv
+	@mkdir -p $(REPLAY)/record
+	@cat rtl/common/files.f rtl/corr/files.f rtl/top/files.f > $(REPLAY)/record/rtl.f
+	@cat tb/files.f > $(REPLAY)/record/tb.f && echo tb/corr_port_recorder.sv >> $(REPLAY)/record/tb.f
+	$(call verilate_bench,$(REPLAY)/record,$(REPLAY)/record/rtl.f,$(REPLAY)/record/tb.f)
+	@timeout 600 $(REPLAY)/record/obj/potoo_tb $(REPLAY_TOP_RUN) +port_record=$@.part +port_record_scope=$(REPLAY_SCOPE) \
+	  > $(REPLAY)/record/run.log 2>&1; grep -q "^BENCH PASS" $(REPLAY)/record/run.log || \
+	  { tail -5 $(REPLAY)/record/run.log; echo "power-replay: the top's workload did not pass"; exit 1; }
+	@mv $@.part $@ && tail -1 $@
+
+# the partition's own bench and the replay on one netlist, side by side; $(1) folder, $(2) netlist
+define partition_activity
+	@cd $(REPO); status=0; \
+	$(PYTHON) scripts/gate_activity --lib $(REPLAY_CELL_LIB) --netlist $(2) \
+	  $(call file_args,rtl/common/potoo_pkg.sv $(REPLAY_MODELS_corr) tb/corr_tb.sv) --bench corr_tb \
+	  --run "$(REPLAY_CORR_RUN)" --passed "^BENCH PASS" --scope corr_tb/dut --period $(word 2,$(REPLAY_CLOCKS_corr)) \
+	  $(call clock_names,$(REPLAY_CLOCKS_corr)) \
+	  --threads $(REPLAY_HALF) --work $(1)/own --out $(1)/own.tsv > $(1)/own.txt 2>&1 & own=$$!; \
+	$(PYTHON) scripts/gate_activity --lib $(REPLAY_CELL_LIB) --netlist $(2) \
+	  $(call file_args,$(REPLAY_MODELS_corr) tb/corr_replay_tb.sv) --bench corr_replay_tb \
+	  --run "+period_ns=$(REPLAY_PERIOD) +recording=$(REPLAY_RECORDING)" --passed "^REPLAY PASS" \
+	  --scope corr_replay_tb/dut --period $(REPLAY_PERIOD) $(call clock_names,$(REPLAY_CLOCKS_corr)) \
+	  --threads $(REPLAY_HALF) --work $(1)/replay --out $(1)/replay.tsv > $(1)/replay.txt 2>&1 || status=1; \
+	wait $$own || status=1; cat $(1)/own.txt $(1)/replay.txt; exit $$status
+endef
+
+# power of one run's activity; $(1) the run's folder, $(2) the layout's settings, $(3) level
+define activity_power
+	@cd $(REPO) && $(2) POWER_ACTIVITY=$(1).tsv POWER_OUT=$(1)_power.tsv POWER_CLOCKS="$(REPLAY_CLOCKS_$(3))" \
+	  POWER_CASES="scan_en 0 scan_mode 0" POWER_BLOCKS=$(DESIGN_corr) \
+	  $(REPLAY_OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/replay_power.tcl > $(1)_power.log 2>&1 || \
+	  { tail -5 $(1)_power.log; echo "power: no power from $(1).tsv"; exit 1; }
+	@grep "^power: .*annotated" $(1)_power.log
+endef
+
+power-replay: $(REPLAY_RECORDING)
+	@mkdir -p $(REPLAY)/routed
+	@for file in $(REPLAY_SIGNOFF_corr)/power/power.tcl $(REPLAY_SIGNOFF_corr)/layout/final.v \
+	  $(REPLAY_SIGNOFF_top)/power/instances.tsv; do \
+	  [ -s $$file ] || { echo "power-replay: $$file is missing; give sign-off runs with their power checks"; exit 1; }; done
+	$(PYTHON) scripts/port_replay check --recording $(REPLAY_RECORDING) --design $(REPLAY_SIGNOFF_corr)/layout/final.v \
+	  --period $(REPLAY_PERIOD) --summary $(REPLAY)/routed/recording.json
+	$(call partition_activity,$(REPLAY)/routed,$(REPLAY_SIGNOFF_corr)/layout/final.v)
+	$(call activity_power,$(REPLAY)/routed/own,POWER_SIGNOFF=$(abspath $(REPLAY_SIGNOFF_corr)),corr)
+	$(call activity_power,$(REPLAY)/routed/replay,POWER_SIGNOFF=$(abspath $(REPLAY_SIGNOFF_corr)),corr)
+	$(PYTHON) scripts/port_replay figures --own $(REPLAY)/routed/own_power.tsv --replay $(REPLAY)/routed/replay_power.tsv \
+	  --signoff-corr $(REPLAY_SIGNOFF_corr) --signoff-top $(REPLAY_SIGNOFF_top) --out $(REPLAY)/routed/figures.json
+
+# a recording without smp_valid and one whose inputs never change must fail the replay's check, and
+# one output bit flipped in the last sample must fail the replay on the partition's RTL
+REPLAY_BAD := $(REPLAY)/bad
+REPLAY_GOOD := tests/cases/power_replay_bad/good.rec
+power-replay-bad:
+	@rm -rf $(REPLAY_BAD); mkdir -p $(REPLAY_BAD)
+	@cd $(REPO); status=0; \
+	$(PYTHON) scripts/port_replay derive --recording $(REPLAY_GOOD) --drop smp_valid --out $(REPLAY_BAD)/missing.rec && \
+	$(PYTHON) scripts/port_replay derive --recording $(REPLAY_GOOD) --hold --out $(REPLAY_BAD)/held.rec && \
+	$(PYTHON) scripts/port_replay derive --recording $(REPLAY_GOOD) --flip 199 --out $(REPLAY_BAD)/flipped.rec || exit 1; \
+	for case in "missing:^FAIL input smp_valid of potoo_corr is missing from the recording" \
+	  "held:^FAIL the recording shows no activity"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(PYTHON) scripts/port_replay check --recording $(REPLAY_BAD)/$$name.rec --design rtl/corr/potoo_corr.sv \
+	    --period $(REPLAY_PERIOD) > $(REPLAY_BAD)/$$name.txt; then \
+	    echo "power-replay-bad: the check passed $$name.rec"; status=1; \
+	  elif [ "$$(grep -c '^FAIL' $(REPLAY_BAD)/$$name.txt)" != 1 ] || ! grep -q "$$message" $(REPLAY_BAD)/$$name.txt; then \
+	    grep "^FAIL" $(REPLAY_BAD)/$$name.txt; echo "power-replay-bad: $$name.rec failed, but not on its fault alone"; status=1; \
+	  else echo "power-replay-bad: $$name.rec fails as it must: $$(grep '^FAIL' $(REPLAY_BAD)/$$name.txt)"; fi; \
+	done; \
+	$(PYTHON) scripts/port_replay check --recording $(REPLAY_GOOD) --design rtl/corr/potoo_corr.sv --period $(REPLAY_PERIOD) \
+	  > $(REPLAY_BAD)/good.txt || { cat $(REPLAY_BAD)/good.txt; echo "power-replay-bad: the check failed the good recording"; status=1; }; \
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --build-jobs $(THREADS) --top-module corr_replay_tb \
+	  $(REPLAY_RTL_corr) $(REPLAY_MODELS_corr) tb/corr_replay_tb.sv -v $(BENCH_CELLS)/sg13g2_udp.v -v $(BENCH_CELLS)/sg13g2_stdcell.v \
+	  -Mdir $(REPLAY_BAD)/obj -o replay > $(REPLAY_BAD)/build.log 2>&1 || { tail -20 $(REPLAY_BAD)/build.log; exit 1; }; \
+	for name in good flipped missing; do \
+	  recording=$(REPLAY_BAD)/$$name.rec; [ $$name = good ] && recording=$(REPLAY_GOOD); \
+	  timeout 60 $(REPLAY_BAD)/obj/replay +period_ns=$(REPLAY_PERIOD) +recording=$$recording > $(REPLAY_BAD)/$$name.log 2>&1; \
+	done; \
+	grep -q "^REPLAY PASS" $(REPLAY_BAD)/good.log || \
+	  { tail -3 $(REPLAY_BAD)/good.log; echo "power-replay-bad: the good recording did not replay"; status=1; }; \
+	if grep -q "^REPLAY PASS" $(REPLAY_BAD)/flipped.log || \
+	  ! grep -q "^REPLAY FAIL: 1 of [0-9]* compared samples differ" $(REPLAY_BAD)/flipped.log; then \
+	  tail -3 $(REPLAY_BAD)/flipped.log; echo "power-replay-bad: the flipped output did not fail the replay on its sample"; status=1; \
+	else echo "power-replay-bad: flipped.rec fails as it must: $$(grep '^REPLAY MISMATCH' $(REPLAY_BAD)/flipped.log)"; fi; \
+	grep -q "^REPLAY FAIL: .* records other inputs than this bench drives" $(REPLAY_BAD)/missing.log || \
+	  { tail -3 $(REPLAY_BAD)/missing.log; echo "power-replay-bad: the bench took missing.rec"; status=1; }; \
+	exit $$status
+
+# a stage of the flow: its DEF, parasitics estimated from its placement (STAGE_PARASITICS=global_routing
+# routes it again in OpenROAD), and the activity of its netlist
+LEVEL ?= corr
+STAGE ?= 5_1_grt
+STAGE_FROM ?= $(RESULTS_$(LEVEL))
+STAGE_VIEWS ?= $(VIEWS)
+STAGE_PARASITICS ?= placement
+STAGE_WORK := $(BUILD)/power_stage/$(LEVEL)_$(STAGE)
+STAGE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(SRAMS_$(LEVEL)),$(SRAM_DIR)/lef/$(sram).lef) $(if $(filter top,$(LEVEL)),$(STAGE_VIEWS)/potoo_corr.lef)
+STAGE_LIBS := $(REPLAY_CELL_LIB) $(foreach sram,$(SRAMS_$(LEVEL)),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(if $(filter top,$(LEVEL)),$(STAGE_VIEWS)/potoo_corr_typ.lib)
+STAGE_LAYOUT = POWER_LIBS="$(STAGE_LIBS)" POWER_LEFS="$(STAGE_LEFS)" POWER_DEF=$(STAGE_FROM)/$(STAGE).def \
+  POWER_PARASITICS=$(STAGE_PARASITICS) POWER_RC=$(PLATFORM_DIR)/setRC.tcl \
+  POWER_ROUTE_LAYERS=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/$(LEVEL)/config.mk)-$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(LEVEL)/config.mk) \
+  POWER_ROUTE_ADJUSTMENTS="$(shell sed -n 's/^export ROUTE_LAYER_ADJUSTMENTS = //p' flow/$(LEVEL)/config.mk)" \
+  POWER_PORTS=scripts/power_ports.tcl POWER_PORT_DRIVER=sg13g2_buf_4 POWER_PORT_LOAD=0.02
+STAGE_BENCH_top := $(shell cat $(REPO)/rtl/common/files.f $(REPO)/rtl/corr/files.f $(REPO)/tb/files.f)
+
+power-stage: $(if $(filter corr,$(LEVEL)),$(REPLAY_RECORDING))
+	@[ -s $(STAGE_FROM)/$(STAGE).def ] || { echo "power-stage: no $(STAGE_FROM)/$(STAGE).def"; exit 1; }
+	@rm -rf $(STAGE_WORK); mkdir -p $(STAGE_WORK)
+	@cd $(REPO) && STAGE_LEFS="$(STAGE_LEFS)" STAGE_DEF=$(STAGE_FROM)/$(STAGE).def STAGE_NETLIST=$(STAGE_WORK)/netlist.v \
+	  $(REPLAY_OPENROAD) -no_splash -no_init -exit scripts/stage_netlist.tcl > $(STAGE_WORK)/netlist.log 2>&1 || \
+	  { tail -5 $(STAGE_WORK)/netlist.log; exit 1; }
+ifeq ($(LEVEL),corr)
+	$(PYTHON) scripts/port_replay check --recording $(REPLAY_RECORDING) --design $(STAGE_WORK)/netlist.v --period $(REPLAY_PERIOD)
+	$(call partition_activity,$(STAGE_WORK),$(STAGE_WORK)/netlist.v)
+	$(call activity_power,$(STAGE_WORK)/own,$(STAGE_LAYOUT),corr)
+	$(call activity_power,$(STAGE_WORK)/replay,$(STAGE_LAYOUT),corr)
+	@top=$(BUILD)/power_stage/top_$(STAGE)/top_power.tsv; \
+	$(PYTHON) scripts/port_replay figures --own $(STAGE_WORK)/own_power.tsv --replay $(STAGE_WORK)/replay_power.tsv \
+	  $$([ -s $$top ] && echo --top-own $$top) --out $(STAGE_WORK)/figures.json
+else
+	$(PYTHON) scripts/gate_activity --lib $(REPLAY_CELL_LIB) --netlist $(STAGE_WORK)/netlist.v \
+	  $(call file_args,$(STAGE_BENCH_top)) --bench potoo_tb --run "$(REPLAY_TOP_RUN)" --passed "^BENCH PASS" \
+	  --scope potoo_tb/dut --period $(REPLAY_PERIOD) $(call clock_names,$(REPLAY_CLOCKS_top)) --threads $(THREADS) --work $(STAGE_WORK)/top --out $(STAGE_WORK)/top.tsv
+	$(call activity_power,$(STAGE_WORK)/top,$(STAGE_LAYOUT),top)
+	@corr=$(BUILD)/power_stage/corr_$(STAGE); \
+	$(PYTHON) scripts/port_replay figures --top-own $(STAGE_WORK)/top_power.tsv \
+	  $$([ -s $$corr/own_power.tsv ] && echo --own $$corr/own_power.tsv --replay $$corr/replay_power.tsv) \
+	  --out $(STAGE_WORK)/figures.json
+endif
 
 # the kit's extra DRC rules on the top's GDS, which the top's whole run leaves out as a release does;
 # DRC_EXTRAS_CONFIG=signoff/potoo_rng_eco1.toml DRC_EXTRAS_PARTITION=build/release_1_2/src/build/signoff_full_corr

@@ -1,5 +1,22 @@
 source [file join [file dirname [info script]] power_activity.tcl]
 
+# libraries, layout and parasitics of a sign-off power check, read from its own script
+if {[info exists ::env(POWER_SIGNOFF)]} {
+  namespace eval ::so {}
+  set handle [open [file join $::env(POWER_SIGNOFF) power power.tcl]]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set ::so::(libs|odb|spef) } $line]} { eval $line }
+  }
+  close $handle
+  foreach name {libs odb spef} {
+    if {![info exists ::so::$name]} { error "power: the sign-off's power script sets no ::so::$name" }
+  }
+  set ::env(POWER_LIBS) $::so::libs
+  set ::env(POWER_ODB) $::so::odb
+  set ::env(POWER_PARASITICS) $::so::spef
+  set ::env(POWER_PORTS) [file join $::env(POWER_SIGNOFF) power ports.sdc]
+}
+
 foreach lib $::env(POWER_LIBS) { read_liberty $lib }
 
 # layout: a database that OpenROAD wrote, or a DEF with its LEFs
@@ -19,7 +36,11 @@ if {[file exists $parasitics]} {
 } else {
   source $::env(POWER_RC)
   if {$parasitics eq "global_routing"} {
-    read_guides $::env(POWER_GUIDES)
+    set_routing_layers -signal $::env(POWER_ROUTE_LAYERS) -clock $::env(POWER_ROUTE_LAYERS)
+    foreach {layer adjustment} $::env(POWER_ROUTE_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion
   }
   estimate_parasitics -$parasitics
 }
@@ -35,8 +56,20 @@ foreach inst [sta::network_leaf_instances] {
   lappend rows [list $inst [get_full_name $inst] [get_property $inst ref_name] {*}[sta::instance_power $inst $scene]]
 }
 
-# classes, with the clock defined only after the power, since a clock reaching a pin replaces its activity
-create_clock -name clk -period $::env(POWER_PERIOD) [get_ports clk]
+# classes in mode func, with the clocks defined only after the power, since a clock reaching a pin
+# replaces its activity
+foreach {port period} $::env(POWER_CLOCKS) {
+  create_clock -name $port -period $period [get_ports $port]
+}
+foreach {port value} $::env(POWER_CASES) {
+  set_case_analysis $value [get_ports $port]
+}
+# the power views of the macros and partitions time their outputs from the clock as a combinational
+# arc, which would carry the clock on into the data they drive
+foreach inst [sta::network_leaf_instances] {
+  set cell [get_property $inst ref_name]
+  if {[string match RM_* $cell] || $cell in $::env(POWER_BLOCKS)} { set_disable_timing $inst }
+}
 set sequential {}
 foreach inst [all_registers -cells] { dict set sequential [get_full_name $inst] 1 }
 set clock {}
