@@ -555,14 +555,21 @@ POWER_ORIGIN ?=
 export POWER_ORIGIN
 POWER_RECORD ?= runs/power_breakdown.rst
 
+# POWER_REPLAY_130, the folder of make power-replay on the same runs (build/power_replay/routed), adds the
+# partition on the replay basis
+POWER_REPLAY_130 ?=
+
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_130) --out $(POWER_WORK)/corr_130.tsv --threads $(THREADS)
+	$(if $(POWER_REPLAY_130),$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_130) \
+	  --activity $(POWER_REPLAY_130)/replay.tsv --out $(POWER_WORK)/corr_130_replay.tsv --threads $(THREADS))
 	$(PYTHON) scripts/power_breakdown measure --run $(POWER_TOP_130) --out $(POWER_WORK)/top_130.tsv --threads $(THREADS)
 	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_115) --out $(POWER_WORK)/corr_115.tsv --threads $(THREADS)
 	$(PYTHON) scripts/power_breakdown measure --run $(POWER_TOP_115) --out $(POWER_WORK)/top_115.tsv --threads $(THREADS)
 	$(PYTHON) scripts/power_breakdown record --origin "$$POWER_ORIGIN" --out $(POWER_RECORD) \
 	  --grade "130 MHz" $(POWER_CORR_130) $(POWER_WORK)/corr_130.tsv $(POWER_TOP_130) $(POWER_WORK)/top_130.tsv \
-	  --grade "115 MHz" $(POWER_CORR_115) $(POWER_WORK)/corr_115.tsv $(POWER_TOP_115) $(POWER_WORK)/top_115.tsv
+	  --grade "115 MHz" $(POWER_CORR_115) $(POWER_WORK)/corr_115.tsv $(POWER_TOP_115) $(POWER_WORK)/top_115.tsv \
+	  $(if $(POWER_REPLAY_130),--replay "130 MHz" $(POWER_WORK)/corr_130_replay.tsv $(POWER_REPLAY_130)/figures.json)
 
 # a partition whose table holds 0.1 mW more than its sign-off report
 POWER_BAD := tests/cases/power_breakdown_bad
@@ -574,6 +581,19 @@ power-breakdown-bad:
 	cat $(POWER_WORK)/bad.txt; grep -q "FAIL potoo_corr_bad: power_mw" $(POWER_WORK)/bad.txt || \
 	  { echo "power-breakdown-bad: the check failed, but not on the total"; exit 1; }; \
 	echo "power-breakdown-bad: failed as it must"
+	@if $(PYTHON) scripts/power_breakdown record --out $(POWER_WORK)/bad.rst \
+	  --grade bad $(POWER_BAD)/corr $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/top $(POWER_BAD)/top/table.tsv \
+	  --replay bad $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/replay.json > $(POWER_WORK)/bad_replay.txt; then \
+	  cat $(POWER_WORK)/bad_replay.txt; echo "power-breakdown-bad: the check passed a replay 0.1 mW off"; exit 1; fi; \
+	grep "^FAIL" $(POWER_WORK)/bad_replay.txt; grep -q "^FAIL potoo_corr_bad replay: power_mw" $(POWER_WORK)/bad_replay.txt || \
+	  { echo "power-breakdown-bad: the check failed, but not on the replay's total"; exit 1; }
+	@if $(PYTHON) scripts/power_breakdown record --out $(POWER_WORK)/bad.rst \
+	  --grade bad $(POWER_BAD)/corr $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/top $(POWER_BAD)/top/table.tsv \
+	  --replay bad $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/replay_elsewhere.json > $(POWER_WORK)/bad_elsewhere.txt; then \
+	  cat $(POWER_WORK)/bad_elsewhere.txt; echo "power-breakdown-bad: the check passed a replay of another run"; exit 1; fi; \
+	cat $(POWER_WORK)/bad_elsewhere.txt; grep -q "is a replay on .*power_breakdown_bad/top, not on" $(POWER_WORK)/bad_elsewhere.txt || \
+	  { echo "power-breakdown-bad: the check failed, but not on the replayed run"; exit 1; }; \
+	echo "power-breakdown-bad: the replay basis fails as it must"
 
 # power of the partition on two bases, on a signed-off layout or on a stage of the flow: its own bench's
 # workload, and a replay of u_corr0's ports as the top's workload drives them; the top counts its own

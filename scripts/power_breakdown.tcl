@@ -19,12 +19,20 @@ read_spef $::so::spef
 sta::set_path_divider /
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $::env(POWER_PORTS)
-source $::so::annotate
+if {[info exists ::env(POWER_ACTIVITY)]} {
+  # another basis: the activity of a run of scripts/gate_activity on the same netlist
+  source [file join [file dirname [info script]] power_activity.tcl]
+  lassign [apply_activity $::env(POWER_ACTIVITY) $::env(POWER_TABLE).missing] annotated from_net missing
+  if {$missing} { error "power breakdown: $missing pins and ports have no activity in $::env(POWER_ACTIVITY)" }
+} else {
+  source $::so::annotate
+}
 
 proc plain {object} { string map {\\ {}} [get_full_name $object] }
 
 set out [open $::env(POWER_TABLE) w]
 puts $out "# sign-off power script $::env(POWER_SIGNOFF_SCRIPT)"
+if {[info exists ::env(POWER_ACTIVITY)]} { puts $out "# activity $::env(POWER_ACTIVITY)" }
 
 # instances and their pins
 set scene [sta::cmd_scene]
