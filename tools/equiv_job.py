@@ -11,6 +11,12 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--findings")
+    parser.add_argument("--gates-as-enables", action="store_true")
+    parser.add_argument("--reset", action="append", default=[])
+    parser.add_argument("--reset-cycles", type=int)
+    parser.add_argument("--chosen-after-reset", action="store_true")
+    parser.add_argument("--trace")
+    parser.add_argument("--differences", type=int)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -44,6 +50,18 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + constants + "}")
+    if args.gates_as_enables:
+        lines.append("clock_gates: as_enables")
+    if args.reset:
+        lines.append("reset: {" + ", ".join(item.replace("=", ": ") for item in args.reset) + "}")
+    if args.reset_cycles is not None:
+        lines.append(f"reset_cycles: {args.reset_cycles}")
+    if args.chosen_after_reset:
+        lines.append("unset_registers: chosen_after_reset")
+    if args.trace:
+        lines.append(f"trace_vcd: '{args.trace}'")
+    if args.differences is not None:
+        lines.append(f"max_reported_differences: {args.differences}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
