@@ -336,7 +336,7 @@ CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorp
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
   check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad \
   first-transfer-bad lock-rule-bad ingress-mbist-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
-  power-breakdown-bad
+  power-breakdown-bad equiv-2-1-bad
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list
@@ -750,6 +750,7 @@ include $(REPO)/flow/handoff.mk
 include $(REPO)/flow/fill.mk
 include $(REPO)/flow/release_1_2.mk
 include $(REPO)/flow/release_2_1.mk
+include $(REPO)/tools/equiv_release.mk
 include $(REPO)/flow/eco_trace.mk
 
 clean:
