@@ -78,7 +78,7 @@ equiv-2-1-unit-%: $(EQUIV_SOURCE)/rtl
 # every proof of the level; only exit 0 of each passes
 equiv-2-1:
 	@rm -f $(EQUIV_RELEASE)/*/status.txt
-	-@$(MAKE) --no-print-directory equiv-2-1-level equiv-2-1-units LEVEL=$(LEVEL) REFERENCE=$(REFERENCE)
+	-@$(MAKE) -k --no-print-directory equiv-2-1-level equiv-2-1-units LEVEL=$(LEVEL) REFERENCE=$(REFERENCE)
 	@echo "$(DESIGN_$(LEVEL)) against $(REFERENCE):"
 	@status=0; for proof in level $(EQUIV_UNITS_$(LEVEL)); do \
 	  if [ -s $(EQUIV_RELEASE)/$$proof/status.txt ]; then line=$$(cat $(EQUIV_RELEASE)/$$proof/status.txt); \
