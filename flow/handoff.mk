@@ -220,3 +220,58 @@ cell-plan-bad:
 	cat $(BUILD)/checks/cell_plan_bad.txt; grep -q "no placed cell" $(BUILD)/checks/cell_plan_bad.txt || \
 	  { echo "cell-plan-bad: the report failed, but not on the placement"; exit 1; }; \
 	echo "cell-plan-bad: failed as it must"
+
+# lead of every SRAM clock over its wrapper registers, and hold at every macro input, from one stage of
+# each level: 5_1_grt by its global routes (LEAD_STAGE=grt), 6_final by the flow's extraction (route),
+# or 6_final by the parasitics of a sign-off run (signoff)
+LEAD_STAGE ?= grt
+LEAD_LEVELS ?= corr top
+LEAD_RUNS := func:slow func:fast shift:fast mbist:fast
+LEAD_REPORTS ?= $(BUILD)/macro_lead/$(LEAD_STAGE)
+LEAD_RESULTS_corr ?= $(RESULTS_corr)
+LEAD_RESULTS_top ?= $(RESULTS_top)
+LEAD_VIEWS ?= $(VIEWS)
+LEAD_SIGNOFF_corr ?= build/signoff_timing_corr
+LEAD_SIGNOFF_top ?= build/signoff_timing_top
+lead_odb_grt = $(LEAD_RESULTS_$(1))/5_1_grt.odb
+lead_odb_route = $(LEAD_RESULTS_$(1))/6_final.odb
+lead_odb_signoff = $(LEAD_RESULTS_$(1))/6_final.odb
+lead_spef_route = $(LEAD_RESULTS_$(1))/6_final.spef
+lead_spef_signoff = $(LEAD_SIGNOFF_$(1))/parasitics/$(FLAT_SPEF_$(2))
+LEAD_PARASITICS_grt := global route
+LEAD_PARASITICS_route := the flow's extraction
+LEAD_PARASITICS_signoff := the sign-off run's extraction
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) report
+define macro_lead
+	@mkdir -p $(dir $(5))
+	@cd $(REPO) && LEAD_ODB=$(call lead_odb_$(LEAD_STAGE),$(1)) LEAD_SPEF=$(call lead_spef_$(LEAD_STAGE),$(1),$(3)) \
+	  LEAD_LIBS="$(HANDOFF_CELLS_$(3)) $(foreach sram,$(SRAMS_$(1)),$(SRAM_DIR)/lib/$(sram)_$(HANDOFF_SRAM_$(3)).lib) \
+	    $(if $(filter top,$(1)),$(LEAD_VIEWS)/potoo_corr_$(3).lib)" \
+	  LEAD_PARASITICS="$(LEAD_PARASITICS_$(LEAD_STAGE))" LEAD_SDC=$(4) LEAD_MODE=$(2) LEAD_CORNER=$(3) \
+	  LEAD_RC=$(PLATFORM_DIR)/setRC.tcl LEAD_REPORT=$(5) \
+	  $(PNR) scripts/macro_lead.tcl > $(5:.txt=.log) 2>&1 || \
+	  { grep -E "^macro lead|Error" $(5:.txt=.log); exit 1; }
+endef
+
+lead_report = $(LEAD_REPORTS)/$(1)_$(subst :,_,$(2)).txt
+$(foreach level,corr top,$(foreach run,$(LEAD_RUNS),$(eval \
+$(call lead_report,$(level),$(run)): FORCE ; \
+  $$(call macro_lead,$(level),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),constraints/$(DESIGN_$(level))_$(word 1,$(subst :, ,$(run))).sdc,$$@))))
+
+.PHONY: macro-lead macro-lead-bad
+macro-lead: $(foreach level,$(LEAD_LEVELS),$(foreach run,$(LEAD_RUNS),$(call lead_report,$(level),$(run))))
+	@$(PYTHON) scripts/macro_lead_table $^
+
+# a mode whose hold uncertainty no macro input meets
+macro-lead-bad:
+	@mkdir -p $(LEAD_REPORTS)
+	@if $(MAKE) --no-print-directory macro-lead-uncertain > $(LEAD_REPORTS)/bad.txt 2>&1; then \
+	  cat $(LEAD_REPORTS)/bad.txt; echo "macro-lead-bad: the report passed a hold miss at every macro input"; exit 1; fi; \
+	grep "^macro lead" $(LEAD_REPORTS)/bad.txt | head -3; grep -q "^macro lead: hold at .* is -" $(LEAD_REPORTS)/bad.txt || \
+	  { echo "macro-lead-bad: the report failed, but not on hold"; exit 1; }; \
+	echo "macro-lead-bad: failed as it must"
+
+.PHONY: macro-lead-uncertain
+macro-lead-uncertain:
+	$(call macro_lead,corr,func,fast,tests/cases/macro_lead_bad/uncertain.sdc,$(LEAD_REPORTS)/uncertain.txt)
