@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/macro_clock.tcl
 
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set fanout_limit $::env(CLOCK_MAX_FANOUT)
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -8,21 +11,46 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# trunk nets of the clock tree, with the slow arrival at their driver
-# A trunk net drives no register directly. Nets behind an odd number of inverters carry the clock
-# inverted and are left out.
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# trunk nets of the clock tree from its port, each with the pins that a branch may join
+# A trunk net drives no register directly, and the walk stops at the macro branches. Nets behind an
+# odd number of inverters carry the clock inverted and are left out, and so is the port's own net: its
+# driver is the weak cell of the SDC, and four more buffers on it made every register 0.13 ns later.
 proc trunk_nets {root} {
   set found {}
   set queue [list [list $root 0]]
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] net inverted
     set queue [lrange $queue 1 end]
-    set driver ""
     set trunk 1
+    set points {}
     foreach iterm [$net getITerms] {
       set cell [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      lappend points $iterm
+      if {[$iterm isOutputSignal] || [string match "clkmacro_*" [[$iterm getInst] getName]]} {
+        continue
       } elseif {[string match "sg13g2_buf_*" $cell]} {
         lappend queue [list [[[$iterm getInst] findITerm X] getNet] $inverted]
       } elseif {[string match "sg13g2_inv_*" $cell]} {
@@ -31,90 +59,164 @@ proc trunk_nets {root} {
         set trunk 0
       }
     }
-    if {$trunk && !$inverted && $driver ne ""} {
-      set output [expr {[string match "sg13g2_inv_*" [[$driver getMaster] getName]] ? "Y" : "X"}]
-      lassign [$driver getLocation] x y
-      lappend found [list $net [get_property [get_pins "[$driver getName]/$output"] arrival_max_rise] $x $y]
+    if {$trunk && !$inverted && [llength [$net getBTerms]] == 0} {
+      lappend found [list $net $points]
     }
   }
   return $found
 }
 
-proc pin_arrival {iterm} {
-  estimate_parasitics -placement
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+proc nearest_point {points x y} {
+  set best ""
+  set best_distance Inf
+  foreach iterm $points {
+    lassign [box_center [[$iterm getInst] getBBox]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
 }
 
-# SRAM clock branch
-# Each clock pin gets a strong buffer of its own, placed at a trunk net's driver, so that the long
-# wire to the macro is driven by a cell sized for it. The trunk nets whose rough estimate comes
-# nearest the registers' mean latency less the lead are tried and timed, and the best is kept.
+proc pins_center {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [box_center [$iterm getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc new_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc connect_input {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+proc port_arrival {iterms} {
+  return [tcl::mathfunc::max {*}[lmap iterm $iterms {pin_arrival $iterm}]]
+}
+
+proc registers_arrival {clock_pins cells} {
+  return [mean [lmap cell $cells {get_property [dict get $clock_pins $cell] arrival_max_rise}]]
+}
+
+# SRAM clock branches
+# Each macro is aimed at the mean arrival of its own wrapper registers, pin and capture registers
+# alike, less MACRO_CLOCK_LEAD. Each port gets a buffer of its own at a trunk net, sized for the long
+# wire to the macro, which drives the port's functional and BIST clock pins together.
 set lead $::env(MACRO_CLOCK_LEAD)
-set mean [mean_clock_arrival clk slow]
-set target [expr {$mean - $lead}]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set taps {}
-foreach pair $::macro_clock_pins {
-  lassign $pair iterm root_name
+set owners [dict create]
+foreach port $::macro_clock_ports {
+  set macro [[lindex $port 0] getName]
+  if {[dict exists $owners $macro]} {
+    continue
+  }
+  set registers [macro_registers $macro clock_pins]
+  if {[llength [dict get $registers pin]] == 0 || [llength [dict get $registers capture]] == 0} {
+    error "cts: $macro has [llength [dict get $registers pin]] pin and [llength [dict get $registers capture]] capture registers"
+  }
+  dict set owners $macro [concat [dict get $registers pin] [dict get $registers capture]]
+  puts [format "cts: %s, %d pin and %d capture registers at %.3f ns" $macro [llength [dict get $registers pin]] \
+    [llength [dict get $registers capture]] [registers_arrival $clock_pins [dict get $owners $macro]]]
+}
+
+set branches {}
+foreach port $::macro_clock_ports {
+  lassign $port inst port_name iterms root_name
+  set name "clkmacro_[$inst getName]_$port_name"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  lassign [pins_center $iterms] pin_x pin_y
+  set branch [new_clock_buffer $name $::env(MACRO_CLOCK_BUFFER) $pin_x $pin_y]
+  foreach iterm $iterms {
+    $iterm connect [[$branch findITerm X] getNet]
+  }
+  lappend branches [list $inst $port_name $iterms $root_name $branch $pin_x $pin_y]
+}
+
+# tap of each port, the trunk net whose branch lands nearest its macro's aim
+# Placement estimates price a long branch up to 0.2 ns above its delay at global route, and rank nearby
+# taps in either order. Where no tap reaches the aim, the branch takes the earliest trunk net with room.
+set taps [dict create]
+foreach entry $branches {
+  lassign $entry inst port_name iterms root_name branch pin_x pin_y
+  set macro [$inst getName]
   if {![dict exists $taps $root_name]} {
     dict set taps $root_name [trunk_nets [$block findNet $root_name]]
   }
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set name "[$inst getName]_[[$iterm getMTerm] getName]"
-  regsub -all {[^A-Za-z0-9_]} $name _ name
-  set buffer [odb::dbInst_create $block $master "clkmacro_$name"]
-  set net [odb::dbNet_create $block "clkmacro_${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  $buffer setPlacementStatus PLACED
+  set target [expr {[registers_arrival $clock_pins [dict get $owners $macro]] - $lead}]
 
   set ranked {}
+  set order 0
   foreach tap [dict get $taps $root_name] {
-    lassign $tap tap_net arrival x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set estimate [expr {$arrival + $::env(MACRO_CLOCK_BUFFER_DELAY) + $distance * $::env(MACRO_CLOCK_WIRE_DELAY)}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $tap_net $x $y]
+    lassign $tap tap_net points
+    if {[net_loads $tap_net] >= $fanout_limit} {
+      continue
+    }
+    lassign [nearest_point $points $pin_x $pin_y] point distance
+    set estimate [expr {[pin_arrival $point] + $::env(MACRO_CLOCK_BUFFER_DELAY) + \
+      $distance * $::env(MACRO_CLOCK_WIRE_DELAY) / $dbu}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $tap_net $point [incr order]]
   }
   if {[llength $ranked] == 0} {
-    error "cts: no trunk net of $root_name reaches [$inst getName]"
+    error "cts: no trunk net of $root_name has room for $macro port $port_name"
   }
-  set best ""
-  set best_error Inf
+
+  set tried {}
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
-    lassign $candidate estimate tap_net x y
-    $buffer setLocation $x $y
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap_net
-    set arrival [pin_arrival $iterm]
-    set error [expr {abs($arrival - $target)}]
-    puts [format "cts: try %s, %.3f ns" [$tap_net getName] $arrival]
-    if {$error < $best_error} {
-      set best [list $tap_net $x $y]
-      set best_error $error
-    }
+    lassign $candidate estimate tap_net point order
+    lassign [[$point getInst] getLocation] x y
+    $branch setLocation $x $y
+    connect_input $branch $tap_net
+    estimate_parasitics -placement
+    set arrival [port_arrival $iterms]
+    puts [format "cts: try %s, %.3f ns for %.3f ns" [$tap_net getName] $arrival $target]
+    lappend tried [list [expr {abs($arrival - $target)}] $order $arrival $tap_net $x $y]
   }
-  lassign $best tap_net x y
-  $buffer setLocation $x $y
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap_net
-  $buffer setDoNotTouch 1
-  puts "cts: [$inst getName]/[[$iterm getMTerm] getName] fed from [$tap_net getName]"
+  set best [lindex [lsort -real -index 0 $tried] 0]
+  if {[tcl::mathfunc::min {*}[lmap trial $tried {lindex $trial 2}]] > $target} {
+    set best [lindex [lsort -integer -index 1 $tried] 0]
+  }
+  lassign $best error order arrival tap_net x y
+  $branch setLocation $x $y
+  connect_input $branch $tap_net
+  $branch setDoNotTouch 1
+  puts "cts: $macro port $port_name fed from [$tap_net getName]"
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-foreach pair $::macro_clock_pins {
-  lassign $pair iterm
-  set arrival [pin_arrival $iterm]
-  puts [format "cts: %s/%s at %.3f ns, %.3f ns ahead of the registers' mean" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival [expr {$mean - $arrival}]]
+dict for {macro cells} $owners {
+  set registers [registers_arrival $clock_pins $cells]
+  foreach entry $branches {
+    lassign $entry inst port_name iterms
+    if {[$inst getName] ne $macro} {
+      continue
+    }
+    foreach iterm $iterms {
+      set arrival [pin_arrival $iterm]
+      puts [format "cts: %s at %.3f ns, %.3f ns ahead of its registers" [pin_name $iterm] $arrival \
+        [expr {$registers - $arrival}]]
+    }
+  }
 }
 
 # setup and hold repair against the budgets of the built tree
