@@ -34,6 +34,66 @@ proc net_loads {net} {
   return $loads
 }
 
+# clock nets over the fanout limit
+# The tree builder leaves a gate of ten registers or fewer without a tree. Its loads are split by
+# position into groups of the limit at most, each behind a buffer at the group's centre.
+proc split_clock_net {net limit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [box_center [[$iterm getInst] getBBox]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set master [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set name "clksplit_[$net getName]_[incr ::clock_splits]"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    set branch [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: [$net getName] split into $groups groups of at most $size loads"
+  if {$groups > $limit} {
+    split_clock_net $net $limit
+  }
+}
+
+set split 0
+set ::clock_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [net_loads $net] > $fanout_limit} {
+    split_clock_net $net $fanout_limit
+    incr split
+  }
+}
+if {$split > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # trunk nets of the clock tree from its port, each with the pins that a branch may join
 # A trunk net drives no register directly, and the walk stops at the macro branches. Nets behind an
 # odd number of inverters carry the clock inverted and are left out, and so is the port's own net: its
@@ -216,6 +276,19 @@ dict for {macro cells} $owners {
       puts [format "cts: %s at %.3f ns, %.3f ns ahead of its registers" [pin_name $iterm] $arrival \
         [expr {$registers - $arrival}]]
     }
+  }
+}
+
+# gated subtrees, and every clock net within the fanout limit
+foreach gate [clock_gates] {
+  set sinks [clock_sinks [[gate_output $gate] getNet]]
+  set arrivals [lmap iterm $sinks {pin_arrival $iterm}]
+  puts [format "cts: %s, %d sinks from %.3f to %.3f ns, gate at %.3f ns" [$gate getName] [llength $sinks] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [pin_arrival [$gate findITerm CLK]]]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [net_loads $net] > $fanout_limit} {
+    error "cts: clock net [$net getName] drives [net_loads $net] pins, over the limit of $fanout_limit"
   }
 }
 

@@ -69,7 +69,10 @@ export MACRO_CLOCK_LEAD = 0.9
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
 export MACRO_CLOCK_WIRE_DELAY = 0.0002
+export CLOCK_GATE_CELLS = sg13g2_slgcp_1
+export CLOCK_GATE_DISTANCE = 50
 export CLOCK_MAX_FANOUT = 8
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
 # repair leaves room for the fill, which costs up to 0.16 ns at sign-off
