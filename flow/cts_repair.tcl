@@ -292,6 +292,19 @@ foreach net [$block getNets] {
   }
 }
 
+# hold margin at the SRAM inputs
+# Sign-off reads the hold at the SRAMs' inputs 0.03 to 0.12 ns below the flow's figures at global
+# route, and the lead alone leaves those inputs at the repair's margin. Their clock pins carry MACRO_HOLD_UNCERTAINTY in
+# place of the SDC's hold uncertainty, in the flow's constraints alone, so that the repair buffers them
+# that much further.
+set macro_clocks {}
+foreach entry $branches {
+  foreach iterm [lindex $entry 2] {
+    lappend macro_clocks [pin_name $iterm]
+  }
+}
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins $macro_clocks]
+
 # setup and hold repair against the budgets of the built tree
 repair_timing_helper
 detailed_placement
