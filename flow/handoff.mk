@@ -169,7 +169,8 @@ pin-tables-bad:
 
 # insertion delay and skew across both levels, from the same netlists and parasitics as flat timing
 CLOCK_CORNERS := slow typ fast
-CLOCK_REPORTS := $(TOP_OUT)/clock_tree
+CLOCK_REPORTS ?= $(TOP_OUT)/clock_tree
+CLOCK_GATE_CELLS := $(shell sed -n 's/^export CLOCK_GATE_CELLS = //p' $(REPO)/flow/corr/config.mk)
 FLAT_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 FLAT_SPEF_typ := typ_1p20V_25C.spef
@@ -178,6 +179,7 @@ FLAT_SPEF_typ := typ_1p20V_25C.spef
 define clock_tree
 	@mkdir -p $(dir $(3))
 	@cd $(REPO) && FLAT_MODE=func FLAT_CORNER=$(1) FLAT_SDC=$(2) CLOCK_REPORT=$(3) CLOCK_NAMES="clk hk_clk" \
+	  CLOCK_GATE_CELLS="$(CLOCK_GATE_CELLS)" \
 	  FLAT_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  FLAT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	  FLAT_LIBS="$(FLAT_LIB_$(1))" \
@@ -192,6 +194,19 @@ $(CLOCK_REPORTS)/%.txt: FORCE
 
 clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/$(corner).txt)
 	@cat $^
+
+# the same measurement on a reference's sign-off runs, beside this build's
+CLOCK_REFERENCE_corr ?=
+CLOCK_REFERENCE_top ?=
+
+.PHONY: clock-tree-compare
+clock-tree-compare: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/$(corner).txt)
+	@[ -n "$(CLOCK_REFERENCE_corr)" ] && [ -n "$(CLOCK_REFERENCE_top)" ] || \
+	  { echo "clock-tree-compare: CLOCK_REFERENCE_corr and CLOCK_REFERENCE_top name the reference's sign-off runs"; exit 1; }
+	@$(MAKE) --no-print-directory $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/reference/$(corner).txt) \
+	  SIGNOFF_corr=$(CLOCK_REFERENCE_corr) SIGNOFF_top=$(CLOCK_REFERENCE_top) CLOCK_REPORTS=$(CLOCK_REPORTS)/reference > /dev/null
+	@$(PYTHON) scripts/clock_tree_compare \
+	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) $(CLOCK_REPORTS)/reference/$(corner).txt $(CLOCK_REPORTS)/$(corner).txt)
 
 # hk_clk as a virtual clock, which reaches no register
 clock-tree-bad:

@@ -1,9 +1,10 @@
-# insertion delay and skew of each clock at the registers of both levels, one corner a session
+# insertion delay and skew of each clock, clock gate and SRAM across both levels, one corner a session
 
 set corner $::env(FLAT_CORNER)
 set report $::env(CLOCK_REPORT)
 
 source [file join [file dirname [info script]] flat_design.tcl]
+source [file join [file dirname [info script]] .. flow macro_clock.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -51,6 +52,56 @@ foreach clock $::env(CLOCK_NAMES) {
     }
   }
   puts $out [format "%-8s %-12s %s" $clock all [summary $all]]
+}
+
+# each clock gate's subtree, spares left out
+puts $out ""
+puts $out [format "%-40s %9s %8s %8s %8s %8s %8s" gate registers "gate ns" "min ns" "max ns" "mean ns" "skew ns"]
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set gates 0
+foreach gate [lsort [lmap cell [get_cells -quiet * -filter "ref_name =~ $::env(CLOCK_GATE_CELLS)"] {get_full_name $cell}]] {
+  set output [get_pins -of_objects [get_cells $gate] -filter "direction == output"]
+  set values {}
+  foreach pin [get_fanout -from $output -endpoints_only] {
+    if {[dict exists $register_pins [get_full_name $pin]]} {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $values] == 0} {
+    continue
+  }
+  incr gates
+  set clock [get_property [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"] arrival_max_rise]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts $out [format "%-40s %9d %8.3f %8.3f %8.3f %8.3f %8.3f" $gate [llength $values] $clock $low $high [mean $values] \
+    [expr {$high - $low}]]
+}
+if {$gates == 0} {
+  lappend missing "a clock gate"
+}
+
+# each SRAM clock pin against the wrapper registers of its macro
+puts $out ""
+puts $out [format "%-40s %-11s %10s %9s %8s" macro "clock pin" "arrival ns" "regs ns" "lead ns"]
+foreach macro [lsort [lmap cell [get_cells -quiet * -filter "ref_name =~ RM_IHPSG13_*"] {get_full_name $cell}]] {
+  set registers [macro_registers $macro clock_pins]
+  set cells [concat [dict get $registers pin] [dict get $registers capture]]
+  if {[llength $cells] == 0} {
+    lappend missing "the registers of $macro"
+    continue
+  }
+  set mean [mean [lmap cell $cells {get_property [dict get $clock_pins $cell] arrival_max_rise}]]
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    set name [get_property $pin lib_pin_name]
+    if {[string match "*_CLK" $name]} {
+      set arrival [get_property $pin arrival_max_rise]
+      puts $out [format "%-40s %-11s %10.3f %9.3f %8.3f" $macro $name $arrival $mean [expr {$mean - $arrival}]]
+    }
+  }
 }
 close $out
 
