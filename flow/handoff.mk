@@ -170,7 +170,7 @@ pin-tables-bad:
 # insertion delay and skew across both levels, from the same netlists and parasitics as flat timing
 CLOCK_CORNERS := slow typ fast
 CLOCK_REPORTS ?= $(TOP_OUT)/clock_tree
-CLOCK_GATE_CELLS := $(shell sed -n 's/^export CLOCK_GATE_CELLS = //p' $(REPO)/flow/corr/config.mk)
+CLOCK_GATE_CELLS ?= $(shell sed -n 's/^export CLOCK_GATE_CELLS = //p' $(REPO)/flow/corr/config.mk)
 FLAT_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 FLAT_SPEF_typ := typ_1p20V_25C.spef
@@ -210,11 +210,24 @@ clock-tree-compare: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/$(corner)
 
 # hk_clk as a virtual clock, which reaches no register
 clock-tree-bad:
-	@if $(MAKE) --no-print-directory clock-tree-virtual > $(CLOCK_REPORTS)/bad.txt 2>&1; then \
+	@if $(MAKE) --no-print-directory clock-tree-virtual SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
+	    CLOCK_REPORTS=$(CLOCK_REPORTS) > $(CLOCK_REPORTS)/bad.txt 2>&1; then \
 	  cat $(CLOCK_REPORTS)/bad.txt; echo "clock-tree-bad: the measurement passed a clock without registers"; exit 1; fi; \
 	grep "^clock tree" $(CLOCK_REPORTS)/bad.txt; grep -q "no register of hk_clk" $(CLOCK_REPORTS)/bad.txt || \
 	  { echo "clock-tree-bad: the measurement failed, but not on the missing registers"; exit 1; }; \
 	echo "clock-tree-bad: failed as it must"
+
+# clock gates of a cell that the design does not use, so that no gate is found
+.PHONY: clock-tree-gates-bad
+clock-tree-gates-bad:
+	@mkdir -p $(CLOCK_REPORTS)
+	@if $(MAKE) --no-print-directory $(CLOCK_REPORTS)/gates_bad/slow.txt CLOCK_REPORTS=$(CLOCK_REPORTS)/gates_bad \
+	    SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
+	    CLOCK_GATE_CELLS="$$(cat tests/cases/clock_tree_bad/gate_cells.txt)" > $(CLOCK_REPORTS)/gates_bad.txt 2>&1; then \
+	  cat $(CLOCK_REPORTS)/gates_bad.txt; echo "clock-tree-gates-bad: the measurement passed a design without its gates"; exit 1; fi; \
+	grep "^clock tree" $(CLOCK_REPORTS)/gates_bad.txt; grep -q "no register of a clock gate" $(CLOCK_REPORTS)/gates_bad.txt || \
+	  { echo "clock-tree-gates-bad: the measurement failed, but not on the missing gates"; exit 1; }; \
+	echo "clock-tree-gates-bad: failed as it must"
 
 .PHONY: clock-tree-virtual
 clock-tree-virtual:
