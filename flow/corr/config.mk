@@ -60,7 +60,8 @@ export SPARE_CLOCK = clk
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.9 ns ahead of the registers
+# clock tree, leaves within the fanout limit of 8, each clock gate among its registers, SRAM clocks
+# 0.9 ns ahead of their wrapper registers
 # (doc/plan.rst, "SRAM clock lead")
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl

@@ -75,7 +75,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
 
-# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.95 ns ahead of the registers
+# clock tree, leaves within the fanout limit of 8, each clock gate among its registers, SRAM clocks
+# 0.95 ns ahead of their wrapper registers
 # (doc/plan.rst, "SRAM clock lead"),
 # and the partitions balanced by the insertion delay in their views
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
