@@ -60,7 +60,8 @@ export SPARE_CLOCK = clk
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.9 ns ahead of the registers
+# clock tree, leaves within the fanout limit of 8, each clock gate among its registers, SRAM clocks
+# 0.9 ns ahead of their wrapper registers
 # (doc/plan.rst, "SRAM clock lead")
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
@@ -69,6 +70,11 @@ export MACRO_CLOCK_LEAD = 0.9
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
 export MACRO_CLOCK_WIRE_DELAY = 0.0002
+export MACRO_HOLD_UNCERTAINTY = 0.15
+export CLOCK_GATE_CELLS = sg13g2_slgcp_1
+export CLOCK_GATE_DISTANCE = 50
+export CLOCK_MAX_FANOUT = 8
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
 # repair leaves room for the fill, which costs up to 0.16 ns at sign-off

@@ -75,7 +75,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
 
-# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.95 ns ahead of the registers
+# clock tree, leaves within the fanout limit of 8, each clock gate among its registers, SRAM clocks
+# 0.95 ns ahead of their wrapper registers
 # (doc/plan.rst, "SRAM clock lead"),
 # and the partitions balanced by the insertion delay in their views
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
@@ -85,6 +86,11 @@ export MACRO_CLOCK_LEAD = 0.95
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
 export MACRO_CLOCK_WIRE_DELAY = 0.0002
+export MACRO_HOLD_UNCERTAINTY = 0.05
+export CLOCK_GATE_CELLS = sg13g2_slgcp_1
+export CLOCK_GATE_DISTANCE = 50
+export CLOCK_MAX_FANOUT = 8
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
 # With views at each corner's parasitics the top against its views reads within 30 ps of flat
