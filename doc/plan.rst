@@ -575,6 +575,79 @@ same rule. Its enable starts at a register or at shallow logic after one, so
 that the gate's setup check closes with its clock lead, and no gate sits in
 an SRAM macro's clock.
 
+Clock gating by load enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 moves registers that load under a common enable from a
+recirculating multiplexer to a clock gate of their own, in the RTL. A group
+gets a gate when it holds about eight registers or more, since a gate and its
+enable cost about as much as three or four free-running flops. The gate's
+edge comes after a cycle whose enable is high, exactly where the multiplexer
+loaded, so the ports see the same values cycle for cycle. Where the exact load
+condition is too deep for the gate's setup, the gate opens on the shallow
+events that lead to a load and the rest of the condition stays on the data
+side (a superset in the tables). Registers without a reset may take extra
+edges during a core reset, which the design never reads.
+
+The SRAM wrappers' pin, BIST and capture registers stay on the free clock,
+and the macros' ``MEN``, ``WEN`` and ``REN`` are driven as before, because
+each macro's clock lead is measured against these registers. The spare flops
+stay on the clock tree too, so that a metal-only fix never has to route a
+clock leaf. No gate is keyed on ``smp_valid`` inside a pass except the dump
+gate, whose edges come once every 64 pairs on either basis of the power
+figures.
+
+Gates of the partition:
+
+=====================================  =====  ==========================================
+Gate                                   Sinks  Enable (with the core reset)
+=====================================  =====  ==========================================
+``u_dump_gate``                        292    a segment end of a valid pair in a pass
+                                              (the correlators' dump registers and the
+                                              segment number)
+``u_power_accum.u_pipe_gate``          about  a bin in any stage of the accumulator
+                                       250
+``u_power_accum.u_word_gate``          64     ``p_valid``
+``u_power_accum.u_old_gate``           64     ``p_valid`` at bin 2 of 4
+``u_power_accum.u_res_gate``           76     a word write, or result words left
+``u_mbist.u_clk_gate``                 65     ``start``, or a phase other than idle
+=====================================  =====  ==========================================
+
+The pass sequencer's segment number joins the dump gate. Its pass flags (six
+registers, loaded with ``start``) stay on the free clock, as do the
+accumulator's valid and write strobes and its copies of the pass flags.
+
+Gates of the top (the MBIST engine's gate as in the partition):
+
+=================  ===============================  =====  ====================================
+Unit               Gates                            Sinks  Enable (with the core reset)
+=================  ===============================  =====  ====================================
+Pass control       ``u_dwell_gate``                 58     table block write, pass end, a
+                                                           start in idle, peak at the end of
+                                                           acquisition (superset)
+Pass control       ``u_schedule_gate``              34     a pass or read under way, a new
+                                                           seed (superset)
+Pass control       ``g_seed[p].u_seed_gate``,       48     ``seed_next_valid[p]``
+                   one per partition
+Pass control       ``u_ctl_gate``                   8      a pass pushed to the partitions
+Register file      10 gates, one per register       8 to   a write to that register, the
+                   group or read stage              33     table write or a read answer
+Register port      ``u_answer_gate``                33     the core's answer to a request
+MBIST controller   ``u_run_gate``                   43     a launched or running MBIST
+Peak search        ``u_pair_gate``,                 30 to  a used result, a valid pair, a
+                   ``u_row_gate``, ``u_max_gate``,  46     valid row (superset), the end of
+                   ``u_peak_gate``                         the search
+Result capture     ``u_row_gate``                   76     ``res_valid`` of partition 0
+Sample ingress     ``u_sample_gate``,               11 to  a sample taken, the slot reset,
+                   ``u_slot_gate``,                 24     a block start or end
+                   ``u_count_gate``,
+                   ``u_block_gate``
+=================  ===============================  =====  ====================================
+
+The code-state table has no registers of its own beside its SRAM wrapper, so
+it has no gate. The register port's ``hk_clk`` registers and the
+synchronizers stay on their free clocks.
+
 Test structures
 ---------------
 
