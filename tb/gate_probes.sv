@@ -354,9 +354,11 @@ module port_probe (
 endmodule
 
 // One clock gate against the load condition of the registers behind it, which its unit's probe
-// derives from the unit's own registers and ports. The gate must pass an edge exactly where they
-// load, and an edge at every clk edge taken in core reset. Each unit that gates a clock has a probe
-// module, bound as u_probe_gates, with one gate_probe named after each of its gates.
+// derives from the unit's own registers and ports. The gate must pass an edge wherever they load,
+// none where nothing can load, and an edge at every clk edge taken in core reset. Where a gate
+// follows a superset of the loads, can_load gives the superset's own events, and elsewhere it is
+// the load condition itself. Each unit that gates a clock has a probe module, bound as
+// u_probe_gates, with one gate_probe named after each of its gates.
 module gate_probe #(
   parameter string NAME = ""
 ) (
@@ -364,7 +366,8 @@ module gate_probe #(
   input logic core_rst_n,
   input logic test_en,
   input logic gclk,
-  input logic load
+  input logic load,
+  input logic can_load
 );
 
   logic armed;
@@ -379,8 +382,8 @@ module gate_probe #(
   always @(posedge clk) begin
     in_reset <= armed && core_rst_n === 1'b0;
     loading <= armed && core_rst_n === 1'b1 && load === 1'b1;
-    idle <= armed && core_rst_n === 1'b1 && test_en === 1'b0 && load === 1'b0;
-    unknown <= armed && core_rst_n === 1'b1 && $isunknown(load);
+    idle <= armed && core_rst_n === 1'b1 && test_en === 1'b0 && can_load === 1'b0;
+    unknown <= armed && core_rst_n === 1'b1 && ($isunknown(load) || $isunknown(can_load));
   end
 
   a_gate_idle: assert property (@(negedge clk) idle |-> !gclk)
@@ -416,19 +419,17 @@ module gate_probe #(
 
   initial begin
     string probe;
-    int gate_dot;
-    int unit_dot;
+    string unit_probe;
 
     probe = $sformatf("%m");
-    gate_dot = -1;
-    unit_dot = -1;
-    for (int index = 0; index < probe.len(); index++) begin
-      if (probe[index] == ".") begin
-        unit_dot = gate_dot;
-        gate_dot = index;
+    unit_probe = ".u_probe_gates";
+    gate = probe;
+    for (int index = probe.len() - unit_probe.len(); index >= 0; index--) begin
+      if (probe.substr(index, index + unit_probe.len() - 1) == unit_probe) begin
+        gate = {probe.substr(0, index - 1), probe.substr(index + unit_probe.len(), probe.len() - 1)};
+        break;
       end
     end
-    gate = {probe.substr(0, unit_dot - 1), probe.substr(gate_dot, probe.len() - 1)};
   end
 
   final begin
@@ -453,6 +454,9 @@ module dump_probe (
 
   logic active = 1'b0;
   logic [9:0] pairs = '0;
+  logic segment_end;
+
+  assign segment_end = active && smp_valid && &pairs[5:0];
 
   always @(posedge clk) begin
     if (core_rst_n !== 1'b1) begin
@@ -474,7 +478,8 @@ module dump_probe (
     .core_rst_n (core_rst_n),
     .test_en    (test_en),
     .gclk       (dump_clk),
-    .load       (active && smp_valid && &pairs[5:0])
+    .load       (segment_end),
+    .can_load   (segment_end)
   );
 
 endmodule
@@ -498,6 +503,13 @@ module accum_probe (
   logic [1:0] lane [4];
   logic       pending = 1'b0;
   logic [1:0] left = '0;
+  logic       stages;
+  logic       old_load;
+  logic       results;
+
+  assign stages = x_valid || valid != 4'd0;
+  assign old_load = valid[3] && lane[3] == 2'd2;
+  assign results = pending || left != 2'd0;
 
   always @(posedge clk) begin
     lane <= '{x_bin[1:0], lane[0], lane[1], lane[2]};
@@ -522,7 +534,8 @@ module accum_probe (
     .core_rst_n (rst_n),
     .test_en    (test_en),
     .gclk       (pipe_clk),
-    .load       (x_valid || valid != 4'd0)
+    .load       (stages),
+    .can_load   (stages)
   );
 
   gate_probe #(.NAME("word")) u_word_gate (
@@ -530,7 +543,8 @@ module accum_probe (
     .core_rst_n (rst_n),
     .test_en    (test_en),
     .gclk       (word_clk),
-    .load       (valid[3])
+    .load       (valid[3]),
+    .can_load   (valid[3])
   );
 
   gate_probe #(.NAME("old")) u_old_gate (
@@ -538,7 +552,8 @@ module accum_probe (
     .core_rst_n (rst_n),
     .test_en    (test_en),
     .gclk       (old_clk),
-    .load       (valid[3] && lane[3] == 2'd2)
+    .load       (old_load),
+    .can_load   (old_load)
   );
 
   gate_probe #(.NAME("res")) u_res_gate (
@@ -546,7 +561,8 @@ module accum_probe (
     .core_rst_n (rst_n),
     .test_en    (test_en),
     .gclk       (res_clk),
-    .load       (pending || left != 2'd0)
+    .load       (results),
+    .can_load   (results)
   );
 
 endmodule
@@ -562,6 +578,9 @@ module mbist_probe (
 );
 
   logic started = 1'b0;
+  logic busy;
+
+  assign busy = start || (started && !done);
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -576,7 +595,696 @@ module mbist_probe (
     .core_rst_n (rst_n),
     .test_en    (test_en),
     .gclk       (gclk),
-    .load       (start || (started && !done))
+    .load       (busy),
+    .can_load   (busy)
+  );
+
+endmodule
+
+// Pass control's gates follow the pass schedule, which the probe runs as its own copy from the
+// unit's inputs and its ungated state (mode, step, ready and the pending stop and abort), so that
+// no register behind one of these gates is read. The dwell and schedule gates follow supersets of
+// their loads: each is held to its own events for the clk rule and to the loads for the load rule.
+module pass_probe #(
+  parameter logic [10:0] READ_START = 11'd0,
+  parameter logic [10:0] READ_END = 11'd0,
+  parameter logic [10:0] WRITE_START = 11'd0
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        test_en,
+  input logic        mode_idle,
+  input logic        mode_armed,
+  input logic        mode_acq,
+  input logic        mode_track,
+  input logic        step_wait,
+  input logic        step_drain,
+  input logic        ready,
+  input logic        stop_pending,
+  input logic        abort_pending,
+  input logic        tbl_valid,
+  input logic        cmd_dwell,
+  input logic        cmd_track,
+  input logic        cmd_stop,
+  input logic        mbist_busy,
+  input logic        ingress_change,
+  input logic        tbl_block_we,
+  input logic [15:0] tbl_block_wdata,
+  input logic [7:0]  dwell_len,
+  input logic        auto_track,
+  input logic [15:0] lock_thresh,
+  input logic [9:0]  track_phase,
+  input logic        blk_done,
+  input logic        blk_dropped,
+  input logic [15:0] blk_count,
+  input logic [3:0]  seed_next_valid,
+  input logic        peak_done,
+  input logic [15:0] peak_power,
+  input logic [3:0]  loop_pass,
+  input logic        loop_ready,
+  input logic        dwell_clk,
+  input logic        schedule_clk,
+  input logic [3:0]  seed_clk,
+  input logic        ctl_clk
+);
+
+  localparam int SEARCH_PHASES = 16 * 4 * potoo_pkg::CORRELATORS;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    SEED,
+    WRITE
+  } phase_t;
+
+  // copy of the schedule
+  phase_t      phase = IDLE;
+  logic [10:0] cycle = '0;
+  logic        reading = 1'b0;
+  logic [9:0]  index = '0;
+  logic [1:0]  writes = '0;
+  logic [3:0]  got = '0;
+  logic [3:0]  number = '0;
+
+  // copies of dwell registers that the conditions read
+  logic        armed_track = 1'b0;
+  logic [15:0] tbl_block = '0;
+  logic [10:0] longest = '0;
+
+  logic        pass_end;
+  logic        block_end;
+  logic        abort;
+  logic        end_now;
+  logic        claim;
+  logic [15:0] distance;
+  logic        start_ok;
+  logic        start_accept;
+  logic        lock;
+  logic        stalled;
+
+  assign pass_end = phase == WRITE && writes == 2'd3;
+  assign block_end = pass_end && (mode_track || number == 4'd15);
+  assign abort = (blk_done && blk_dropped && !mode_idle) || (ingress_change && !mode_idle);
+  assign end_now = !mode_idle && (cmd_stop || abort || stop_pending || abort_pending) && (phase == IDLE || pass_end);
+  assign claim = ready && !end_now && ((mode_armed && (!armed_track || loop_ready)) || (mode_acq && step_wait) ||
+                                       (mode_track && step_wait && loop_ready));
+  assign distance = blk_count - tbl_block;
+  assign start_ok = mode_idle && !mbist_busy && tbl_valid && (distance[15] || distance == 16'd0) && dwell_len != 8'd0;
+  assign start_accept = start_ok && (cmd_dwell || (cmd_track && track_phase < 10'(SEARCH_PHASES)));
+  assign lock = mode_acq && step_drain && peak_done && auto_track && peak_power >= lock_thresh && !end_now;
+
+  // a seed wait with pass_cycle at its limit changes nothing until a seed arrives
+  assign stalled = phase == SEED && cycle == 11'h7FF && got != 4'hF;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      phase <= IDLE;
+      cycle <= '0;
+      reading <= 1'b0;
+      index <= '0;
+      writes <= '0;
+      got <= '0;
+      number <= '0;
+      armed_track <= 1'b0;
+      tbl_block <= '0;
+      longest <= '0;
+    end else begin
+      if (phase != IDLE && cycle != 11'h7FF) begin
+        cycle <= cycle + 11'd1;
+      end
+      got <= got | seed_next_valid;
+      if (reading) begin
+        index <= index + 10'd1;
+        if (index == 10'd1023) begin
+          reading <= 1'b0;
+        end
+      end
+
+      case (phase)
+        IDLE: begin
+          if (claim) begin
+            phase <= READ;
+            number <= (mode_track || (mode_armed && armed_track)) ? loop_pass : 4'd0;
+            cycle <= '0;
+            got <= '0;
+          end
+        end
+
+        READ: begin
+          if (cycle == READ_START) begin
+            reading <= 1'b1;
+            index <= '0;
+          end
+          if (cycle == READ_END) begin
+            phase <= SEED;
+          end
+        end
+
+        SEED: begin
+          if (got == 4'hF && cycle >= WRITE_START) begin
+            phase <= WRITE;
+            writes <= '0;
+          end
+        end
+
+        WRITE: begin
+          writes <= writes + 2'd1;
+          if (writes == 2'd3) begin
+            if (!block_end && !end_now) begin
+              phase <= READ;
+              number <= number + 4'd1;
+              cycle <= '0;
+              got <= '0;
+            end else begin
+              phase <= IDLE;
+            end
+          end
+        end
+      endcase
+
+      if (tbl_block_we) begin
+        tbl_block <= tbl_block_wdata;
+      end else if (block_end && !end_now) begin
+        tbl_block <= tbl_block + 16'd1;
+      end
+      if (pass_end && cycle + 11'd1 > longest) begin
+        longest <= cycle + 11'd1;
+      end
+      if (start_accept) begin
+        armed_track <= cmd_track;
+        longest <= '0;
+      end
+      if (lock) begin
+        armed_track <= 1'b1;
+      end
+    end
+  end
+
+  // dwell setup, block count and lock target
+  logic dwell_load;
+  logic dwell_events;
+
+  assign dwell_load = tbl_block_we || (block_end && !end_now) || (pass_end && cycle + 11'd1 > longest) ||
+                      start_accept || lock;
+  assign dwell_events = tbl_block_we || pass_end || (mode_idle && (cmd_dwell || cmd_track)) ||
+                        (mode_acq && step_drain && peak_done);
+
+  gate_probe #(.NAME("pass_dwell")) u_dwell_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (dwell_clk),
+    .load       (dwell_load),
+    .can_load   (dwell_events)
+  );
+
+  // pass schedule
+  logic schedule_load;
+  logic schedule_events;
+
+  assign schedule_load = (phase == IDLE && claim) || (phase != IDLE && !stalled) || reading ||
+                         (seed_next_valid & ~got) != 4'd0;
+  assign schedule_events = (ready && !mode_idle) || phase != IDLE || reading || seed_next_valid != 4'd0;
+
+  gate_probe #(.NAME("pass_schedule")) u_schedule_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (schedule_clk),
+    .load       (schedule_load),
+    .can_load   (schedule_events)
+  );
+
+  // seed holds
+  localparam string SEED_NAMES [4] = '{"pass_seed0", "pass_seed1", "pass_seed2", "pass_seed3"};
+
+  for (genvar p = 0; p < 4; p++) begin : g_seed
+    gate_probe #(.NAME(SEED_NAMES[p])) u_seed_gate (
+      .clk        (clk),
+      .core_rst_n (rst_n),
+      .test_en    (test_en),
+      .gclk       (seed_clk[p]),
+      .load       (seed_next_valid[p]),
+      .can_load   (seed_next_valid[p])
+    );
+  end
+
+  // pass flags, with ctl_start
+  logic push;
+
+  assign push = phase == READ && cycle == 11'd6;
+
+  gate_probe #(.NAME("pass_ctl")) u_ctl_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (ctl_clk),
+    .load       (push),
+    .can_load   (push)
+  );
+
+endmodule
+
+// The register file's gates load on writes to their own addresses, decoded here from the access
+// port, and on the table accesses. The response pipeline of a table read is followed from the
+// accepted read, without the unit's read_pipe.
+module file_probe #(
+  parameter logic [7:0] DWELL_LEN = 8'd0,
+  parameter logic [7:0] TBL_ADDR = 8'd0,
+  parameter logic [7:0] TBL_WLO = 8'd0,
+  parameter logic [7:0] TBL_WHI = 8'd0,
+  parameter logic [7:0] TBL_RLO = 8'd0,
+  parameter logic [7:0] TBL_RHI = 8'd0,
+  parameter logic [7:0] TRACK_INDEX = 8'd0,
+  parameter logic [7:0] TRACK_BASE = 8'd0,
+  parameter logic [7:0] LOCK_THRESH = 8'd0,
+  parameter logic [7:0] DLL_GAIN = 8'd0
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       test_en,
+  input logic       access_valid,
+  input logic       access_we,
+  input logic [7:0] access_addr,
+  input logic       table_free,
+  input logic       dwell_clk,
+  input logic       table_addr_clk,
+  input logic       stage_lo_clk,
+  input logic       stage_hi_clk,
+  input logic       track_clk,
+  input logic       base_clk,
+  input logic       thresh_clk,
+  input logic       gain_clk,
+  input logic       answer_clk,
+  input logic       held_clk
+);
+
+  logic       write;
+  logic       read;
+  logic       table_write;
+  logic       table_read;
+  logic       table_step;
+  logic       answer;
+  logic [2:0] pipe = '0;
+
+  assign write = access_valid && access_we;
+  assign read = access_valid && !access_we;
+  assign table_write = write && access_addr == TBL_WHI && table_free;
+  assign table_read = read && access_addr == TBL_RLO && table_free;
+  assign table_step = (write && access_addr == TBL_ADDR) || table_write || (read && access_addr == TBL_RHI);
+  assign answer = pipe[2] || (access_valid && !table_read);
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      pipe <= '0;
+    end else begin
+      pipe <= {pipe[1:0], table_read};
+    end
+  end
+
+  gate_probe #(.NAME("file_dwell")) u_dwell_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (dwell_clk),
+    .load       (write && access_addr == DWELL_LEN),
+    .can_load   (write && access_addr == DWELL_LEN)
+  );
+
+  gate_probe #(.NAME("file_table_addr")) u_table_addr_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (table_addr_clk),
+    .load       (table_step),
+    .can_load   (table_step)
+  );
+
+  gate_probe #(.NAME("file_stage_lo")) u_stage_lo_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (stage_lo_clk),
+    .load       (write && access_addr == TBL_WLO),
+    .can_load   (write && access_addr == TBL_WLO)
+  );
+
+  gate_probe #(.NAME("file_stage_hi")) u_stage_hi_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (stage_hi_clk),
+    .load       (table_write),
+    .can_load   (table_write)
+  );
+
+  gate_probe #(.NAME("file_track")) u_track_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (track_clk),
+    .load       (write && access_addr == TRACK_INDEX),
+    .can_load   (write && access_addr == TRACK_INDEX)
+  );
+
+  gate_probe #(.NAME("file_base")) u_base_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (base_clk),
+    .load       (write && access_addr == TRACK_BASE),
+    .can_load   (write && access_addr == TRACK_BASE)
+  );
+
+  gate_probe #(.NAME("file_thresh")) u_thresh_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (thresh_clk),
+    .load       (write && access_addr == LOCK_THRESH),
+    .can_load   (write && access_addr == LOCK_THRESH)
+  );
+
+  gate_probe #(.NAME("file_gain")) u_gain_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (gain_clk),
+    .load       (write && access_addr == DLL_GAIN),
+    .can_load   (write && access_addr == DLL_GAIN)
+  );
+
+  gate_probe #(.NAME("file_answer")) u_answer_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (answer_clk),
+    .load       (answer),
+    .can_load   (answer)
+  );
+
+  gate_probe #(.NAME("file_held")) u_held_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (held_clk),
+    .load       (pipe[2]),
+    .can_load   (pipe[2])
+  );
+
+endmodule
+
+// The register port's answer loads when the register file answers an access in flight, which is
+// followed here from the access that the port raises.
+module port_answer_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic test_en,
+  input logic gclk,
+  input logic access_valid,
+  input logic access_done
+);
+
+  logic busy = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      busy <= 1'b0;
+    end else if (access_valid) begin
+      busy <= 1'b1;
+    end else if (access_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  gate_probe #(.NAME("port_answer")) u_answer_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (gclk),
+    .load       (busy && access_done),
+    .can_load   (busy && access_done)
+  );
+
+endmodule
+
+// An MBIST run of the controller lasts from an accepted start until every engine's done has been
+// seen low and then high. The probe keeps its own copy of the run, so a refused start, which
+// leaves the run state as it is, must pass no edge.
+module mbist_ctrl_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       test_en,
+  input logic       gclk,
+  input logic       cmd_mbist,
+  input logic       mode_idle,
+  input logic       drain,
+  input logic       ingress_en,
+  input logic [4:0] engine_done
+);
+
+  logic       running = 1'b0;
+  logic [4:0] seen_low = '0;
+  logic       launch;
+
+  assign launch = cmd_mbist && mode_idle && !drain && !ingress_en && !running;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      running <= 1'b0;
+      seen_low <= '0;
+    end else if (launch) begin
+      running <= 1'b1;
+      seen_low <= '0;
+    end else if (running) begin
+      seen_low <= seen_low | ~engine_done;
+      if (&(seen_low & engine_done)) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  gate_probe #(.NAME("mbist_run")) u_run_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (gclk),
+    .load       (launch || running),
+    .can_load   (launch || running)
+  );
+
+endmodule
+
+// The peak search's stages are followed from res_valid, and the running maximum is kept here
+// from res_power, so that the compare that decides a load of the maximum reads no gated register.
+// The maximum's gate opens for every row, the superset that its clk rule is held to.
+module search_probe (
+  input logic             clk,
+  input logic             rst_n,
+  input logic             test_en,
+  input logic             clear,
+  input logic             res_valid,
+  input logic [3:0][15:0] res_power,
+  input logic             res_done,
+  input logic             res_use,
+  input logic             res_final,
+  input logic             pair_clk,
+  input logic             row_clk,
+  input logic             max_clk,
+  input logic             peak_clk
+);
+
+  logic        pair_valid = 1'b0;
+  logic        pair_done = 1'b0;
+  logic [15:0] low_power = '0;
+  logic [15:0] high_power = '0;
+  logic        row_valid = 1'b0;
+  logic        row_done = 1'b0;
+  logic [15:0] row_power = '0;
+  logic        max_done = 1'b0;
+  logic        have = 1'b0;
+  logic [15:0] max_power = '0;
+  logic        pair_load;
+  logic        max_load;
+
+  assign pair_load = res_valid && res_use;
+  assign max_load = row_valid && !clear && !max_done && (!have || row_power > max_power);
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      pair_valid <= 1'b0;
+      pair_done <= 1'b0;
+      low_power <= '0;
+      high_power <= '0;
+      row_valid <= 1'b0;
+      row_done <= 1'b0;
+      row_power <= '0;
+      max_done <= 1'b0;
+      have <= 1'b0;
+      max_power <= '0;
+    end else begin
+      pair_valid <= pair_load;
+      pair_done <= res_done && res_use && res_final;
+      row_valid <= pair_valid;
+      row_done <= pair_done;
+      max_done <= row_done;
+      if (pair_load) begin
+        low_power <= (res_power[1] > res_power[0]) ? res_power[1] : res_power[0];
+        high_power <= (res_power[3] > res_power[2]) ? res_power[3] : res_power[2];
+      end
+      if (pair_valid) begin
+        row_power <= (high_power > low_power) ? high_power : low_power;
+      end
+      if (clear || max_done) begin
+        have <= 1'b0;
+      end else if (row_valid) begin
+        have <= 1'b1;
+      end
+      if (max_load) begin
+        max_power <= row_power;
+      end
+    end
+  end
+
+  gate_probe #(.NAME("search_pair")) u_pair_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (pair_clk),
+    .load       (pair_load),
+    .can_load   (pair_load)
+  );
+
+  gate_probe #(.NAME("search_row")) u_row_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (row_clk),
+    .load       (pair_valid),
+    .can_load   (pair_valid)
+  );
+
+  gate_probe #(.NAME("search_max")) u_max_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (max_clk),
+    .load       (max_load),
+    .can_load   (row_valid)
+  );
+
+  gate_probe #(.NAME("search_peak")) u_peak_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (peak_clk),
+    .load       (max_done),
+    .can_load   (max_done)
+  );
+
+endmodule
+
+// result capture takes partition 0's valid for the whole row
+module capture_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic test_en,
+  input logic gclk,
+  input logic res_valid
+);
+
+  gate_probe #(.NAME("capture_row")) u_row_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (gclk),
+    .load       (res_valid),
+    .can_load   (res_valid)
+  );
+
+endmodule
+
+// The sample ingress takes a sample at each valid port cycle while enabled, and counts the 2,048
+// samples of a block from the enable. The probe follows both from the unit's inputs. The slot and
+// word registers must load at a sample and at a clear that changes them, and the gate may open at
+// each fall of ingress_en, also where they are already clear.
+module ingress_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic test_en,
+  input logic smp_valid,
+  input logic ingress_en,
+  input logic sample_clk,
+  input logic slot_clk,
+  input logic count_clk,
+  input logic block_clk
+);
+
+  logic        port_valid = 1'b0;
+  logic        enabled = 1'b0;
+  logic [10:0] samples = '0;
+  logic        take;
+  logic        block_end;
+  logic        slot_load;
+  logic        slot_events;
+  logic        count_load;
+
+  assign take = port_valid && ingress_en;
+  assign block_end = take && samples == 11'h7FF;
+  assign slot_load = take || (!ingress_en && samples != 11'd0);
+  assign slot_events = take || (enabled && !ingress_en);
+  assign count_load = (ingress_en && !enabled) || block_end;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      port_valid <= 1'b0;
+      enabled <= 1'b0;
+      samples <= '0;
+    end else begin
+      port_valid <= smp_valid;
+      enabled <= ingress_en;
+      if (!ingress_en) begin
+        samples <= '0;
+      end else if (take) begin
+        samples <= samples + 11'd1;
+      end
+    end
+  end
+
+  gate_probe #(.NAME("ingress_sample")) u_sample_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (sample_clk),
+    .load       (take),
+    .can_load   (take)
+  );
+
+  gate_probe #(.NAME("ingress_slot")) u_slot_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (slot_clk),
+    .load       (slot_load),
+    .can_load   (slot_events)
+  );
+
+  gate_probe #(.NAME("ingress_count")) u_count_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (count_clk),
+    .load       (count_load),
+    .can_load   (count_load)
+  );
+
+  gate_probe #(.NAME("ingress_block")) u_block_gate (
+    .clk        (clk),
+    .core_rst_n (rst_n),
+    .test_en    (test_en),
+    .gclk       (block_clk),
+    .load       (block_end),
+    .can_load   (block_end)
   );
 
 endmodule
@@ -669,6 +1377,137 @@ bind mbist_engine mbist_probe u_probe_gates (
   .gclk    (gclk),
   .start   (start),
   .done    (done)
+);
+
+bind pass_ctrl pass_probe #(
+  .READ_START  (READ_START),
+  .READ_END    (READ_END),
+  .WRITE_START (WRITE_START)
+) u_probe_gates (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .test_en         (scan_en),
+  .mode_idle       (mode == MODE_IDLE),
+  .mode_armed      (mode == MODE_ARMED),
+  .mode_acq        (mode == MODE_ACQ),
+  .mode_track      (mode == MODE_TRACK),
+  .step_wait       (step == WAIT_BLOCK),
+  .step_drain      (step == DRAIN),
+  .ready           (ready),
+  .stop_pending    (stop_pending),
+  .abort_pending   (abort_pending),
+  .tbl_valid       (tbl_valid),
+  .cmd_dwell       (cmd_dwell),
+  .cmd_track       (cmd_track),
+  .cmd_stop        (cmd_stop),
+  .mbist_busy      (mbist_busy),
+  .ingress_change  (ingress_change),
+  .tbl_block_we    (tbl_block_we),
+  .tbl_block_wdata (tbl_block_wdata),
+  .dwell_len       (dwell_len),
+  .auto_track      (auto_track),
+  .lock_thresh     (lock_thresh),
+  .track_phase     (track_phase),
+  .blk_done        (blk_done),
+  .blk_dropped     (blk_dropped),
+  .blk_count       (blk_count),
+  .seed_next_valid (seed_next_valid),
+  .peak_done       (peak_done),
+  .peak_power      (peak_power),
+  .loop_pass       (loop_pass),
+  .loop_ready      (loop_ready),
+  .dwell_clk       (dwell_clk),
+  .schedule_clk    (schedule_clk),
+  .seed_clk        ({g_seed[3].seed_clk, g_seed[2].seed_clk, g_seed[1].seed_clk, g_seed[0].seed_clk}),
+  .ctl_clk         (ctl_clk)
+);
+
+bind reg_file file_probe #(
+  .DWELL_LEN   (ADDR_DWELL_LEN),
+  .TBL_ADDR    (ADDR_TBL_ADDR),
+  .TBL_WLO     (ADDR_TBL_WLO),
+  .TBL_WHI     (ADDR_TBL_WHI),
+  .TBL_RLO     (ADDR_TBL_RLO),
+  .TBL_RHI     (ADDR_TBL_RHI),
+  .TRACK_INDEX (ADDR_TRACK_INDEX),
+  .TRACK_BASE  (ADDR_TRACK_BASE),
+  .LOCK_THRESH (ADDR_LOCK_THRESH),
+  .DLL_GAIN    (ADDR_DLL_GAIN)
+) u_probe_gates (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .test_en        (scan_en),
+  .access_valid   (access_valid),
+  .access_we      (access_we),
+  .access_addr    (access_addr),
+  .table_free     (mode == MODE_IDLE && !mbist_running),
+  .dwell_clk      (dwell_clk),
+  .table_addr_clk (table_addr_clk),
+  .stage_lo_clk   (stage_lo_clk),
+  .stage_hi_clk   (stage_hi_clk),
+  .track_clk      (track_clk),
+  .base_clk       (base_clk),
+  .thresh_clk     (thresh_clk),
+  .gain_clk       (gain_clk),
+  .answer_clk     (answer_clk),
+  .held_clk       (held_clk)
+);
+
+bind reg_port port_answer_probe u_probe_gates (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .test_en      (scan_en),
+  .gclk         (answer_clk),
+  .access_valid (access_valid),
+  .access_done  (access_done)
+);
+
+bind mbist_ctrl mbist_ctrl_probe u_probe_gates (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .test_en     (scan_en),
+  .gclk        (run_clk),
+  .cmd_mbist   (cmd_mbist),
+  .mode_idle   (mode == MODE_IDLE),
+  .drain       (drain),
+  .ingress_en  (ingress_en),
+  .engine_done (engine_done)
+);
+
+bind peak_search search_probe u_probe_gates (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .test_en   (scan_en),
+  .clear     (clear),
+  .res_valid (res_valid),
+  .res_power (res_power),
+  .res_done  (res_done),
+  .res_use   (res_use),
+  .res_final (res_final),
+  .pair_clk  (pair_clk),
+  .row_clk   (row_clk),
+  .max_clk   (max_clk),
+  .peak_clk  (peak_clk)
+);
+
+bind res_capture capture_probe u_probe_gates (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .test_en   (scan_en),
+  .gclk      (row_clk),
+  .res_valid (res_valid[0])
+);
+
+bind smp_ingress ingress_probe u_probe_gates (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .test_en    (scan_en),
+  .smp_valid  (smp_valid),
+  .ingress_en (ingress_en),
+  .sample_clk (sample_clk),
+  .slot_clk   (slot_clk),
+  .count_clk  (count_clk),
+  .block_clk  (block_clk)
 );
 
 `default_nettype wire
