@@ -157,7 +157,63 @@ PROBE_BAD_CASES := \
   DROP_RES_RESET:corr:resets:res_reset:corr_tb.dut.u_power_accum \
   DROP_MBIST_RESET:top:mbist:mbist_reset:potoo_tb.dut.u_mbist+potoo_tb.dut.u_corr0.u_mbist \
   MISS_MBIST_START:corr:mbist:mbist_load:corr_tb.dut.u_mbist \
-  UNKNOWN_BIN_VALID:corr:workload:pipe_known:corr_tb.dut.u_power_accum
+  UNKNOWN_BIN_VALID:corr:workload:pipe_known:corr_tb.dut.u_power_accum \
+  TIE_PASS_DWELL_GATE:top:mbist:pass_dwell_clk:potoo_tb.dut.u_pass_ctrl \
+  TIE_PASS_SCHEDULE_GATE:top:mbist:pass_schedule_clk:potoo_tb.dut.u_pass_ctrl \
+  TIE_PASS_SEED0_GATE:top:mbist:pass_seed0_clk:potoo_tb.dut.u_pass_ctrl \
+  TIE_PASS_SEED1_GATE:top:mbist:pass_seed1_clk:potoo_tb.dut.u_pass_ctrl \
+  TIE_PASS_SEED2_GATE:top:mbist:pass_seed2_clk:potoo_tb.dut.u_pass_ctrl \
+  TIE_PASS_SEED3_GATE:top:mbist:pass_seed3_clk:potoo_tb.dut.u_pass_ctrl \
+  TIE_PASS_CTL_GATE:top:mbist:pass_ctl_clk:potoo_tb.dut.u_pass_ctrl \
+  TIE_FILE_STAGE_LO_GATE:top:mbist:file_stage_lo_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_STAGE_HI_GATE:top:mbist:file_stage_hi_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_BASE_GATE:top:registers:file_base_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_THRESH_GATE:top:doppler:file_thresh_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_TRACK_GATE:top:doppler:file_track_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_DWELL_GATE:top:mbist:file_dwell_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_GAIN_GATE:top:doppler:file_gain_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_TABLE_ADDR_GATE:top:mbist:file_table_addr_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_ANSWER_GATE:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:file_answer_clk:potoo_tb.dut.u_reg_file \
+  TIE_FILE_HELD_GATE:top:doppler:file_held_clk:potoo_tb.dut.u_reg_file \
+  TIE_PORT_ANSWER_GATE:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:port_answer_clk:potoo_tb.dut.u_reg_port \
+  TIE_MBIST_RUN_GATE:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:mbist_run_clk:potoo_tb.dut.u_mbist_ctrl \
+  TIE_SEARCH_PAIR_GATE:top:mbist:search_pair_clk:potoo_tb.dut.u_peak_search \
+  TIE_SEARCH_ROW_GATE:top:mbist:search_row_clk:potoo_tb.dut.u_peak_search \
+  TIE_SEARCH_MAX_GATE:top:mbist:search_max_clk:potoo_tb.dut.u_peak_search \
+  TIE_SEARCH_PEAK_GATE:top:mbist:search_peak_clk:potoo_tb.dut.u_peak_search \
+  TIE_CAPTURE_ROW_GATE:top:mbist:capture_row_clk:potoo_tb.dut.u_res_capture \
+  TIE_INGRESS_SAMPLE_GATE:top:mbist:ingress_sample_clk:potoo_tb.dut.u_smp_ingress \
+  TIE_INGRESS_SLOT_GATE:top:mbist:ingress_slot_clk:potoo_tb.dut.u_smp_ingress \
+  TIE_INGRESS_COUNT_GATE:top:mbist:ingress_count_clk:potoo_tb.dut.u_smp_ingress \
+  TIE_INGRESS_BLOCK_GATE:top:mbist:ingress_block_clk:potoo_tb.dut.u_smp_ingress \
+  DROP_PASS_DWELL_RESET:top:mbist:pass_dwell_reset:potoo_tb.dut.u_pass_ctrl \
+  DROP_PASS_SCHEDULE_RESET:top:mbist:pass_schedule_reset:potoo_tb.dut.u_pass_ctrl \
+  DROP_PASS_SEED0_RESET:top:mbist:pass_seed0_reset:potoo_tb.dut.u_pass_ctrl \
+  DROP_PASS_SEED1_RESET:top:mbist:pass_seed1_reset:potoo_tb.dut.u_pass_ctrl \
+  DROP_PASS_SEED2_RESET:top:mbist:pass_seed2_reset:potoo_tb.dut.u_pass_ctrl \
+  DROP_PASS_SEED3_RESET:top:mbist:pass_seed3_reset:potoo_tb.dut.u_pass_ctrl \
+  DROP_PASS_CTL_RESET:top:mbist:pass_ctl_reset:potoo_tb.dut.u_pass_ctrl \
+  DROP_FILE_STAGE_LO_RESET:top:mbist:file_stage_lo_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_STAGE_HI_RESET:top:mbist:file_stage_hi_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_BASE_RESET:top:registers:file_base_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_THRESH_RESET:top:doppler:file_thresh_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_TRACK_RESET:top:doppler:file_track_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_DWELL_RESET:top:mbist:file_dwell_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_GAIN_RESET:top:doppler:file_gain_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_TABLE_ADDR_RESET:top:mbist:file_table_addr_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_ANSWER_RESET:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:file_answer_reset:potoo_tb.dut.u_reg_file \
+  DROP_FILE_HELD_RESET:top:doppler:file_held_reset:potoo_tb.dut.u_reg_file \
+  DROP_PORT_ANSWER_RESET:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:port_answer_reset:potoo_tb.dut.u_reg_port \
+  DROP_MBIST_RUN_RESET:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:mbist_run_reset:potoo_tb.dut.u_mbist_ctrl \
+  DROP_SEARCH_PAIR_RESET:top:mbist:search_pair_reset:potoo_tb.dut.u_peak_search \
+  DROP_SEARCH_ROW_RESET:top:mbist:search_row_reset:potoo_tb.dut.u_peak_search \
+  DROP_SEARCH_MAX_RESET:top:mbist:search_max_reset:potoo_tb.dut.u_peak_search \
+  DROP_SEARCH_PEAK_RESET:top:mbist:search_peak_reset:potoo_tb.dut.u_peak_search \
+  DROP_CAPTURE_ROW_RESET:top:mbist:capture_row_reset:potoo_tb.dut.u_res_capture \
+  DROP_INGRESS_SAMPLE_RESET:top:mbist:ingress_sample_reset:potoo_tb.dut.u_smp_ingress \
+  DROP_INGRESS_SLOT_RESET:top:mbist:ingress_slot_reset:potoo_tb.dut.u_smp_ingress \
+  DROP_INGRESS_COUNT_RESET:top:mbist:ingress_count_reset:potoo_tb.dut.u_smp_ingress \
+  DROP_INGRESS_BLOCK_RESET:top:mbist:ingress_block_reset:potoo_tb.dut.u_smp_ingress
 
 # a run's log edited to lose two gates' lines, cut one short and meet no dump load, which the report
 # must fail with each of these messages (spaces written as commas)
@@ -168,44 +224,21 @@ PROBE_REPORT_MESSAGES := \
   no,share,of,open,edges,from,the,gate,probe,of,corr_tb.dut.u_power_accum.u_old_gate \
   the,dump,gate,probe,met,no,load
 
+# the cases run side by side, each in its own folder, at a pinned count of jobs; each writes its
+# verdict to a result file, and a case without one fails
+PROBE_BAD_JOBS ?= 2
+PROBE_BAD_RESULTS = $(foreach case,$(PROBE_BAD_CASES),$(PROBES)/bad/$(firstword $(subst :, ,$(case))).result)
+
 check-probes-bad:
 	@rm -rf $(PROBES)/bad; mkdir -p $(PROBES)/bad
-	@cd $(REPO); status=0; \
+	@$(MAKE) --no-print-directory -k -j $(PROBE_BAD_JOBS) -f $(REPO)/tools/checks.mk REPO=$(REPO) BUILD=$(BUILD) \
+	  PYTHON=$(PYTHON) SIM_EXE=$(SIM_EXE) CELL_MODELS=$(CELL_MODELS) CHECK_THREADS=$(CHECK_THREADS) \
+	  PROBE_TIMEOUT=$(PROBE_TIMEOUT) PROBE_BAD_CASES="$(PROBE_BAD_CASES)" $(PROBE_BAD_RESULTS); \
+	cd $(REPO); status=0; \
 	for case in $(PROBE_BAD_CASES); do \
-	  set -- $$(echo $$case | tr : ' '); define=$$1; run=$$(echo "+test=$$3" | tr , ' '); tag=$$4; instance=$$5; name=$(PROBES)/bad/$$1; \
-	  if [ $$2 = corr ]; then config=designs/potoo_corr.json; else config=design.json; fi; \
-	  files=$$($(PYTHON) scripts/probe_check files $$config) && top=$$($(PYTHON) scripts/probe_check top $$config) || exit 1; \
-	  patch=tests/cases/gate_probes_bad/$$(echo $$define | tr A-Z a-z).patch; \
-	  if [ -f $$patch ]; then \
-	    rm -rf $$name.src; mkdir -p $$name.src && cp -r rtl $$name.src/ && patch -s -p1 -d $$name.src < $$patch || \
-	      { echo "check-probes-bad: $$patch does not apply"; status=1; continue; }; \
-	    files=$$(echo "$$files" | sed "s#^rtl/#$$name.src/rtl/#"); \
-	  fi; \
-	  $(PROBE_SIM) -D$$define $$files tb/gate_probes.sv tests/cases/gate_probes_bad/gate_forces.sv \
-	    --top $$top --top gate_forces $$run > $$name.log 2> $$name.err; echo $$? > $$name.status; \
-	  echo "-D$$define $$run" > $$name.args; \
-	  missing=; for one in $$(echo $$instance | tr + ' '); do \
-	    grep -q "PROBE FAIL $$tag $$one\.u_probe" $$name.log $$name.err || missing="$$missing $$one"; \
-	  done; \
-	  if [ $$tag = bench ]; then \
-	    message="BENCH FAIL: $$(echo $$instance | tr , ' ')"; \
-	    if grep -q "^BENCH PASS" $$name.log; then \
-	      echo "check-probes-bad: $$define passed"; status=1; \
-	    elif ! grep -m1 "BENCH FAIL" $$name.log | grep -qF "$$message"; then \
-	      tail -n 3 $$name.log $$name.err; echo "check-probes-bad: $$define did not fail first with $$message"; status=1; \
-	    else \
-	      echo "check-probes-bad: $$define fails as it must: $$(grep -m1 "BENCH FAIL" $$name.log)"; \
-	    fi; \
-	  elif [ "$$(cat $$name.status)" = 0 ]; then \
-	    echo "check-probes-bad: $$define passed"; status=1; \
-	  elif [ -n "$$missing" ]; then \
-	    tail -3 $$name.err; echo "check-probes-bad: $$define failed, but not on the $$tag probe in$$missing"; status=1; \
-	  elif $(PYTHON) scripts/probe_check report --$$2 $$name.log > $$name.report || \
-	      ! grep -q "PROBE FAIL $$tag" $$name.report; then \
-	    cat $$name.report; echo "check-probes-bad: the report did not fail $$define on its probe"; status=1; \
-	  else \
-	    echo "check-probes-bad: $$define fails as it must: $$(grep -h -m1 "PROBE FAIL" $$name.log $$name.err)"; \
-	  fi; \
+	  result=$(PROBES)/bad/$${case%%:*}.result; \
+	  if [ -s $$result ]; then cat $$result; else echo "check-probes-bad: $${case%%:*} gave no result"; status=1; fi; \
+	  grep -q "fails as it must" $$result 2> /dev/null || status=1; \
 	done; \
 	if $(PYTHON) scripts/probe_check report --corr $(PROBE_REPORT_BAD) > $(PROBES)/bad/report.txt; then \
 	  echo "check-probes-bad: the report passed $(PROBE_REPORT_BAD)"; status=1; \
@@ -219,3 +252,42 @@ check-probes-bad:
 	    echo "check-probes-bad: the report fails $(PROBE_REPORT_BAD) as it must"; \
 	  fi; \
 	fi; exit $$status
+
+# one case, by its define
+$(PROBES)/bad/%.result:
+	@cd $(REPO); set -- $(subst :, ,$(filter $*:%,$(PROBE_BAD_CASES))); \
+	define=$$1; run=$$(echo "+test=$$3" | tr , ' '); tag=$$4; instance=$$5; name=$(PROBES)/bad/$$1; \
+	if [ $$2 = corr ]; then config=designs/potoo_corr.json; else config=design.json; fi; \
+	files=$$($(PYTHON) scripts/probe_check files $$config) && top=$$($(PYTHON) scripts/probe_check top $$config) || \
+	  { echo "check-probes-bad: $$define cannot list the files of $$config" > $@; exit 1; }; \
+	patch=tests/cases/gate_probes_bad/$$(echo $$define | tr A-Z a-z).patch; \
+	if [ -f $$patch ]; then \
+	  rm -rf $$name.src; mkdir -p $$name.src && cp -r rtl $$name.src/ && patch -s -p1 -d $$name.src < $$patch || \
+	    { echo "check-probes-bad: $$patch does not apply" > $@; exit 1; }; \
+	  files=$$(echo "$$files" | sed "s#^rtl/#$$name.src/rtl/#"); \
+	fi; \
+	$(PROBE_SIM) -D$$define $$files tb/gate_probes.sv tests/cases/gate_probes_bad/gate_forces.sv \
+	  --top $$top --top gate_forces $$run > $$name.log 2> $$name.err; echo $$? > $$name.status; \
+	echo "-D$$define $$run" > $$name.args; \
+	missing=; for one in $$(echo $$instance | tr + ' '); do \
+	  grep -q "PROBE FAIL $$tag $$one\.u_probe" $$name.log $$name.err || missing="$$missing $$one"; \
+	done; \
+	{ if [ $$tag = bench ]; then \
+	  message="BENCH FAIL: $$(echo $$instance | tr , ' ')"; \
+	  if grep -q "^BENCH PASS" $$name.log; then \
+	    echo "check-probes-bad: $$define passed"; \
+	  elif ! grep -m1 "BENCH FAIL" $$name.log | grep -qF "$$message"; then \
+	    tail -n 3 $$name.log $$name.err; echo "check-probes-bad: $$define did not fail first with $$message"; \
+	  else \
+	    echo "check-probes-bad: $$define fails as it must: $$(grep -m1 "BENCH FAIL" $$name.log)"; \
+	  fi; \
+	elif [ "$$(cat $$name.status)" = 0 ]; then \
+	  echo "check-probes-bad: $$define passed"; \
+	elif [ -n "$$missing" ]; then \
+	  tail -3 $$name.err; echo "check-probes-bad: $$define failed, but not on the $$tag probe in$$missing"; \
+	elif $(PYTHON) scripts/probe_check report --$$2 $$name.log > $$name.report || \
+	    ! grep -q "PROBE FAIL $$tag" $$name.report; then \
+	  cat $$name.report; echo "check-probes-bad: the report did not fail $$define on its probe"; \
+	else \
+	  echo "check-probes-bad: $$define fails as it must: $$(grep -h -m1 "PROBE FAIL" $$name.log $$name.err)"; \
+	fi; } > $@.part && mv $@.part $@
