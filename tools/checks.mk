@@ -158,6 +158,7 @@ PROBE_BAD_CASES := \
   DROP_MBIST_RESET:top:mbist:mbist_reset:potoo_tb.dut.u_mbist+potoo_tb.dut.u_corr0.u_mbist \
   MISS_MBIST_START:corr:mbist:mbist_load:corr_tb.dut.u_mbist \
   UNKNOWN_BIN_VALID:corr:workload:pipe_known:corr_tb.dut.u_power_accum \
+  MISS_SEARCH_MAX_RISE:top:mbist:search_max_load:potoo_tb.dut.u_peak_search \
   TIE_PASS_DWELL_GATE:top:mbist:pass_dwell_clk:potoo_tb.dut.u_pass_ctrl \
   TIE_PASS_SCHEDULE_GATE:top:mbist:pass_schedule_clk:potoo_tb.dut.u_pass_ctrl \
   TIE_PASS_SEED0_GATE:top:mbist:pass_seed0_clk:potoo_tb.dut.u_pass_ctrl \
