@@ -1,6 +1,7 @@
 // written by hand as a copy of correlator in which the accumulators, behind the array's clock gate, have no reset
 module correlator (
   input  logic               clk,
+  input  logic               dump_clk,
   input  logic               rst_n,
   input  logic               pair_valid,
   input  logic               segment_end,
@@ -35,11 +36,9 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid & segment_end) begin
-      dump_i <= sum_i;
-      dump_q <= sum_q;
-    end
+  always_ff @(posedge dump_clk) begin
+    dump_i <= sum_i;
+    dump_q <= sum_q;
   end
 
 endmodule
