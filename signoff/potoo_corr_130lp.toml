@@ -58,6 +58,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
 
+# The partition keeps scan_mode in its footprint, frozen since release 1.1, but its clock gates take
+# their test enable from scan_en, so nothing inside reads it.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode stays a port of the frozen footprint, and since release 2.2 the partition's clock gates take their test enable from scan_en, so no cell of the partition reads it"
+
 [decks]
 density = true
 
