@@ -23,6 +23,16 @@ potoo_corr_130,setup_slack_ns,0.812744
 potoo_corr_130,synth_cells,17572
 potoo_corr_130,timed_endpoints,23812
 potoo_corr_130,wire_length_um,1.03884e+06
+potoo_corr_130lp,cell_area_um2,367568
+potoo_corr_130lp,core_area_um2,1.51524e+06
+potoo_corr_130lp,die_area_um2,1.56928e+06
+potoo_corr_130lp,excepted_endpoints,0
+potoo_corr_130lp,exceptions,6
+potoo_corr_130lp,hold_slack_ns,0.073741
+potoo_corr_130lp,period_ns,7.692
+potoo_corr_130lp,power_mw,15.8505
+potoo_corr_130lp,setup_slack_ns,0.717377
+potoo_corr_130lp,synth_cells,16869
 potoo_rng,bench_mbist_cycles,10256
 potoo_rng,bench_pass_cycles,1055
 potoo_rng,bench_tlm_cycles,6
