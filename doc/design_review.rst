@@ -196,3 +196,48 @@ G3  Release 1.0's worst top setup, +1.137     medium    The top's SRAM clocks le
     clock lead the worse build keeps 0.134
     ns against the 0.4 ns required.
 ==  ========================================  ========  ========================================  ==============================
+
+Power recovery
+--------------
+
+Release 2.2 cuts the 130 MHz grade's workload power by clock gating, with
+release 2.1's function, benches and footprint. The plan of the power recovery
+was reviewed against the requirements, with the power breakdown, the clock
+gate and SRAM wrapper RTL, the constraints and the clock tree scripts as
+built.
+
+==  ========================================  ========  ========================================  ==============================
+#   Failing case                              Severity  Fix                                       Covered by
+==  ========================================  ========  ========================================  ==============================
+P1  The sign-off counts each partition at     high      Every measure is judged on two bases:     ``make power-replay`` on
+    its own bench's activity, which drives              the sign-off run, and a replay of         release 2.1's and release
+    ``smp_valid`` at random inside a pass               ``u_corr0``'s port activity from the      2.2's partitions,
+    (duty 0.521) and clocks the correlator              top's workload on the partition's         ``make power-stage`` at global
+    array on 97.5% of edges. At the top it              netlist. No gate is keyed on              route, the replay basis in
+    is high for whole passes (duty 0.353).              ``smp_valid`` inside a pass but the dump  runs record "Sign-off power
+    A gate on the correlators' load would               gate, which saves on both bases. The      breakdown"
+    save 5 to 6 mW of the top's figure and              top must fall by 15% on the replay
+    nothing in the chip.                                basis too.
+P2  The banks' and segment store's wrapper    high      The wrappers' registers stay on the free  ``make macro-lead`` at global
+    registers are candidate sinks, but the              clock and the macro enables are driven    route and on the sign-off
+    macro clock lead is measured against                as in release 2.1. Each macro's tap is    parasitics, with the hold of
+    them, and the tree aimed each macro at              aimed at its own pin and capture          every macro input pin in all
+    the mean arrival of all ``clk``                     registers, and the BIST clock pins join   three modes at the fast
+    registers, which gating moves.                      the functional clock's lead branch.       corner, ``make sram-slack``,
+    ``bist_bg_q`` held the banks' BIST data                                                       ``make fill-timing``
+    pins by +0.013 ns.
+P3  The SRAMs' signed-off power weighs        medium    The SRAM figures are estimates, the       the SRAM table of runs record
+    energy by independent pin duties, so a              access estimate stands beside them, and   "Sign-off power breakdown"
+    change in how the enables are driven                no saving is credited to the macros
+    moves it with the same accesses.                    unless the access estimate falls too.
+P4  Taking the spare flops off the clock      medium    The spare flops stay on the clock tree.   ``make spare-check`` on
+    tree would leave a metal-only fix                                                             release 2.2's layouts
+    routing a clock leaf, with no rehearsal
+    on a release 2.2 layout.
+P5  ``SCE`` from ``scan_mode`` holds every    medium    Every gate, the four earlier ones         ``make scan-capture`` at both
+    gate open through shift and capture, so             included, takes ``SCE`` from              levels (one enable stuck at 0
+    scan capture never observes an enable:              ``scan_en``. It is open while shifting    must change the unloaded
+    a part whose accumulator gate enable is             and follows its enable at capture.        chains, for every gate), and
+    stuck at 0 passes every pattern and                                                           ``make scan-capture-bad``
+    MBIST.                                                                                        with ``SCE`` on ``scan_mode``
+==  ========================================  ========  ========================================  ==============================
