@@ -634,12 +634,17 @@ module pass_probe #(
   input logic        auto_track,
   input logic [15:0] lock_thresh,
   input logic [9:0]  track_phase,
+  input logic [3:0]  track_bin,
   input logic        blk_done,
   input logic        blk_dropped,
   input logic [15:0] blk_count,
   input logic [3:0]  seed_next_valid,
   input logic        peak_done,
   input logic [15:0] peak_power,
+  input logic [9:0]  peak_phase,
+  input logic [3:0]  peak_bin,
+  input logic [9:0]  loop_phase,
+  input logic [3:0]  loop_bin,
   input logic [3:0]  loop_pass,
   input logic        loop_ready,
   input logic        dwell_clk,
@@ -842,6 +847,41 @@ module pass_probe #(
     .load       (push),
     .can_load   (push)
   );
+
+  // Tracking starts at the phase and bin of TRACK_INDEX, or at the peak's with AUTO_TRACK. The
+  // loop's start registers take them at an accepted start or a lock alone, and hold them through
+  // the passes that follow, so that the loop filter reads the right ones whenever it starts. After
+  // a failure the copy follows the registers, so that each departure is reported once.
+  logic [13:0] start_point = '0;
+  logic        start_known = 1'b0;
+  longint      start_loads = 0;
+  longint      lock_loads = 0;
+  longint      start_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      start_point <= '0;
+      start_known <= 1'b1;
+    end else if (rst_n === 1'b1 && start_accept) begin
+      start_point <= {track_phase, track_bin};
+      start_loads++;
+    end else if (rst_n === 1'b1 && lock) begin
+      start_point <= {peak_phase, peak_bin};
+      lock_loads++;
+    end else if (start_known && {loop_phase, loop_bin} !== start_point) begin
+      start_point <= {loop_phase, loop_bin};
+    end
+  end
+
+  a_loop_start: assert property (@(negedge clk) start_known |-> {loop_phase, loop_bin} === start_point)
+    else $error("PROBE FAIL loop_start %m: loop start at phase %0d bin %0d, not at phase %0d bin %0d of the last start or lock",
+                loop_phase, loop_bin, start_point[13:4], start_point[3:0]);
+
+  always @(negedge clk) start_cycles += (start_known === 1'b1);
+
+  final begin
+    $display("PROBE %m loop_start starts %0d locks %0d held_cycles %0d", start_loads, lock_loads, start_cycles);
+  end
 
 endmodule
 
@@ -1408,12 +1448,17 @@ bind pass_ctrl pass_probe #(
   .auto_track      (auto_track),
   .lock_thresh     (lock_thresh),
   .track_phase     (track_phase),
+  .track_bin       (track_bin),
   .blk_done        (blk_done),
   .blk_dropped     (blk_dropped),
   .blk_count       (blk_count),
   .seed_next_valid (seed_next_valid),
   .peak_done       (peak_done),
   .peak_power      (peak_power),
+  .peak_phase      (peak_phase),
+  .peak_bin        (peak_bin),
+  .loop_phase      (loop_phase),
+  .loop_bin        (loop_bin),
   .loop_pass       (loop_pass),
   .loop_ready      (loop_ready),
   .dwell_clk       (dwell_clk),
