@@ -142,6 +142,9 @@ PROBE_BAD_CASES := \
   PORT_HK_20NS:top:registers,+hk_period_ns=20:ack:potoo_tb.dut.u_reg_port \
   MUTANT_TOP_108:top:workload:sequencer:potoo_tb.dut.u_corr0 \
   MUTANT_TOP_109:top:resets_core:strobe:potoo_tb.dut.u_corr2 \
+  MUTANT_TOP_22_109:top:doppler:loop_start:potoo_tb.dut.u_pass_ctrl \
+  MUTANT_TOP_22_23:top:mbist:ingress_block_reset:potoo_tb.dut.u_smp_ingress \
+  MUTANT_CORR_22_20:corr:workload:old_reset:corr_tb.dut.u_power_accum \
   TBL_BLOCK_WHILE_ARMED:top:resets_hk,+period_ns=7.692:bench:TBL_BLOCK,write,accepted,where,refusal,was,predicted \
   TBL_BLOCK_REFUSED_VALID:top:resets_hk,+period_ns=7.692:bench:TBL_BLOCK,write,refused,where,acceptance,was,predicted \
   TIE_DUMP_GATE:corr:workload:dump_clk:corr_tb.dut \
