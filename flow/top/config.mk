@@ -75,13 +75,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
 
-# clock tree, leaves within the fanout limit of 8, each clock gate among its registers, SRAM clocks
-# 0.95 ns ahead of their wrapper registers
-# (doc/plan.rst, "SRAM clock lead"),
-# and the partitions balanced by the insertion delay in their views
+# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.95 ns ahead of the registers
+# (doc/plan.rst, "SRAM clock lead"), and the partitions balanced by the insertion delay in their views
+# The top keeps release 2.1's tree scripts (flow/top/cts_*.tcl): with the partition's scripts, which
+# aim each SRAM at its own registers and move the gates to their sinks, the top's code-table read to
+# u_corr3 missed setup by 0.315 ns.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/top/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/top/cts_repair.tcl
 export MACRO_CLOCK_LEAD = 0.95
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_CLOCK_BUFFER_DELAY = 0.15
