@@ -545,56 +545,61 @@ partition-shape-bad:
 	  { echo "partition-shape-bad: the check failed, but not on the shape"; exit 1; }; \
 	echo "partition-shape-bad: failed as it must"
 
-# sign-off power of both grades by class, unit and clock gate, from the power checks' own inputs
+# sign-off power of release 2.2 beside release 2.1, both at 130 MHz, by class, unit and clock gate, from the
+# power checks' own inputs and from the replays of the top's workload on the same runs
 .PHONY: power-breakdown power-breakdown-bad
 POWER_WORK := $(BUILD)/power_breakdown
-POWER_CORR_130 ?= $(SIGNOFF_corr)
-POWER_TOP_130 ?= $(SIGNOFF_top)
-POWER_CORR_115 ?= $(RELEASE_1_2_TREE)/build/signoff_full_corr
-POWER_TOP_115 ?= $(RELEASE_1_2_TREE)/build/signoff_full_eco
+POWER_CORR_22 ?= $(SIGNOFF_corr)
+POWER_TOP_22 ?= $(SIGNOFF_top)
+POWER_REPLAY_22 ?= $(REPLAY)/routed
+POWER_CORR_21 ?= $(RELEASE_2_1_TREE)/build/signoff_full_corr_130
+POWER_TOP_21 ?= $(RELEASE_2_1_TREE)/build/signoff_full_top_130
+POWER_REPLAY_21 ?= $(REPLAY_2_1)/routed
 POWER_ORIGIN ?=
 export POWER_ORIGIN
 POWER_RECORD ?= runs/power_breakdown.rst
 
-# POWER_REPLAY_130, the folder of make power-replay on the same runs (build/power_replay/routed), adds the
-# partition on the replay basis
-POWER_REPLAY_130 ?=
+# one release's tables; $(1) the release, as in 21
+define power_tables
+	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_$(1)) --out $(POWER_WORK)/corr_$(1).tsv --threads $(THREADS)
+	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_$(1)) --activity $(POWER_REPLAY_$(1))/replay.tsv \
+	  --out $(POWER_WORK)/corr_$(1)_replay.tsv --threads $(THREADS)
+	$(PYTHON) scripts/power_breakdown measure --run $(POWER_TOP_$(1)) --out $(POWER_WORK)/top_$(1).tsv --threads $(THREADS)
+endef
 
 power-breakdown:
-	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_130) --out $(POWER_WORK)/corr_130.tsv --threads $(THREADS)
-	$(if $(POWER_REPLAY_130),$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_130) \
-	  --activity $(POWER_REPLAY_130)/replay.tsv --out $(POWER_WORK)/corr_130_replay.tsv --threads $(THREADS))
-	$(PYTHON) scripts/power_breakdown measure --run $(POWER_TOP_130) --out $(POWER_WORK)/top_130.tsv --threads $(THREADS)
-	$(PYTHON) scripts/power_breakdown measure --run $(POWER_CORR_115) --out $(POWER_WORK)/corr_115.tsv --threads $(THREADS)
-	$(PYTHON) scripts/power_breakdown measure --run $(POWER_TOP_115) --out $(POWER_WORK)/top_115.tsv --threads $(THREADS)
+	@for replay in $(POWER_REPLAY_21):power-replay-2-1 $(POWER_REPLAY_22):power-replay; do \
+	  [ -s $${replay%:*}/figures.json ] || { echo "power-breakdown: no $${replay%:*}/figures.json; run make $${replay##*:} first"; exit 1; }; \
+	done
+	$(call power_tables,21)
+	$(call power_tables,22)
 	$(PYTHON) scripts/power_breakdown record --origin "$$POWER_ORIGIN" --out $(POWER_RECORD) \
-	  --grade "130 MHz" $(POWER_CORR_130) $(POWER_WORK)/corr_130.tsv $(POWER_TOP_130) $(POWER_WORK)/top_130.tsv \
-	  --grade "115 MHz" $(POWER_CORR_115) $(POWER_WORK)/corr_115.tsv $(POWER_TOP_115) $(POWER_WORK)/top_115.tsv \
-	  $(if $(POWER_REPLAY_130),--replay "130 MHz" $(POWER_WORK)/corr_130_replay.tsv $(POWER_REPLAY_130)/figures.json)
+	  --release 2.1 $(POWER_CORR_21) $(POWER_WORK)/corr_21.tsv $(POWER_TOP_21) $(POWER_WORK)/top_21.tsv \
+	  --release 2.2 $(POWER_CORR_22) $(POWER_WORK)/corr_22.tsv $(POWER_TOP_22) $(POWER_WORK)/top_22.tsv \
+	  --replay 2.1 $(POWER_WORK)/corr_21_replay.tsv $(POWER_REPLAY_21)/figures.json \
+	  --replay 2.2 $(POWER_WORK)/corr_22_replay.tsv $(POWER_REPLAY_22)/figures.json
 
-# a partition whose table holds 0.1 mW more than its sign-off report
+# each bad case must fail on its own fault: a partition's table 0.1 mW over its report, a replay 0.1 mW off
+# its figure, a replay of another run, a replay made on an earlier power check of the same folder, a clock
+# gate that no clock tree reaches, and a release without its replay
 POWER_BAD := tests/cases/power_breakdown_bad
+power_bad_release = --release bad $(POWER_BAD)/$(1) $(POWER_BAD)/$(1)/table.tsv $(POWER_BAD)/top $(POWER_BAD)/top/table.tsv
 power-breakdown-bad:
-	@mkdir -p $(POWER_WORK)
-	@if $(PYTHON) scripts/power_breakdown record --out $(POWER_WORK)/bad.rst \
-	  --grade bad $(POWER_BAD)/corr $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/top $(POWER_BAD)/top/table.tsv \
-	  > $(POWER_WORK)/bad.txt; then cat $(POWER_WORK)/bad.txt; echo "power-breakdown-bad: the check passed 0.1 mW too much"; exit 1; fi; \
-	cat $(POWER_WORK)/bad.txt; grep -q "FAIL potoo_corr_bad: power_mw" $(POWER_WORK)/bad.txt || \
-	  { echo "power-breakdown-bad: the check failed, but not on the total"; exit 1; }; \
-	echo "power-breakdown-bad: failed as it must"
-	@if $(PYTHON) scripts/power_breakdown record --out $(POWER_WORK)/bad.rst \
-	  --grade bad $(POWER_BAD)/corr $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/top $(POWER_BAD)/top/table.tsv \
-	  --replay bad $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/replay.json > $(POWER_WORK)/bad_replay.txt; then \
-	  cat $(POWER_WORK)/bad_replay.txt; echo "power-breakdown-bad: the check passed a replay 0.1 mW off"; exit 1; fi; \
-	grep "^FAIL" $(POWER_WORK)/bad_replay.txt; grep -q "^FAIL potoo_corr_bad replay: power_mw" $(POWER_WORK)/bad_replay.txt || \
-	  { echo "power-breakdown-bad: the check failed, but not on the replay's total"; exit 1; }
-	@if $(PYTHON) scripts/power_breakdown record --out $(POWER_WORK)/bad.rst \
-	  --grade bad $(POWER_BAD)/corr $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/top $(POWER_BAD)/top/table.tsv \
-	  --replay bad $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/replay_elsewhere.json > $(POWER_WORK)/bad_elsewhere.txt; then \
-	  cat $(POWER_WORK)/bad_elsewhere.txt; echo "power-breakdown-bad: the check passed a replay of another run"; exit 1; fi; \
-	cat $(POWER_WORK)/bad_elsewhere.txt; grep -q "is a replay on .*power_breakdown_bad/top, not on" $(POWER_WORK)/bad_elsewhere.txt || \
-	  { echo "power-breakdown-bad: the check failed, but not on the replayed run"; exit 1; }; \
-	echo "power-breakdown-bad: the replay basis fails as it must"
+	@mkdir -p $(POWER_WORK); status=0; \
+	for case in \
+	  "total|$(call power_bad_release,corr)|^FAIL potoo_corr_bad: power_mw" \
+	  "replay|$(call power_bad_release,corr) --replay bad $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/replay.json|^FAIL potoo_corr_bad replay: power_mw" \
+	  "elsewhere|$(call power_bad_release,corr) --replay bad $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/replay_elsewhere.json|is a replay on .*power_breakdown_bad/top, not on" \
+	  "stale|$(call power_bad_release,corr) --replay bad $(POWER_BAD)/corr/table.tsv $(POWER_BAD)/replay_stale.json|^FAIL potoo_corr_bad replay: made on a run of 0.5000 mW" \
+	  "gate|$(call power_bad_release,gate) --replay bad $(POWER_BAD)/gate/table.tsv $(POWER_BAD)/replay_gate.json|clock gates on no traced tree: u_fft_gate.u_cell" \
+	  "basis|$(call power_bad_release,gate)|release bad has no replay basis"; do \
+	  name=$${case%%|*}; rest=$${case#*|}; arguments=$${rest%|*}; message=$${rest##*|}; \
+	  if $(PYTHON) scripts/power_breakdown record --out $(POWER_WORK)/bad.rst $$arguments > $(POWER_WORK)/bad_$$name.txt; then \
+	    cat $(POWER_WORK)/bad_$$name.txt; echo "power-breakdown-bad: the $$name case passed"; status=1; \
+	  elif ! grep -q "$$message" $(POWER_WORK)/bad_$$name.txt; then \
+	    cat $(POWER_WORK)/bad_$$name.txt; echo "power-breakdown-bad: the $$name case failed, but not on its fault"; status=1; \
+	  else echo "power-breakdown-bad: the $$name case fails as it must: $$(grep -m1 "$$message" $(POWER_WORK)/bad_$$name.txt)"; fi; \
+	done; exit $$status
 
 # power of the partition on two bases, on a signed-off layout or on a stage of the flow: its own bench's
 # workload, and a replay of u_corr0's ports as the top's workload drives them; the top counts its own
@@ -669,6 +674,13 @@ power-replay: $(REPLAY_RECORDING)
 	$(call activity_power,$(REPLAY)/routed/replay,POWER_SIGNOFF=$(abspath $(REPLAY_SIGNOFF_corr)),corr)
 	$(PYTHON) scripts/port_replay figures --own $(REPLAY)/routed/own_power.tsv --replay $(REPLAY)/routed/replay_power.tsv \
 	  --signoff-corr $(REPLAY_SIGNOFF_corr) --signoff-top $(REPLAY_SIGNOFF_top) --out $(REPLAY)/routed/figures.json
+
+# release 2.1's whole runs on the same recording, into a folder of their own
+.PHONY: power-replay-2-1
+REPLAY_2_1 := $(BUILD)/power_replay_2_1
+power-replay-2-1: $(REPLAY_RECORDING)
+	$(MAKE) --no-print-directory power-replay REPLAY=$(REPLAY_2_1) REPLAY_RECORDING=$(abspath $(REPLAY_RECORDING)) \
+	  REPLAY_SIGNOFF_corr=$(POWER_CORR_21) REPLAY_SIGNOFF_top=$(POWER_TOP_21) THREADS=$(THREADS)
 
 # a recording without smp_valid and one whose inputs never change must fail the replay's check, and
 # one output bit flipped in the last sample must fail the replay on the partition's RTL
