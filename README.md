@@ -124,20 +124,26 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | Head built and signed off at 130 MHz: both levels to GDS, the whole runs of `signoff/potoo_corr_130.toml` and `signoff/potoo_rng_130.toml`, and every check across the levels |
+| `make signoff` | Head built and signed off as release 2.2: both levels to GDS, release 2.1's layouts for the frozen footprint (`make release-2-1`), the whole runs of `signoff/potoo_corr_130lp.toml` and `signoff/potoo_rng_130lp.toml`, and every check across the levels |
+| `make signoff-2-1` | Release 2.1 rebuilt and signed off as before, from its commit in a worktree of its own, by `signoff/potoo_corr_130.toml` and `signoff/potoo_rng_130.toml`, with its own checks across the levels |
 | `make signoff-1-2` | Release 1.2 rebuilt and signed off as before (115 MHz), from its commit in a worktree of its own, by `signoff/potoo_corr.toml` and `signoff/potoo_rng_eco1.toml` |
 | `make ci` | The test command that CI runs |
-| `make footprint-compare` | Each level's hand-off abstract against release 1.2's: size, pins, pin shapes and obstructions |
+| `make footprint-compare` | Each level's hand-off abstract against release 2.1's: size, pins, pin shapes and obstructions |
 | `make seed-sweep`, `make seed-sweep-bad` | Every run of both benches at 7.692 and 8.695 ns with seeds 1 to 8 in Verilator, `SWEEP_JOBS` (8) at a time; and the old random traffic of `resets_hk`, which must fail the sweep on its refused `TBL_BLOCK` write |
 | `make first-transfer-bad`, `make lock-rule-bad`, `make ingress-mbist-bad` | The bench's own bad cases: `first_transfer` with its phase sweep off and at the wrong clocks, release 1.1's lock rule with the updates that tell the rules apart counted, and an ingress that runs during MBIST |
-| `make compare-2-0` | Release 2.0 rebuilt from its commit, and each level's DEF and netlists of this build against it, byte for byte |
-| `make power-breakdown` | The sign-off power of both grades by class, unit and clock gate, from the power checks' own inputs, into [runs/power_breakdown.rst](runs/power_breakdown.rst) |
+| `make compare-2-0` | Release 2.0 rebuilt from its commit, and each level's DEF and netlists of this build against it, byte for byte (equal for release 2.1, different by design since release 2.2) |
+| `make power-replay`, `make power-replay-2-1` | The partition's power on two bases: its own bench's workload, and a replay of `u_corr0`'s ports recorded in the top's workload on its final netlist, for this build and for release 2.1's; with the top's own cells plus four partitions on each basis |
+| `make power-stage LEVEL=corr STAGE=5_1_grt` | The same two bases on a stage database before detailed routing, with parasitics estimated from the placement |
+| `make power-breakdown` | The sign-off power of release 2.2 beside release 2.1's, on both bases, by class, unit and clock gate, from the power checks' own inputs, into [runs/power_breakdown.rst](runs/power_breakdown.rst) |
+| `make scan-capture`, `make scan-capture-bad` | A capture simulation of each level's routed netlist: every clock gate's enable held at 0 must change the unloaded chains; and the same with every gate's test enable on `scan_mode`, where the chains must match (placed-partition forms in CI) |
+| `make equiv-2-1 LEVEL=corr` | The equivalence of a level's gated netlist with release 2.1's RTL, each gate read as a load enable, with unit proofs |
+| `make macro-lead` | Each SRAM's clock lead over its own pin and capture registers, and the hold of every macro input pin in the three modes at the fast corner, at global route, after routing and on the sign-off parasitics |
 | `make grt-corr`, `make grt-top` | Each level to global route, with its worst paths, SRAM reads and broadcast hop in `grt_timing.rpt` |
 | `make model` | The reference model's self-test and the bench's vector files |
 | `make place-corr`, `make place-top` | Synthesis and layout of a level through detailed placement |
 | `make route-corr`, `make views-corr`, `make route-top` | Each level to GDS, and the partition's abstract, Liberty and SPEF at each corner |
 | `make handoff` | The views for chip integration of both levels into `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, standalone SDC of each mode and a manifest |
-| `make pin-tables`, `make clock-tree`, `make cell-plan`, `make scan-map` | The pin tables, the clock trees across both levels, the placed cells against the plan, and the chain map |
+| `make pin-tables`, `make clock-tree`, `make cell-plan`, `make scan-map` | The pin tables, the clock trees across both levels (insertion and skew per clock, clock gate and SRAM clock pin; `make clock-tree-compare` sets a reference build beside it), the placed cells against the plan, and the chain map |
 | `make check-probes` | Every run of both benches with the probes bound: clock gates, energy, multiplier operands, capture registers, and at the top the pass flags and the register port's acknowledge margin |
 | `make check-views` | The partition's three timing views against each other: each corner's operating point, and every clock-to-output and clock-tree delay below the next slower corner's |
 | `make density` | Each layer's density in both levels' GDS by the kit's density deck |
