@@ -33,6 +33,8 @@ potoo_corr_130lp,period_ns,7.692
 potoo_corr_130lp,power_mw,15.8505
 potoo_corr_130lp,setup_slack_ns,0.717377
 potoo_corr_130lp,synth_cells,16869
+potoo_corr_130lp,timed_endpoints,23839
+potoo_corr_130lp,wire_length_um,1.02696e+06
 potoo_rng,bench_mbist_cycles,10256
 potoo_rng,bench_pass_cycles,1055
 potoo_rng,bench_tlm_cycles,6
@@ -65,6 +67,9 @@ potoo_rng_130,setup_slack_ns,0.514868
 potoo_rng_130,synth_cells,9535
 potoo_rng_130,timed_endpoints,17419
 potoo_rng_130,wire_length_um,2.07054e+06
+potoo_rng_130lp,bench_mbist_cycles,10256
+potoo_rng_130lp,bench_pass_cycles,1055
+potoo_rng_130lp,bench_tlm_cycles,6
 potoo_rng_130lp,cell_area_um2,272158
 potoo_rng_130lp,core_area_um2,8.61962e+06
 potoo_rng_130lp,die_area_um2,8.78294e+06
@@ -76,6 +81,8 @@ potoo_rng_130lp,period_ns,7.692
 potoo_rng_130lp,power_mw,72.8366
 potoo_rng_130lp,setup_slack_ns,0.067367
 potoo_rng_130lp,synth_cells,8561
+potoo_rng_130lp,timed_endpoints,17536
+potoo_rng_130lp,wire_length_um,2.03517e+06
 potoo_rng_eco1,bench_mbist_cycles,10256
 potoo_rng_eco1,bench_pass_cycles,1055
 potoo_rng_eco1,bench_tlm_cycles,6
