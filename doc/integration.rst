@@ -3,19 +3,50 @@ POTOO-RNG integration
 
 POTOO-RNG is handed to the chip as one hard block, ``potoo_rng``, in IHP
 SG13G2. It holds four copies of the correlator partition ``potoo_corr`` and
-15 SRAMs, runs on ``clk`` at 130 MHz (release 2.0) or 115 MHz (release 1.2) and
+15 SRAMs, runs on ``clk`` at 130 MHz (releases 2.0 to 2.2) or 115 MHz (release 1.2) and
 ``hk_clk`` at 25 MHz, and is reached through its register port, its sample and range
 ports, the telemetry bus, scan and MBIST. The ports and registers are specified in the
 interface specification, and the timing budgets in the timing budgets
 document.
 
-Figures marked "release 2.0" were measured on the layouts and in the runs of
+Figures marked "release 2.2" were measured on the layouts and in the runs of
+release 2.2 (runs record "Release 2.2"). Figures marked "release 2.0" were measured on the layouts and in the runs of
 release 2.0 (runs record "Release 2.0"), those marked "release 1.2" on
 release 1.2's (runs record "Release 1.2"), those marked "release 1.1" on release
 1.1's (runs record "Release 1.1"), and those marked "release 1.0" on release
 1.0's (runs record "Release 1.0"). Release 1.1 adds spare cells and metal
 fill to release 1.0 and keeps its ports, pins and outline. Release 1.2
 changes the top's function in metal only and keeps all the rest.
+
+Release 2.2, the 130 MHz grade with its power recovered
+-------------------------------------------------------
+
+Release 2.2 takes release 2.1's place with no other change for the chip. Its
+footprint is release 2.1's: the top's and the partition's abstracts have the
+same size, pins, pin shapes and obstructions (``make footprint-compare``,
+release 2.2), and the sign-off command's frozen check holds the ports, pin
+shapes, pin order and outline of both levels against release 2.1's layouts.
+The ports, registers, commands and cycle counts are release 2.1's, and the
+benches of release 2.1 pass unchanged.
+
+What changes is the power and the views. Sign-off power on the workload at
+the typical corner is 72.84 mW against 94.95 mW, each partition counted at
+its own run (15.85 mW against 20.01 mW), and 54.18 mW against 74.11 mW when
+each partition is driven as the top's workload drives it (runs record
+"Sign-off power breakdown"). Static IR drop is 0.16% in the partition and
+0.14% at the top. The GDS, netlists, Liberty and SPEF of every view are new
+and must be taken together from ``make handoff`` of release 2.2. The clock
+trees are built afresh, with 9 clock gates in each partition and 30 among
+the top's own cells.
+
+Clock gates follow their enables at the scan capture edge, since their test
+enable is now ``scan_en``. The chain test's patterns must therefore be made
+from the gated netlist of release 2.2, with ``scan_mode`` at 1 for the whole
+test and ``scan_en`` low for each capture. A pattern set made for release
+2.1, which held every gate open through capture, no longer predicts the
+captured values of the gated registers. The chain map ``doc/scan_chains.tsv``
+is that of release 2.2: 48 chains and 14,551 flops, the longest 315, with
+other first and last flops than in release 2.1.
 
 Release 2.0, the 130 MHz grade
 ------------------------------

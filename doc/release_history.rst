@@ -3,8 +3,8 @@ POTOO-RNG release history
 
 POTOO-RNG had three releases with the core clock at 115 MHz (8.695 ns at the
 slow corner) before release 2.0, the 130 MHz grade. Release 2.1 keeps
-release 2.0's layouts and corrects the benches, and the README gives its
-figures. Every release was built by one run on a fresh
+release 2.0's layouts and corrects the benches. Release 2.2 cuts the 130 MHz
+grade's workload power by clock gating, and the README gives its figures. Every release was built by one run on a fresh
 clone with an empty ``build/``, and its runs record gives that run, its log
 excerpts and what was not run. A figure marked with a release comes from
 that release's run, and the last column of each table names the check that
@@ -62,6 +62,13 @@ off release 1.1's top.
      - ``potoo_corr_130`` SIGNOFF PASS (31 checks), ``potoo_rng_130``
        SIGNOFF PASS (32 checks)
      - `Release 2.1 <../runs/release_2_1.rst>`__
+   * - 2.2
+     - ``a47d73f``
+     - The 130 MHz grade's workload power cut by clock gating, with release
+       2.1's function, benches and footprint
+     - ``potoo_corr_130lp`` SIGNOFF PASS (31 checks), ``potoo_rng_130lp``
+       SIGNOFF PASS (32 checks)
+     - `Release 2.2 <../runs/release_2_2.rst>`__
 
 Release 1.0
 -----------
@@ -631,3 +638,35 @@ and ``runs/release_2_1_levels.txt``. The sign-off power of both grades is
 split by class, unit and clock gate in runs record `Sign-off power breakdown
 <../runs/power_breakdown.rst>`__.
 
+Release 2.2
+-----------
+
+Release 2.2 is commit ``a47d73f``. It gates the clocks of registers that
+load under a common enable, in the RTL: the correlators' dump registers, the
+power accumulator's stages, word, old word and results, and the MBIST engine
+in the partition, and at the top the pass control, register file, register
+port, MBIST controller, peak search, result capture and sample ingress. The
+SRAM wrappers' registers and the spare flops stay on the free clock. Every
+gate takes its test enable from ``scan_en``, the four earlier gates included,
+so that scan capture observes its enable. The partition's clock tree puts
+each gate among its registers and aims each SRAM clock at its own wrapper
+registers, with the BIST clocks on the lead branch, which raises the hold at
+the banks' BIST data pins above the +0.013 ns of release 2.1. The top keeps
+release 2.1's tree scripts. The benches, the design files and the clocks,
+budgets, drivers and loads of the constraints are release 2.1's.
+
+Its figures come from one run on a fresh clone of ``a47d73f`` with an empty
+``build/`` and the locked files beside it: ``make signoff``, the
+``--release`` runs of ``potoo_corr_130lp`` and ``potoo_rng_130lp``, ``make
+handoff``, ``make footprint-compare`` against release 2.1's abstracts and
+``make drc-extras-top``. The power falls from 20.01 to 15.85 mW in the
+partition and from 94.95 to 72.84 mW at the top with four partitions, each
+counted at its own run, and on the replay basis from 74.11 to 54.18 mW.
+Release 2.1 is rebuilt and signed off from ``8d5125f`` by ``make
+signoff-2-1``, through ``potoo_corr_130`` and ``potoo_rng_130``, whose paths
+lead into its worktree.
+
+The run is recorded in runs record `Release 2.2 <../runs/release_2_2.rst>`__,
+with excerpts in ``runs/release_2_2_corr.txt``, ``runs/release_2_2_top.txt``
+and ``runs/release_2_2_levels.txt``, and the power in runs record `Sign-off
+power breakdown <../runs/power_breakdown.rst>`__.

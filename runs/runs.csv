@@ -49,3 +49,7 @@ release_2_0_top,2026-12-24,6b5e4cd,potoo_rng,release sign-off with density and f
 drc_extras_top_130,2026-12-24,6b5e4cd,potoo_rng,DRC with the extra rules and density on release 2.0's top (PASS),,,,,0,,
 release_2_1_corr,2026-12-24,e186181,potoo_corr,release sign-off with density and frozen (PASS),0.813,0.00,0.013,,0,372006,21412
 release_2_1_top,2026-12-24,e186181,potoo_rng,release sign-off with density and frozen (PASS),0.515,0.00,0.180,,0,267450,16787
+grade_130_lp_top_a,2026-12-25,c3497f2,potoo_rng,routed; top with release 2.1's tree scripts (slack PASS),0.067,0.00,0.254,,,272158,16690
+grade_130_lp_top_f,2026-12-25,f98a01c,potoo_rng,routed; top with the partition's tree scripts (slack FAIL),-0.315,-0.33,,,,,
+release_2_2_corr,2026-12-25,a47d73f,potoo_corr,release sign-off with density and frozen (PASS),0.717,0.00,0.074,,0,367568,20869
+release_2_2_top,2026-12-25,a47d73f,potoo_rng,release sign-off with density and frozen (PASS),0.067,0.00,0.254,,0,272158,16690
