@@ -414,6 +414,18 @@ The partition's worst hold anywhere is at the BIST data pins of a bank
 (``u_bank1.bist_bg_q`` to ``u_bank1.u_macro``), +0.013 ns at the sign-off
 command's fast corner without the fill (development build f103d7e).
 
+From release 2.2 the partition aims each SRAM's tap at the mean arrival of
+its own pin and capture registers less the lead, since gating moves the mean
+of all registers, and hangs each port's BIST clock on the same branch as its
+functional clock. Up to release 2.1 the tree script detached only the pins
+named ``?_CLK``, so the BIST clocks stayed on the register tree and led by
+about 0.17 ns, and the banks' short lead above came from the placement
+estimate of the 0.9 mm wire to them. Measured against their own registers on
+the sign-off parasitics, the banks lead by 0.96 ns and the segment store by
+0.83 ns, and the hold at the banks' BIST data pins is +0.184 and +0.204 ns
+(``make macro-lead``, release 2.2). The top keeps the aim at the mean of all
+registers, and release 2.1's tree scripts.
+
 Capture placement
 ~~~~~~~~~~~~~~~~~
 
