@@ -140,7 +140,7 @@ capture's gate lies where the placer left it, 1.7 mm from its registers, so
 their clock arrives about 0.25 ns after that of the capturing registers, and
 the data path carries a hold buffer and single-drive repair buffers. The
 top's SRAM reads keep 0.921 ns with the fill. This miss stands in
-``signoff/pending`` (``potoo_rng_130lp:fill_timing:setup``).
+``signoff/pending`` (``project:fill-timing:potoo_rng``).
 
 SRAM slack (``make sram-slack``): 0.717 ns in the partition and 0.930 ns at
 the top, against 0.813 and 0.885 ns in release 2.1 and 0.4 ns required.
@@ -206,7 +206,7 @@ Spares (``make spare-check``): the partition's farthest cell lies 168.4 um
 from a group (1.46% spares). At the top one cell, ``rebuffer5863``, lies
 217.5 um from the nearest group against the 200 um rule (3.40% spares), so
 the check fails at the top. The groups were not moved for the new netlist.
-The miss stands in ``signoff/pending`` (``potoo_rng_130lp:spare_check:reach``).
+The miss stands in ``signoff/pending`` (``project:spare-check:potoo_rng``).
 
 Scan: 48 chains, 14,551 flops, the longest 315, shift simulation passes at
 both levels, and the capture simulation shows every one of the 9 gates of the
