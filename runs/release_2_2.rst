@@ -57,7 +57,7 @@ checks across the levels     all pass but ``spare-check`` (top) and           06
                              it must (88 probe cases among them)
 ``make handoff``             exit 0, 13 views a level                         07:01
 ``make footprint-compare``   PASS at both levels against release 2.1          07:01
-``make drc-extras-top``      DRC_EXTRAS_VERDICT                               from 06:16
+``make drc-extras-top``      PASS, 3 of 3 items                               06:16 to 07:28
 ===========================  ===============================================  ================
 
 Both whole runs compared the lock and passed it, and met the locked goals:

@@ -53,3 +53,4 @@ grade_130_lp_top_a,2026-12-25,c3497f2,potoo_rng,routed; top with release 2.1's t
 grade_130_lp_top_f,2026-12-25,f98a01c,potoo_rng,routed; top with the partition's tree scripts (slack FAIL),-0.315,-0.33,,,,,
 release_2_2_corr,2026-12-25,a47d73f,potoo_corr,release sign-off with density and frozen (PASS),0.717,0.00,0.074,,0,367568,20869
 release_2_2_top,2026-12-25,a47d73f,potoo_rng,release sign-off with density and frozen (PASS),0.067,0.00,0.254,,0,272158,16690
+drc_extras_top_130lp,2026-12-25,a47d73f,potoo_rng,DRC with the extra rules and density on release 2.2's top (PASS),,,,,0,,

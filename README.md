@@ -57,7 +57,7 @@ the router's extraction with the metal fill (`make fill-timing`).
 | Equivalence with release 2.1's RTL | where a gate reads as an enable | unit proofs pass; level proofs do not (below) | `make equiv-2-1` |
 | Static IR drop | at most 1.5% a level, 3% summed | VDD 0.16% + 0.14%, VSS 0.07% + 0.08% | whole sign-off, `make ir-sum` |
 | Spare cells | every cell within 200 um of a group | partition 168.4 um; **top 217.5 um** | `make spare-check` |
-| Antennas, DRC, LVS, density | clean | clean; the top's extra rules DRC_EXTRAS_SHORT | whole sign-off, `make antenna-strict`, `make drc-extras-top` |
+| Antennas, DRC, LVS, density | clean | clean; the top's extra rules pass on its GDS (73 minutes on 2 threads) | whole sign-off, `make antenna-strict`, `make drc-extras-top` |
 | Outlines | at most 1,624,000 and 9,046,000 um2 | 1,569,282 and 8,782,937 um2 | sign-off goals |
 | Frozen footprint | ports, pins, pin order, outline as release 2.1 | 0 changes; abstracts equal but antenna data | frozen check, `make footprint-compare` |
 
