@@ -68,7 +68,9 @@ checks across the levels, `fill-timing` and `spare-check` fail at the top
 (bold above, listed in [signoff/pending](signoff/pending)), and every other
 check passes with each bad case failing. Release 2.1 was signed off again
 from its commit by `make signoff-2-1` (`SIGNOFF PASS` for both levels, every
-check across the levels passing).
+check across the levels passing). CI's 34 steps pass on a clean clone of
+`7630682` with an empty home (24 minutes); later commits change only the
+records.
 
 ## Status
 
