@@ -89,6 +89,15 @@ off by `make signoff-2-1` from its commit `8d5125f`, and release 1.2 by
 
 Open:
 
+- Release 2.2's top times its MBIST reads from the wrong clock pin: each
+  top SRAM's `A_BIST_CLK` stays on the register tree and arrives after its
+  `A_CLK` by 1.370 ns (`u_buf0`), 1.121 ns (`u_buf1`) and 1.178 ns (code-state
+  table) at the slow corner, while the kit's Liberty gives `A_DOUT` arcs from
+  `A_CLK` only and the macro reads on `A_BIST_CLK` in `mbist`. The MBIST read
+  slack reported as 1.493 / 0.930 / 2.264 ns is 0.123 / -0.191 / 1.086 ns
+  once corrected by the lag (`make clock-tree`, `make sram-slack`, release
+  2.2 run), so `u_buf1`'s at-speed read misses setup. Release 2.1's top has
+  the same fault. Row in `signoff/pending`.
 - The top's setup with the fill seen is -0.094 ns (`make fill-timing`), on
   the result capture's registers into the loop, whose gate the top's clock
   tree leaves 1.7 mm away. Three layouts of the top missed it; a scripted ECO
