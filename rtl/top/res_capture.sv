@@ -17,7 +17,7 @@ module res_capture (
 );
 
   logic lockstep;
-  logic row_clk;
+  logic [3:0] row_clk;
 
   // partition 0 tags the whole row because the partitions run in lockstep
   always_ff @(posedge clk) begin
@@ -30,22 +30,32 @@ module res_capture (
     end
   end
 
-  // result row
-  clk_gate u_row_gate (
-    .clk     (clk),
-    .en      (res_valid[0] || !rst_n),
-    .test_en (scan_en),
-    .gclk    (row_clk)
-  );
+  // result row, a gate for each partition's part
+  // Each gate takes its own partition's valid, which equals partition 0's while the partitions run
+  // in lockstep (a_lockstep), so that no enable runs the length of the spine.
+  for (genvar p = 0; p < 4; p++) begin : g_row
+    clk_gate u_row_gate (
+      .clk     (clk),
+      .en      (res_valid[p] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (row_clk[p])
+    );
 
-  always_ff @(posedge row_clk) begin
+    always_ff @(posedge row_clk[p]) begin
+      if (!rst_n) begin
+        power[p] <= '0;
+      end else begin
+        power[p] <= res_power[p];
+      end
+    end
+  end
+
+  always_ff @(posedge row_clk[0]) begin
     if (!rst_n) begin
-      power <= '0;
       pass <= 4'd0;
       corr <= 4'd0;
       bin <= 4'd0;
     end else begin
-      power <= res_power;
       pass <= res_pass[0];
       corr <= res_corr[0];
       bin <= res_bin[0];
