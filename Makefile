@@ -452,7 +452,7 @@ check-broadcast: synth-corr synth-top
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# release 2.2: every level to GDS, the whole sign-off of both levels, then the project's own checks
+# release 2.3: every level to GDS, the whole sign-off of both levels, then the project's own checks
 # across the levels
 SIGNOFF_corr := build/signoff_full_corr_130lp
 SRAM_SIGNOFF_corr := $(SIGNOFF_corr)
@@ -463,7 +463,7 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
   spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad clock-tree clock-tree-bad clock-tree-gates-bad
 
-signoff: route-corr views-corr route-top release-2-1
+signoff: route-corr views-corr route-top release-2-2
 	@status=0; \
 	$(SIGNOFF) run signoff/potoo_corr_130lp.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
 	$(SIGNOFF) run signoff/potoo_rng_130lp.toml -j $(THREADS) --out $(SIGNOFF_top) || status=1; \
@@ -940,6 +940,7 @@ include $(REPO)/flow/handoff.mk
 include $(REPO)/flow/fill.mk
 include $(REPO)/flow/release_1_2.mk
 include $(REPO)/flow/release_2_1.mk
+include $(REPO)/flow/release_2_2.mk
 include $(REPO)/tools/equiv_release.mk
 include $(REPO)/flow/eco_trace.mk
 

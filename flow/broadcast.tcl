@@ -1,6 +1,6 @@
-# repeaters of the sample broadcast, planned before the design repair (doc/plan.rst, "Sample
-# broadcast")
-# Each net that reaches a partition's sample inputs leaves its driver through one buffer a side, west
+# repeaters of the sample broadcast and the seed state, planned before the design repair (doc/plan.rst,
+# "Sample broadcast")
+# Each net that reaches the partitions' BROADCAST_PINS leaves its driver through one buffer a side, west
 # and east, and runs along the spine under the partitions with a repeater every BROADCAST_SPACING um.
 # Each partition pin hangs on the segment that passes it. The repeaters are kept from the repair,
 # which sized these nets for slack alone and drove 0.2 pF from single inverters.
@@ -36,7 +36,7 @@ proc net_driver {net} {
   return ""
 }
 
-# the nets, found by the partitions' sample pins and traced back through the buffers and inverter
+# the nets, found by the partitions' pins and traced back through the buffers and inverter
 # pairs that synthesis and placement put in, to the logic that drives them
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -45,7 +45,14 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![string match "smp_*" [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+    set name [[$iterm getMTerm] getName]
+    set matched 0
+    foreach pattern $::env(BROADCAST_PINS) {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched || $net eq "NULL"} {
       continue
     }
     set driver [net_driver $net]
@@ -64,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $nets] == 0} {
-  error "broadcast: no net reaches a partition's sample pins"
+  error "broadcast: no net reaches the partitions' pins $::env(BROADCAST_PINS)"
 }
 
 set count 0

@@ -1,6 +1,6 @@
 # release 2.1, the 130 MHz grade before its power recovery
 # Its own commit, in a worktree, builds both levels and the hand-off, whose layouts and abstracts
-# release 2.2 keeps the footprint of. The configurations potoo_corr_130 and potoo_rng_130 judge
+# release 2.2 kept the footprint of. The configurations potoo_corr_130 and potoo_rng_130 judge
 # that build from here, through design descriptions whose paths lead into the worktree.
 RELEASE_2_1_COMMIT := 8d5125f
 RELEASE_2_1 := $(BUILD)/release_2_1
@@ -35,24 +35,7 @@ signoff-2-1: release-2-1 release-1-2
 	$(RELEASE_2_1_MAKE) level-checks || status=1; \
 	exit $$status
 
-# release 2.2's hand-off abstracts against release 2.1's: the same size, pins and pin shapes, and
-# the same obstructions; the pins' antenna data may differ
-FOOTPRINT_BEFORE_corr := $(RELEASE_2_1)/src/build/handoff/potoo_corr/potoo_corr.lef
-FOOTPRINT_BEFORE_top := $(RELEASE_2_1)/src/build/handoff/potoo_rng/potoo_rng.lef
-.PHONY: footprint-compare footprint-compare-bad
-footprint-compare: $(HANDOFF)/potoo_corr/potoo_corr.lef $(HANDOFF)/potoo_rng/potoo_rng.lef
-	@[ -s $(FOOTPRINT_BEFORE_top) ] || $(MAKE) --no-print-directory release-2-1
-	@mkdir -p $(BUILD)/checks; status=0; for level in corr:potoo_corr top:potoo_rng; do \
-	  before=$$([ $${level%%:*} = corr ] && echo $(FOOTPRINT_BEFORE_corr) || echo $(FOOTPRINT_BEFORE_top)); \
-	  echo "$${level#*:}: release 2.1 against this hand-off"; \
-	  $(PYTHON) scripts/lef_compare $$before $(HANDOFF)/$${level#*:}/$${level#*:}.lef > $(BUILD)/checks/footprint_$${level%%:*}.txt || status=1; \
-	  cat $(BUILD)/checks/footprint_$${level%%:*}.txt; \
-	  if grep -q ": DIFFERENT" $(BUILD)/checks/footprint_$${level%%:*}.txt || \
-	    ! grep -q "^pins: .*; 0 gone, 0 new, 0 with other shapes" $(BUILD)/checks/footprint_$${level%%:*}.txt || \
-	    grep "^obstruction" $(BUILD)/checks/footprint_$${level%%:*}.txt | grep -vq ", same$$"; then \
-	    echo "footprint-compare: $${level#*:}: FAIL"; status=1; else echo "footprint-compare: $${level#*:}: PASS"; fi; \
-	done; exit $$status
-
+.PHONY: footprint-compare-bad
 footprint-compare-bad:
 	@mkdir -p $(BUILD)/checks
 	@$(PYTHON) scripts/lef_compare tests/cases/footprint_bad/before.lef tests/cases/footprint_bad/after.lef \

@@ -69,6 +69,6 @@ reason = "scan_mode stays a port of the frozen footprint, and since release 2.2 
 density = true
 
 [frozen]
-start = "build/release_2_1/src/build/corr/final.def"
+start = "build/release_2_2/src/build/corr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the partition of release 2.2 keeps the ports, pin shapes, pin order and outline of release 2.1's partition, so that the chip takes it in release 2.1's place with no other change"
+reason = "the partition keeps the ports, pin shapes, pin order and outline of release 2.2's partition, whose layout it keeps, so that the chip takes it in release 2.2's place with no other change"

@@ -133,6 +133,6 @@ modes = ["shift"]
 reason = "in shift scan_mode bypasses u_rst_hk, so hk_rst_n clears the housekeeping registers directly from the tester, which holds it steady while the chains shift and capture"
 
 [frozen]
-start = "build/release_2_1/src/build/top/final.def"
+start = "build/release_2_2/src/build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top of release 2.2 keeps the ports, pin shapes, pin order and outline of release 2.1's top, so that the chip takes it in release 2.1's place with no other change"
+reason = "the top of release 2.3 keeps the ports, pin shapes, pin order and outline of release 2.2's top, so that the chip takes it in release 2.2's place with only new timing views and parasitics"

@@ -51,20 +51,23 @@ export SCAN_MAX_LENGTH = 360
 export PLACE_DENSITY = 0.45
 
 # before the design repair, the SRAMs' capture registers beside their macros' data pins, and the sample
-# broadcast: a buffer a side at the driver, then a repeater every 600 um along the spine, 15 um under
-# the partitions' pins (doc/plan.rst, "SRAM read margin" and "Sample broadcast")
+# broadcast and the code-state table's seed state: a buffer a side at the driver, then a repeater every
+# 600 um along the spine, 15 um under the partitions' pins (doc/plan.rst, "SRAM read margin" and
+# "Sample broadcast")
 export PRE_RESIZE_TCL = $(FLOW_DIR)/top/pre_resize.tcl
 export CAPTURE_MACROS = RM_IHPSG13_*
 export CAPTURE_OFFSET = 15
+export BROADCAST_PINS = smp_* seed_state*
 export BROADCAST_BUFFER = sg13g2_buf_8
 export BROADCAST_SPACING = 600
 export BROADCAST_OFFSET = 15
 
 # spare cells for a metal-only fix, in groups placed with the rest at detailed placement: every standard
-# cell within SPARE_RADIUS um of a group on the routed layout (doc/plan.rst, "Spare cells")
+# cell within SPARE_RADIUS um of a group on the routed layout (doc/plan.rst, "Spare cells"); the groups
+# cover the placed cells within 150 um, so that repair's buffers in the gaps between them stay in reach
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_RADIUS = 200
-export SPARE_PLACE_RADIUS = 175
+export SPARE_PLACE_RADIUS = 150
 export SPARE_TIE_FANOUT = 7
 export SPARE_CLOCK = clk
 export GPL_TIMING_DRIVEN = 1
@@ -75,11 +78,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
 
-# clock tree, leaves within the fanout limit of 8, SRAM clocks 0.95 ns ahead of the registers
-# (doc/plan.rst, "SRAM clock lead"), and the partitions balanced by the insertion delay in their views
-# The top keeps release 2.1's tree scripts (flow/top/cts_*.tcl): with the partition's scripts, which
-# aim each SRAM at its own registers and move the gates to their sinks, the top's code-table read to
-# u_corr3 missed setup by 0.315 ns.
+# clock tree, leaves within the fanout limit of 8: each clock gate copied for each group of its registers
+# and moved among them, SRAM clocks, functional and BIST, 0.95 ns ahead of their wrapper registers, and
+# each partition balanced with the top's registers by the insertion of its view's registers
+# (doc/plan.rst, "SRAM clock lead" and "Top clock tree")
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/top/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/top/cts_repair.tcl
@@ -90,15 +92,20 @@ export MACRO_CLOCK_WIRE_DELAY = 0.0002
 export MACRO_HOLD_UNCERTAINTY = 0.05
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1
 export CLOCK_GATE_DISTANCE = 50
+export CLOCK_GATE_GROUP_LINK = 250
+export CLOCK_GATE_CLONE_DISTANCE = 500
+export PARTITION_MASTER = potoo_corr
+export PARTITION_REGISTER_INSERTION = 1.69
+export CLOCK_BALANCE_TOLERANCE = 0.03
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
+export CLOCK_BALANCE_MAX_BUFFERS = 8
 export CLOCK_MAX_FANOUT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
-# With views at each corner's parasitics the top against its views reads within 30 ps of flat
-# timing. The flow's own final timing still reads 0.33 ns more setup slack at slow and 0.19 ns
-# more hold slack at fast than sign-off's extraction does (top views 01), so the top repairs
-# with that in hand.
-export SETUP_SLACK_MARGIN = 0.4
+# setup repair margin for the flow-to-sign-off gap, the router's extraction and the fill (doc/plan.rst,
+# "Top clock tree")
+export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.3
 
 # global route, with antenna diodes at the partitions' pins, and a design repair after its timing repair
