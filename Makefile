@@ -461,7 +461,8 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
   scan-capture-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
-  spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad clock-tree clock-tree-bad clock-tree-gates-bad
+  spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad clock-tree clock-tree-bad clock-tree-gates-bad \
+  clock-balance clock-balance-bad
 
 signoff: route-corr views-corr route-top release-2-1
 	@status=0; \

@@ -217,6 +217,29 @@ clock-tree-bad:
 	  { echo "clock-tree-bad: the measurement failed, but not on the missing registers"; exit 1; }; \
 	echo "clock-tree-bad: failed as it must"
 
+# each partition copy's clk registers against the top's own, judged at slow and fast
+CLOCK_BALANCE_LIMIT ?= 0.1
+CLOCK_BALANCE_CORNERS := slow fast
+
+.PHONY: clock-balance clock-balance-bad
+clock-balance: $(foreach corner,$(CLOCK_BALANCE_CORNERS),$(CLOCK_REPORTS)/$(corner).txt)
+	@$(PYTHON) scripts/clock_tree_compare --balance $(CLOCK_BALANCE_LIMIT) \
+	  $(foreach corner,$(CLOCK_BALANCE_CORNERS),--report $(corner) $(CLOCK_REPORTS)/$(corner).txt)
+
+# release 2.2, whose partitions' registers lead the top's by about 0.27 ns at slow
+CLOCK_BAD_corr ?= build/release_2_2/signoff_full_corr_130lp
+CLOCK_BAD_top ?= build/release_2_2/signoff_full_top_130lp
+
+clock-balance-bad:
+	@mkdir -p $(CLOCK_REPORTS)
+	@if $(MAKE) --no-print-directory clock-balance SIGNOFF_corr=$(CLOCK_BAD_corr) SIGNOFF_top=$(CLOCK_BAD_top) \
+	    CLOCK_REPORTS=$(CLOCK_REPORTS)/balance_bad > $(CLOCK_REPORTS)/balance_bad.txt 2>&1; then \
+	  cat $(CLOCK_REPORTS)/balance_bad.txt; echo "clock-balance-bad: the check passed release 2.2's partitions"; exit 1; fi; \
+	cat $(CLOCK_REPORTS)/balance_bad.txt; \
+	grep -q "^clock balance: [0-9]* partition means .* differ from the top's registers" $(CLOCK_REPORTS)/balance_bad.txt || \
+	  { echo "clock-balance-bad: the check failed, but not on the partitions' balance"; exit 1; }; \
+	echo "clock-balance-bad: failed as it must"
+
 # clock gates of a cell that the design does not use, so that no gate is found
 .PHONY: clock-tree-gates-bad
 clock-tree-gates-bad:

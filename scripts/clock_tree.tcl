@@ -14,18 +14,31 @@ set_propagated_clock [all_clocks]
 # taken off before the arrivals are read.
 unset_timing_derate
 
-# rising-edge arrival at every flop's clock pin, the SRAMs left out since their clocks lead on purpose
+# rising-edge arrival at every flop's clock pin by partition copy or top, the SRAMs left out since
+# their clocks lead on purpose
 proc arrivals {clock} {
-  set found [dict create potoo_rng {} potoo_corr {}]
+  set found [dict create potoo_rng {}]
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set cell [get_property [get_property $pin instance] ref_name]
     if {[string match "RM_IHPSG13_*" $cell]} {
       continue
     }
-    set level [expr {[regexp {^u_corr[0-9]+/} [get_full_name $pin]] ? "potoo_corr" : "potoo_rng"}]
-    dict lappend found $level [get_property $pin arrival_max_rise]
+    if {![regexp {^(u_corr[0-9]+)/} [get_full_name $pin] whole owner]} {
+      set owner potoo_rng
+    }
+    dict lappend found $owner [get_property $pin arrival_max_rise]
   }
   return $found
+}
+
+proc levels {found} {
+  set corr {}
+  dict for {owner values} $found {
+    if {$owner ne "potoo_rng"} {
+      lappend corr {*}$values
+    }
+  }
+  return [dict create potoo_rng [dict get $found potoo_rng] potoo_corr $corr]
 }
 
 proc summary {values} {
@@ -39,19 +52,43 @@ set out [open $report w]
 puts $out "clock tree at $corner, mode $::env(FLAT_MODE), rising edge, no derates"
 puts $out [format "%-8s %-12s %9s %8s %8s %8s %8s" clock level registers "min ns" "max ns" "mean ns" "skew ns"]
 set missing {}
+set owners [dict create]
 foreach clock $::env(CLOCK_NAMES) {
   set found [arrivals $clock]
+  dict set owners $clock $found
   set all [concat {*}[dict values $found]]
   if {[llength $all] == 0} {
     lappend missing $clock
     continue
   }
-  dict for {level values} $found {
+  dict for {level values} [levels $found] {
     if {[llength $values] > 0} {
       puts $out [format "%-8s %-12s %s" $clock $level [summary $values]]
     }
   }
   puts $out [format "%-8s %-12s %s" $clock all [summary $all]]
+}
+
+# each partition copy's clk registers against the top's own, and the arrival at the copy's clock pin
+set partition_clock clk
+puts $out ""
+puts $out [format "%-8s %9s %8s %8s %8s %8s" partition registers "pin ns" "mean ns" "top ns" "diff ns"]
+set found [expr {[dict exists $owners $partition_clock] ? [dict get $owners $partition_clock] : {}}]
+if {![dict exists $found potoo_rng] || [llength [dict get $found potoo_rng]] == 0} {
+  lappend missing "the top at $partition_clock"
+} else {
+  set top_mean [mean [dict get $found potoo_rng]]
+  foreach copy $copies {
+    set pin [get_pins -quiet $copy/$partition_clock]
+    set arrival [expr {[llength $pin] == 1 ? [get_property $pin arrival_max_rise] : ""}]
+    if {![dict exists $found $copy] || $arrival eq ""} {
+      lappend missing "$copy at $partition_clock"
+      continue
+    }
+    set values [dict get $found $copy]
+    puts $out [format "%-8s %9d %8.3f %8.3f %8.3f %8.3f" $copy [llength $values] $arrival [mean $values] $top_mean \
+      [expr {[mean $values] - $top_mean}]]
+  }
 }
 
 # each clock gate's subtree, spares left out
