@@ -462,7 +462,7 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   scan-capture-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
   spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad clock-tree clock-tree-bad clock-tree-gates-bad \
-  clock-balance clock-balance-bad
+  clock-balance clock-balance-bad hold-buffers hold-buffers-bad
 
 signoff: route-corr views-corr route-top release-2-1
 	@status=0; \
@@ -518,6 +518,48 @@ flat-timing-bad:
 .PHONY: flat-timing-tight
 flat-timing-tight:
 	$(call flat_timing,func,slow,tests/cases/flat_timing_bad/tight.sdc,$(TOP_OUT)/flat/tight.rpt)
+
+# setup slack through the top's hold buffers at slow, from the same netlists and parasitics as
+# flat timing; a buffer within the margin of the setup limit fails
+HOLD_BUFFER_MARGIN ?= 0.2
+HOLD_BUFFER_MODES := func mbist
+HOLD_BUFFER_REPORTS ?= $(TOP_OUT)/hold_buffers
+
+# $(1) corner
+flat_inputs = FLAT_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  FLAT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(FLAT_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+  FLAT_LIBS="$(FLAT_LIB_$(1))" \
+  FLAT_CORR_NETLIST=$(SIGNOFF_corr)/layout/final.v FLAT_TOP_NETLIST=$(SIGNOFF_top)/layout/final.v \
+  FLAT_CORR_SPEF=$(SIGNOFF_corr)/parasitics/$(FLAT_SPEF_$(1)) FLAT_TOP_SPEF=$(SIGNOFF_top)/parasitics/$(FLAT_SPEF_$(1))
+
+.PHONY: hold-buffers hold-buffers-bad
+$(HOLD_BUFFER_REPORTS)/%.rpt: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(REPO) && FLAT_MODE=$* FLAT_CORNER=slow FLAT_SDC=constraints/potoo_rng_$*.sdc HOLD_REPORT=$@ \
+	  HOLD_MARGIN=$(HOLD_BUFFER_MARGIN) $(call flat_inputs,slow) $(PNR) scripts/hold_buffers.tcl > $(@:.rpt=.log) 2>&1 || \
+	  { grep -E "^hold buffers|Error" $(@:.rpt=.log); exit 1; }
+	@grep "^hold buffers" $(@:.rpt=.log)
+
+hold-buffers:
+	@status=0; for mode in $(HOLD_BUFFER_MODES); do \
+	  $(MAKE) --no-print-directory $(HOLD_BUFFER_REPORTS)/$$mode.rpt HOLD_BUFFER_REPORTS=$(HOLD_BUFFER_REPORTS) \
+	    SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) THREADS=$(THREADS) || status=1; \
+	done; exit $$status
+
+# release 2.2's top, whose worst setup path at slow runs through two hold buffers at +0.067 ns
+HOLD_BAD_corr ?= build/release_2_2/signoff_full_corr_130lp
+HOLD_BAD_top ?= build/release_2_2/signoff_full_top_130lp
+
+hold-buffers-bad:
+	@mkdir -p $(HOLD_BUFFER_REPORTS)
+	@if $(MAKE) --no-print-directory hold-buffers SIGNOFF_corr=$(HOLD_BAD_corr) SIGNOFF_top=$(HOLD_BAD_top) \
+	    HOLD_BUFFER_REPORTS=$(HOLD_BUFFER_REPORTS)/bad THREADS=$(THREADS) > $(HOLD_BUFFER_REPORTS)/bad.txt 2>&1; then \
+	  cat $(HOLD_BUFFER_REPORTS)/bad.txt; echo "hold-buffers-bad: the check passed release 2.2's top"; exit 1; fi; \
+	cat $(HOLD_BUFFER_REPORTS)/bad.txt; \
+	[ "$$(grep -c "^hold buffers: [0-9]* within .* of the setup limit in" $(HOLD_BUFFER_REPORTS)/bad.txt)" = \
+	  "$(words $(HOLD_BUFFER_MODES))" ] || \
+	  { echo "hold-buffers-bad: the check failed, but not on buffers within the margin in every mode"; exit 1; }; \
+	echo "hold-buffers-bad: failed as it must"
 
 # static IR drop of both levels, added per rail against the specification's 3%
 IR_RAILS := --rail VDD --rail VSS
