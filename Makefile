@@ -462,7 +462,7 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   scan-capture-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
   spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad clock-tree clock-tree-bad clock-tree-gates-bad \
-  clock-balance clock-balance-bad hold-buffers hold-buffers-bad
+  clock-balance clock-balance-bad hold-buffers hold-buffers-bad flat-timing-seed-bad
 
 signoff: route-corr views-corr route-top release-2-1
 	@status=0; \
@@ -518,6 +518,20 @@ flat-timing-bad:
 .PHONY: flat-timing-tight
 flat-timing-tight:
 	$(call flat_timing,func,slow,tests/cases/flat_timing_bad/tight.sdc,$(TOP_OUT)/flat/tight.rpt)
+
+# a seed pin name that no partition port has, so that the seed read finds no pins
+.PHONY: flat-timing-seed-bad flat-timing-seedless
+flat-timing-seedless: export FLAT_SEED_PINS = $(shell cat tests/cases/flat_timing_bad/seed_pins.txt)
+flat-timing-seedless:
+	$(call flat_timing,func,slow,constraints/potoo_rng_func.sdc,$(TOP_OUT)/flat/seedless.rpt)
+
+flat-timing-seed-bad:
+	@if $(MAKE) --no-print-directory flat-timing-seedless THREADS=$(THREADS) TOP_OUT=$(TOP_OUT) \
+	    SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top); then \
+	  echo "flat-timing-seed-bad: the run passed without seed pins"; exit 1; fi; \
+	grep -q "no seed pins" $(TOP_OUT)/flat/seedless.log || \
+	  { echo "flat-timing-seed-bad: the run failed, but not on the missing seed pins"; exit 1; }; \
+	echo "flat-timing-seed-bad: failed as it must"
 
 # setup slack through the top's hold buffers at slow, from the same netlists and parasitics as
 # flat timing; a buffer within the margin of the setup limit fails

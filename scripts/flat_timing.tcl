@@ -59,6 +59,32 @@ report_checks -through $broadcast_pins -path_delay max -fields {fanout capacitan
 puts [format "flat %s %s: broadcast %.3f ns into the partitions' ingress registers" $mode $corner \
   [get_property $broadcast slack]]
 
+# the code-state table's read into each copy's seed ingress
+set seed_pattern [expr {[info exists ::env(FLAT_SEED_PINS)] ? $::env(FLAT_SEED_PINS) : "seed_state*"}]
+foreach copy $copies {
+  set seed_pins [get_pins -quiet $copy/$seed_pattern]
+  if {[llength $seed_pins] == 0} {
+    error "flat timing: no seed pins $seed_pattern on $copy"
+  }
+  set seed [lindex [find_timing_paths -through $seed_pins -path_delay max -sort_by_slack -group_path_count 1] 0]
+  if {$seed eq ""} {
+    error "flat timing: no setup path through the seed pins of $copy"
+  }
+  set line [format "seed read %s %.3f ns" $copy [get_property $seed slack]]
+  heading $report [format "seed read %s setup %.3f" $copy [get_property $seed slack]]
+  report_checks -through $seed_pins -path_delay max -fields {fanout capacitance slew} -digits 3 >> $report
+  if {$corner eq "fast"} {
+    set seed [lindex [find_timing_paths -through $seed_pins -path_delay min -sort_by_slack -group_path_count 1] 0]
+    if {$seed eq ""} {
+      error "flat timing: no hold path through the seed pins of $copy"
+    }
+    append line [format ", hold %.3f ns" [get_property $seed slack]]
+    heading $report [format "seed read %s hold %.3f" $copy [get_property $seed slack]]
+    report_checks -through $seed_pins -path_delay min -fields {fanout capacitance slew} -digits 3 >> $report
+  }
+  puts "flat $mode $corner: $line"
+}
+
 if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
   source [file join [file dirname [info script]] endpoint_slack.tcl]
   report_endpoints $::env(FLAT_ENDPOINTS) $report
