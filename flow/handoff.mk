@@ -203,14 +203,14 @@ CLOCK_REFERENCE_top ?=
 clock-tree-compare: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/$(corner).txt)
 	@[ -n "$(CLOCK_REFERENCE_corr)" ] && [ -n "$(CLOCK_REFERENCE_top)" ] || \
 	  { echo "clock-tree-compare: CLOCK_REFERENCE_corr and CLOCK_REFERENCE_top name the reference's sign-off runs"; exit 1; }
-	@$(MAKE) --no-print-directory $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/reference/$(corner).txt) \
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/reference/$(corner).txt) \
 	  SIGNOFF_corr=$(CLOCK_REFERENCE_corr) SIGNOFF_top=$(CLOCK_REFERENCE_top) CLOCK_REPORTS=$(CLOCK_REPORTS)/reference > /dev/null
 	@$(PYTHON) scripts/clock_tree_compare \
 	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) $(CLOCK_REPORTS)/reference/$(corner).txt $(CLOCK_REPORTS)/$(corner).txt)
 
 # hk_clk as a virtual clock, which reaches no register
 clock-tree-bad:
-	@if $(MAKE) --no-print-directory clock-tree-virtual SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
+	@if $(MAKE) --no-print-directory THREADS=$(THREADS) clock-tree-virtual SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
 	    CLOCK_REPORTS=$(CLOCK_REPORTS) > $(CLOCK_REPORTS)/bad.txt 2>&1; then \
 	  cat $(CLOCK_REPORTS)/bad.txt; echo "clock-tree-bad: the measurement passed a clock without registers"; exit 1; fi; \
 	grep "^clock tree" $(CLOCK_REPORTS)/bad.txt; grep -q "no register of hk_clk" $(CLOCK_REPORTS)/bad.txt || \
@@ -232,7 +232,7 @@ CLOCK_BAD_top ?= build/release_2_2/signoff_full_top_130lp
 
 clock-balance-bad:
 	@mkdir -p $(CLOCK_REPORTS)
-	@if $(MAKE) --no-print-directory clock-balance SIGNOFF_corr=$(CLOCK_BAD_corr) SIGNOFF_top=$(CLOCK_BAD_top) \
+	@if $(MAKE) --no-print-directory THREADS=$(THREADS) clock-balance SIGNOFF_corr=$(CLOCK_BAD_corr) SIGNOFF_top=$(CLOCK_BAD_top) \
 	    CLOCK_REPORTS=$(CLOCK_REPORTS)/balance_bad > $(CLOCK_REPORTS)/balance_bad.txt 2>&1; then \
 	  cat $(CLOCK_REPORTS)/balance_bad.txt; echo "clock-balance-bad: the check passed release 2.2's partitions"; exit 1; fi; \
 	cat $(CLOCK_REPORTS)/balance_bad.txt; \
@@ -244,7 +244,7 @@ clock-balance-bad:
 .PHONY: clock-tree-gates-bad
 clock-tree-gates-bad:
 	@mkdir -p $(CLOCK_REPORTS)
-	@if $(MAKE) --no-print-directory $(CLOCK_REPORTS)/gates_bad/slow.txt CLOCK_REPORTS=$(CLOCK_REPORTS)/gates_bad \
+	@if $(MAKE) --no-print-directory THREADS=$(THREADS) $(CLOCK_REPORTS)/gates_bad/slow.txt CLOCK_REPORTS=$(CLOCK_REPORTS)/gates_bad \
 	    SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
 	    CLOCK_GATE_CELLS="$$(cat tests/cases/clock_tree_bad/gate_cells.txt)" > $(CLOCK_REPORTS)/gates_bad.txt 2>&1; then \
 	  cat $(CLOCK_REPORTS)/gates_bad.txt; echo "clock-tree-gates-bad: the measurement passed a design without its gates"; exit 1; fi; \
