@@ -203,25 +203,48 @@ CLOCK_REFERENCE_top ?=
 clock-tree-compare: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/$(corner).txt)
 	@[ -n "$(CLOCK_REFERENCE_corr)" ] && [ -n "$(CLOCK_REFERENCE_top)" ] || \
 	  { echo "clock-tree-compare: CLOCK_REFERENCE_corr and CLOCK_REFERENCE_top name the reference's sign-off runs"; exit 1; }
-	@$(MAKE) --no-print-directory $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/reference/$(corner).txt) \
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/reference/$(corner).txt) \
 	  SIGNOFF_corr=$(CLOCK_REFERENCE_corr) SIGNOFF_top=$(CLOCK_REFERENCE_top) CLOCK_REPORTS=$(CLOCK_REPORTS)/reference > /dev/null
 	@$(PYTHON) scripts/clock_tree_compare \
 	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) $(CLOCK_REPORTS)/reference/$(corner).txt $(CLOCK_REPORTS)/$(corner).txt)
 
 # hk_clk as a virtual clock, which reaches no register
 clock-tree-bad:
-	@if $(MAKE) --no-print-directory clock-tree-virtual SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
+	@if $(MAKE) --no-print-directory THREADS=$(THREADS) clock-tree-virtual SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
 	    CLOCK_REPORTS=$(CLOCK_REPORTS) > $(CLOCK_REPORTS)/bad.txt 2>&1; then \
 	  cat $(CLOCK_REPORTS)/bad.txt; echo "clock-tree-bad: the measurement passed a clock without registers"; exit 1; fi; \
 	grep "^clock tree" $(CLOCK_REPORTS)/bad.txt; grep -q "no register of hk_clk" $(CLOCK_REPORTS)/bad.txt || \
 	  { echo "clock-tree-bad: the measurement failed, but not on the missing registers"; exit 1; }; \
 	echo "clock-tree-bad: failed as it must"
 
+# each partition copy's clk registers against the top's own, judged at slow and fast
+CLOCK_BALANCE_LIMIT ?= 0.1
+CLOCK_BALANCE_CORNERS := slow fast
+
+.PHONY: clock-balance clock-balance-bad
+clock-balance: $(foreach corner,$(CLOCK_BALANCE_CORNERS),$(CLOCK_REPORTS)/$(corner).txt)
+	@$(PYTHON) scripts/clock_tree_compare --balance $(CLOCK_BALANCE_LIMIT) \
+	  $(foreach corner,$(CLOCK_BALANCE_CORNERS),--report $(corner) $(CLOCK_REPORTS)/$(corner).txt)
+
+# release 2.2, whose partitions' registers lead the top's by about 0.27 ns at slow
+CLOCK_BAD_corr ?= build/release_2_2/signoff_full_corr_130lp
+CLOCK_BAD_top ?= build/release_2_2/signoff_full_top_130lp
+
+clock-balance-bad:
+	@mkdir -p $(CLOCK_REPORTS)
+	@if $(MAKE) --no-print-directory THREADS=$(THREADS) clock-balance SIGNOFF_corr=$(CLOCK_BAD_corr) SIGNOFF_top=$(CLOCK_BAD_top) \
+	    CLOCK_REPORTS=$(CLOCK_REPORTS)/balance_bad > $(CLOCK_REPORTS)/balance_bad.txt 2>&1; then \
+	  cat $(CLOCK_REPORTS)/balance_bad.txt; echo "clock-balance-bad: the check passed release 2.2's partitions"; exit 1; fi; \
+	cat $(CLOCK_REPORTS)/balance_bad.txt; \
+	grep -q "^clock balance: [0-9]* partition means .* differ from the top's registers" $(CLOCK_REPORTS)/balance_bad.txt || \
+	  { echo "clock-balance-bad: the check failed, but not on the partitions' balance"; exit 1; }; \
+	echo "clock-balance-bad: failed as it must"
+
 # clock gates of a cell that the design does not use, so that no gate is found
 .PHONY: clock-tree-gates-bad
 clock-tree-gates-bad:
 	@mkdir -p $(CLOCK_REPORTS)
-	@if $(MAKE) --no-print-directory $(CLOCK_REPORTS)/gates_bad/slow.txt CLOCK_REPORTS=$(CLOCK_REPORTS)/gates_bad \
+	@if $(MAKE) --no-print-directory THREADS=$(THREADS) $(CLOCK_REPORTS)/gates_bad/slow.txt CLOCK_REPORTS=$(CLOCK_REPORTS)/gates_bad \
 	    SIGNOFF_corr=$(SIGNOFF_corr) SIGNOFF_top=$(SIGNOFF_top) \
 	    CLOCK_GATE_CELLS="$$(cat tests/cases/clock_tree_bad/gate_cells.txt)" > $(CLOCK_REPORTS)/gates_bad.txt 2>&1; then \
 	  cat $(CLOCK_REPORTS)/gates_bad.txt; echo "clock-tree-gates-bad: the measurement passed a design without its gates"; exit 1; fi; \
