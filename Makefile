@@ -464,7 +464,7 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad clock-tree clock-tree-bad clock-tree-gates-bad \
   clock-balance clock-balance-bad hold-buffers hold-buffers-bad flat-timing-seed-bad
 
-signoff: route-corr views-corr route-top release-2-2
+signoff: route-corr views-corr route-top release-2-2-timing
 	@status=0; \
 	$(SIGNOFF) run signoff/potoo_corr_130lp.toml -j $(THREADS) --out $(SIGNOFF_corr) || status=1; \
 	$(SIGNOFF) run signoff/potoo_rng_130lp.toml -j $(THREADS) --out $(SIGNOFF_top) || status=1; \
@@ -561,8 +561,8 @@ hold-buffers:
 	done; exit $$status
 
 # release 2.2's top, whose worst setup path at slow runs through two hold buffers at +0.067 ns
-HOLD_BAD_corr ?= build/release_2_2/signoff_full_corr_130lp
-HOLD_BAD_top ?= build/release_2_2/signoff_full_top_130lp
+HOLD_BAD_corr ?= $(RELEASE_2_2_SIGNOFF_corr)
+HOLD_BAD_top ?= $(RELEASE_2_2_SIGNOFF_top)
 
 hold-buffers-bad:
 	@mkdir -p $(HOLD_BUFFER_REPORTS)

@@ -227,8 +227,8 @@ clock-balance: $(foreach corner,$(CLOCK_BALANCE_CORNERS),$(CLOCK_REPORTS)/$(corn
 	  $(foreach corner,$(CLOCK_BALANCE_CORNERS),--report $(corner) $(CLOCK_REPORTS)/$(corner).txt)
 
 # release 2.2, whose partitions' registers lead the top's by about 0.27 ns at slow
-CLOCK_BAD_corr ?= build/release_2_2/signoff_full_corr_130lp
-CLOCK_BAD_top ?= build/release_2_2/signoff_full_top_130lp
+CLOCK_BAD_corr ?= $(RELEASE_2_2_SIGNOFF_corr)
+CLOCK_BAD_top ?= $(RELEASE_2_2_SIGNOFF_top)
 
 clock-balance-bad:
 	@mkdir -p $(CLOCK_REPORTS)

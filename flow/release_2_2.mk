@@ -5,7 +5,7 @@ RELEASE_2_2_COMMIT := a47d73f
 RELEASE_2_2 := $(BUILD)/release_2_2
 RELEASE_2_2_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_2_2)/src THREADS=$(THREADS)
 
-.PHONY: release-2-2 compare-2-2 footprint-compare
+.PHONY: release-2-2 release-2-2-timing compare-2-2 footprint-compare
 
 $(RELEASE_2_2)/src/Makefile:
 	rm -rf $(RELEASE_2_2)/src
@@ -15,6 +15,17 @@ $(RELEASE_2_2)/src/Makefile:
 # the layouts and abstracts whose footprint this release keeps
 release-2-2: $(RELEASE_2_2)/src/Makefile
 	$(RELEASE_2_2_MAKE) route-corr views-corr route-top handoff HANDOFF_RUN=release_2_2
+
+# sign-off's parasitics and timing of release 2.2's layouts, from its own configurations in its
+# worktree, for the checks whose bad case is release 2.2 itself
+RELEASE_2_2_SIGNOFF_corr := build/release_2_2/src/build/signoff_timing_corr
+RELEASE_2_2_SIGNOFF_top := build/release_2_2/src/build/signoff_timing_top
+release-2-2-timing: release-2-2
+	cd $(RELEASE_2_2)/src && $(SIGNOFF) run signoff/potoo_corr_130lp.toml --only timing -j $(THREADS) \
+	  --out build/signoff_timing_corr > build/signoff_timing_corr.log 2>&1 || { tail -5 build/signoff_timing_corr.log; exit 1; }
+	cd $(RELEASE_2_2)/src && $(SIGNOFF) run signoff/potoo_rng_130lp.toml --only timing -j $(THREADS) \
+	  --out build/signoff_timing_top > build/signoff_timing_top.log 2>&1 || { tail -5 build/signoff_timing_top.log; exit 1; }
+	@tail -1 $(RELEASE_2_2)/src/build/signoff_timing_corr.log; tail -1 $(RELEASE_2_2)/src/build/signoff_timing_top.log
 
 # the partition's netlists and DEF against release 2.2's, byte for byte
 COMPARE_2_2_FILES := corr/synth.v corr/final.v corr/final.def

@@ -65,6 +65,12 @@ foreach bterm [$block getBTerms] {
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
 }
+# points that the level adds, where repair may put cells that none of the above is near
+if {[llength [info procs spare_cover_points]] > 0} {
+  foreach point [spare_cover_points] {
+    puts $out [format "%.3f %.3f" {*}$point]
+  }
+}
 close $out
 puts [exec python3 $::env(FLOW_DIR)/spare_sites.py --cells $cells_file \
   --radius $::env(SPARE_PLACE_RADIUS) --out $sites_file]

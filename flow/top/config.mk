@@ -64,12 +64,15 @@ export BROADCAST_OFFSET = 15
 
 # spare cells for a metal-only fix, in groups placed with the rest at detailed placement: every standard
 # cell within SPARE_RADIUS um of a group on the routed layout (doc/plan.rst, "Spare cells"); the groups
-# cover the placed cells within 150 um, so that repair's buffers in the gaps between them stay in reach
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+# also cover points along the long nets, where repair adds buffers after the groups are placed
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/spares.tcl
 export SPARE_RADIUS = 200
-export SPARE_PLACE_RADIUS = 150
+export SPARE_PLACE_RADIUS = 175
 export SPARE_TIE_FANOUT = 7
 export SPARE_CLOCK = clk
+export SPARE_COVER_LENGTH = 200
+export SPARE_COVER_STEP = 50
+export SPARE_COVER_HALO = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -95,7 +98,7 @@ export CLOCK_GATE_DISTANCE = 50
 export CLOCK_GATE_GROUP_LINK = 250
 export CLOCK_GATE_CLONE_DISTANCE = 500
 export PARTITION_MASTER = potoo_corr
-export PARTITION_REGISTER_INSERTION = 1.69
+export PARTITION_REGISTER_INSERTION = 1.58
 export CLOCK_BALANCE_TOLERANCE = 0.03
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_MAX_BUFFERS = 8
@@ -106,6 +109,7 @@ export TIMING_SDC = $(SDC_FILE)
 # setup repair margin for the flow-to-sign-off gap, the router's extraction and the fill (doc/plan.rst,
 # "Top clock tree")
 export SETUP_SLACK_MARGIN = 0.6
+export REPAIR_MAX_TRANSITION = 0.8
 export HOLD_SLACK_MARGIN = 0.3
 
 # global route, with antenna diodes at the partitions' pins, and a design repair after its timing repair

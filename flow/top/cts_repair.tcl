@@ -58,9 +58,14 @@ proc balance_partitions {} {
 }
 
 # the shared script ends in the repair, which must see the balanced tree
+# Long nets left on weak drivers reached slews of 1.4 ns, where sign-off read 0.4 ns more delay than
+# the flow did, so the design is repaired to REPAIR_MAX_TRANSITION first; the limit stays in the
+# written constraints for the later repairs.
 rename repair_timing_helper repair_timing_unbalanced
 proc repair_timing_helper {args} {
   balance_partitions
+  set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+  repair_design_helper
   repair_timing_unbalanced {*}$args
 }
 source $::env(FLOW_DIR)/cts_repair.tcl
