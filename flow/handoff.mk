@@ -249,9 +249,10 @@ cell-plan-bad:
 	  { echo "cell-plan-bad: the report failed, but not on the placement"; exit 1; }; \
 	echo "cell-plan-bad: failed as it must"
 
-# lead of every SRAM clock over its wrapper registers, and hold at every macro input, from one stage of
-# each level: 5_1_grt by its global routes (LEAD_STAGE=grt), 6_final by the flow's extraction (route),
-# or 6_final by the parasitics of a sign-off run (signoff)
+# lead of every SRAM clock over its wrapper registers, hold at every macro input, and each port's BIST
+# clock pin against its functional one, from one stage of each level: 5_1_grt by its global routes
+# (LEAD_STAGE=grt), 6_final by the flow's extraction (route), or 6_final by the parasitics of a sign-off
+# run (signoff)
 LEAD_STAGE ?= grt
 LEAD_LEVELS ?= corr top
 LEAD_RUNS := func:slow func:fast shift:fast mbist:fast
@@ -287,9 +288,13 @@ $(foreach level,corr top,$(foreach run,$(LEAD_RUNS),$(eval \
 $(call lead_report,$(level),$(run)): FORCE ; \
   $$(call macro_lead,$(level),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),constraints/$(DESIGN_$(level))_$(word 1,$(subst :, ,$(run))).sdc,$$@))))
 
+# The macro reads on its BIST clock pin in mbist, while the kit's Liberty times DOUT from the functional
+# pin alone, so a BIST pin that arrives later shortens the MBIST read by that much, unseen.
+LEAD_BIST_LIMIT ?= 0.020
+
 .PHONY: macro-lead macro-lead-bad
 macro-lead: $(foreach level,$(LEAD_LEVELS),$(foreach run,$(LEAD_RUNS),$(call lead_report,$(level),$(run))))
-	@$(PYTHON) scripts/macro_lead_table $^
+	@$(PYTHON) scripts/macro_lead_table --bist-limit $(LEAD_BIST_LIMIT) $^
 
 # a mode whose hold uncertainty no macro input meets
 macro-lead-bad:

@@ -68,6 +68,38 @@ foreach macro $macros {
   }
 }
 
+# functional and BIST clock pins of each port
+puts $out ""
+puts $out [format "%-32s %-4s %-12s %9s %-12s %9s %9s" macro port "clock pin" "clock ns" "BIST pin" "BIST ns" "lag ns"]
+foreach macro $macros {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    set name [get_property $pin lib_pin_name]
+    if {[string match "*_CLK" $name]} {
+      dict set arrivals $name [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach name [lsort [dict keys $arrivals]] {
+    if {[string match "*_BIST_CLK" $name]} {
+      continue
+    }
+    set port [string range $name 0 end-4]
+    set bist ${port}_BIST_CLK
+    if {![dict exists $arrivals $bist]} {
+      lappend failures "$macro port $port has no BIST clock pin"
+      continue
+    }
+    set clock [dict get $arrivals $name]
+    set late [dict get $arrivals $bist]
+    if {![string is double -strict $clock] || ![string is double -strict $late]} {
+      lappend failures "$macro port $port has no arrival at $name or $bist"
+      continue
+    }
+    puts $out [format "%-32s %-4s %-12s %9.3f %-12s %9.3f %9.3f" $macro $port $name $clock $bist $late \
+      [expr {round(($late - $clock) * 1000.0) / 1000.0}]]
+  }
+}
+
 # hold at every input pin of the macros
 # Pins tied to a constant have no path. A_BIST_EN and B_BIST_EN have no check in the kit's Liberty,
 # and are listed as unchecked.
