@@ -336,7 +336,7 @@ CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorp
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
   check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad \
   first-transfer-bad lock-rule-bad ingress-mbist-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
-  power-breakdown-bad power-replay-bad scan-capture-placed scan-capture-placed-bad equiv-2-1-bad
+  power-breakdown-bad power-replay-bad scan-capture-placed scan-capture-placed-bad equiv-2-1-bad macro-lead-table-bad
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list
@@ -461,7 +461,8 @@ LEVEL_CHECKS := flat-timing ir-sum partition-shape antenna-strict sram-slack che
   flat-timing-bad ir-sum-bad partition-shape-bad antenna-strict-bad sram-slack-bad check-scan-bad scan-shift-bad \
   scan-capture-bad \
   check-broadcast-bad check-xprop-bad check-probes-bad check-floorplan-top-bad check-views-bad \
-  spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad clock-tree clock-tree-bad clock-tree-gates-bad
+  spare-check-bad fill-timing-bad fill-extraction macro-lead macro-lead-bad macro-lead-bist-bad clock-tree clock-tree-bad \
+  clock-tree-gates-bad
 
 signoff: route-corr views-corr route-top release-2-1
 	@status=0; \

@@ -308,3 +308,45 @@ macro-lead-bad:
 .PHONY: macro-lead-uncertain
 macro-lead-uncertain:
 	$(call macro_lead,corr,func,fast,tests/cases/macro_lead_bad/uncertain.sdc,$(LEAD_REPORTS)/uncertain.txt)
+
+# release 2.2's top, whose BIST clock pins stay on the register tree: the check must fail on the lag of
+# each named pin, in every run, and on nothing else
+LEAD_BAD_RESULTS_top ?= $(BUILD)/release_2_2/src/build/top/results/ihp-sg13g2/potoo_rng/base
+LEAD_BAD_VIEWS ?= $(BUILD)/release_2_2/src/build/corr/views
+LEAD_BAD_PINS := u_code_table.u_table.u_macro/A_BIST_CLK u_smp_buffer.u_buf0.u_macro/A_BIST_CLK \
+  u_smp_buffer.u_buf1.u_macro/A_BIST_CLK
+LEAD_BAD := $(LEAD_REPORTS)/bist_bad
+
+.PHONY: macro-lead-bist-bad macro-lead-table-bad
+macro-lead-bist-bad:
+	@[ -s $(LEAD_BAD_RESULTS_top)/$(notdir $(call lead_odb_$(LEAD_STAGE),top)) ] && [ -s $(LEAD_BAD_VIEWS)/potoo_corr_slow.lib ] || \
+	  { echo "macro-lead-bist-bad: no release 2.2 top in $(LEAD_BAD_RESULTS_top) or views in $(LEAD_BAD_VIEWS)"; exit 1; }
+	@rm -rf $(LEAD_BAD); mkdir -p $(LEAD_BAD)
+	@if $(MAKE) --no-print-directory macro-lead LEAD_LEVELS=top LEAD_STAGE=$(LEAD_STAGE) LEAD_RESULTS_top=$(LEAD_BAD_RESULTS_top) \
+	    LEAD_VIEWS=$(LEAD_BAD_VIEWS) LEAD_SIGNOFF_top=$(LEAD_SIGNOFF_top) LEAD_CONSTRAINTS=$(LEAD_CONSTRAINTS) \
+	    LEAD_BIST_LIMIT=$(LEAD_BIST_LIMIT) LEAD_REPORTS=$(LEAD_BAD) THREADS=$(THREADS) > $(LEAD_BAD)/table.txt 2>&1; then \
+	  cat $(LEAD_BAD)/table.txt; echo "macro-lead-bist-bad: the check passed BIST clock pins on the register tree"; exit 1; fi; \
+	sed -n '/^BIST clock pin/,/^$$/p' $(LEAD_BAD)/table.txt; grep "^FAIL\|^macro lead" $(LEAD_BAD)/table.txt; \
+	runs=$$(ls $(LEAD_BAD)/top_*.txt | wc -l); status=0; \
+	for pin in $(LEAD_BAD_PINS); do \
+	  count=$$(grep -c "^FAIL: top $$pin arrives +[0-9.]* ns from A_CLK in " $(LEAD_BAD)/table.txt); \
+	  [ "$$count" = "$$runs" ] || { echo "macro-lead-bist-bad: $$pin failed in $$count of $$runs runs"; status=1; }; done; \
+	others=$$(grep "^FAIL\|^macro lead:" $(LEAD_BAD)/table.txt | grep -v $(foreach pin,$(LEAD_BAD_PINS),-e $(pin)) | wc -l); \
+	[ "$$runs" = $(words $(LEAD_RUNS)) ] && [ "$$others" = 0 ] && \
+	  grep -q "^macro lead table: $$(( $$runs * $(words $(LEAD_BAD_PINS)) )) BIST clock pins over" $(LEAD_BAD)/table.txt || \
+	  { echo "macro-lead-bist-bad: the check failed, but not on the BIST lag of the named pins alone"; status=1; }; \
+	[ $$status = 0 ] && echo "macro-lead-bist-bad: failed as it must, on $(words $(LEAD_BAD_PINS)) BIST clock pins in $$runs runs"; \
+	exit $$status
+
+# reports of a partition whose segment store's B_BIST_CLK arrives 30 ps after B_CLK at the fast corner,
+# and whose bank 1 BIST pin arrives 15 ps late at the slow one, within the limit
+macro-lead-table-bad:
+	@mkdir -p $(BUILD)/checks
+	@if $(PYTHON) scripts/macro_lead_table --bist-limit $(LEAD_BIST_LIMIT) tests/cases/macro_lead_bist_bad/corr_func_slow.txt \
+	    tests/cases/macro_lead_bist_bad/corr_func_fast.txt > $(BUILD)/checks/macro_lead_table_bad.txt 2>&1; then \
+	  cat $(BUILD)/checks/macro_lead_table_bad.txt; echo "macro-lead-table-bad: the table passed a BIST pin 30 ps late"; exit 1; fi; \
+	grep "^FAIL\|^macro lead" $(BUILD)/checks/macro_lead_table_bad.txt; \
+	[ "$$(grep -c "^FAIL" $(BUILD)/checks/macro_lead_table_bad.txt)" = 1 ] && \
+	  grep -q "^FAIL: corr u_seg.u_macro/B_BIST_CLK arrives +0.030 ns from B_CLK in func at fast" $(BUILD)/checks/macro_lead_table_bad.txt || \
+	  { echo "macro-lead-table-bad: the table failed, but not on the late B_BIST_CLK alone"; exit 1; }; \
+	echo "macro-lead-table-bad: failed as it must"
