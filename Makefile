@@ -336,7 +336,8 @@ CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorp
   check-broadcast check-broadcast-bad check-xprop check-xprop-bad check-scan-bad antenna-strict-bad \
   check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad \
   first-transfer-bad lock-rule-bad ingress-mbist-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
-  power-breakdown-bad power-replay-bad scan-capture-placed scan-capture-placed-bad equiv-2-1-bad macro-lead-table-bad
+  power-breakdown-bad power-replay-bad scan-capture-placed scan-capture-placed-bad equiv-2-1-bad macro-lead-table-bad \
+  mbist-errata-bad
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list

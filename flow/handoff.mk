@@ -350,3 +350,30 @@ macro-lead-table-bad:
 	  grep -q "^FAIL: corr u_seg.u_macro/B_BIST_CLK arrives +0.030 ns from B_CLK in func at fast" $(BUILD)/checks/macro_lead_table_bad.txt || \
 	  { echo "macro-lead-table-bad: the table failed, but not on the late B_BIST_CLK alone"; exit 1; }; \
 	echo "macro-lead-table-bad: failed as it must"
+
+# MBIST read setup of every SRAM port at the slow corner, less the lag of its BIST clock pin; the lag from a
+# clock-tree report (make clock-tree) or a macro lead report at slow, the slack from make sram-slack
+ERRATA_CLOCKS_corr ?= $(CLOCK_REPORTS)/slow.txt
+ERRATA_CLOCKS_top ?= $(CLOCK_REPORTS)/slow.txt
+ERRATA_SLACK_corr ?= $(SCAN)/sram/corr.tsv
+ERRATA_SLACK_top ?= $(SCAN)/sram/top.tsv
+ERRATA_RELEASE ?= $(HANDOFF_COMMIT)
+
+.PHONY: mbist-errata mbist-errata-bad
+mbist-errata:
+	@cd $(REPO) && $(PYTHON) scripts/mbist_errata --release "$(ERRATA_RELEASE)" \
+	  --pair $(ERRATA_CLOCKS_corr) $(ERRATA_SLACK_corr) --pair $(ERRATA_CLOCKS_top) $(ERRATA_SLACK_top)
+
+# the complete clock-tree report must pass, and the same without the BIST pin of u_buf1 must fail naming it
+mbist-errata-bad:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/mbist_errata --pair tests/cases/mbist_errata_bad/clock_tree.txt tests/cases/mbist_errata_bad/top.tsv \
+	  > $(BUILD)/checks/mbist_errata_good.txt 2>&1 || \
+	  { cat $(BUILD)/checks/mbist_errata_good.txt; echo "mbist-errata-bad: the complete report failed"; exit 1; }
+	@if $(PYTHON) scripts/mbist_errata --pair tests/cases/mbist_errata_bad/clock_tree_no_bist.txt \
+	    tests/cases/mbist_errata_bad/top.tsv > $(BUILD)/checks/mbist_errata_bad.txt 2>&1; then \
+	  cat $(BUILD)/checks/mbist_errata_bad.txt; echo "mbist-errata-bad: the table took a report without a BIST pin"; exit 1; fi; \
+	cat $(BUILD)/checks/mbist_errata_bad.txt; \
+	grep -q "has no A_BIST_CLK of u_smp_buffer.u_buf1.u_macro$$" $(BUILD)/checks/mbist_errata_bad.txt || \
+	  { echo "mbist-errata-bad: the table failed, but not on the missing pin"; exit 1; }; \
+	echo "mbist-errata-bad: failed as it must"
