@@ -260,6 +260,7 @@ LEAD_REPORTS ?= $(BUILD)/macro_lead/$(LEAD_STAGE)
 LEAD_RESULTS_corr ?= $(RESULTS_corr)
 LEAD_RESULTS_top ?= $(RESULTS_top)
 LEAD_VIEWS ?= $(VIEWS)
+LEAD_CONSTRAINTS ?= constraints
 LEAD_SIGNOFF_corr ?= build/signoff_timing_corr
 LEAD_SIGNOFF_top ?= build/signoff_timing_top
 lead_odb_grt = $(LEAD_RESULTS_$(1))/5_1_grt.odb
@@ -286,7 +287,7 @@ endef
 lead_report = $(LEAD_REPORTS)/$(1)_$(subst :,_,$(2)).txt
 $(foreach level,corr top,$(foreach run,$(LEAD_RUNS),$(eval \
 $(call lead_report,$(level),$(run)): FORCE ; \
-  $$(call macro_lead,$(level),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),constraints/$(DESIGN_$(level))_$(word 1,$(subst :, ,$(run))).sdc,$$@))))
+  $$(call macro_lead,$(level),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$$(LEAD_CONSTRAINTS)/$(DESIGN_$(level))_$(word 1,$(subst :, ,$(run))).sdc,$$@))))
 
 # The macro reads on its BIST clock pin in mbist, while the kit's Liberty times DOUT from the functional
 # pin alone, so a BIST pin that arrives later shortens the MBIST read by that much, unseen.
@@ -359,7 +360,7 @@ ERRATA_SLACK_corr ?= $(SCAN)/sram/corr.tsv
 ERRATA_SLACK_top ?= $(SCAN)/sram/top.tsv
 ERRATA_RELEASE ?= $(HANDOFF_COMMIT)
 
-.PHONY: mbist-errata mbist-errata-bad
+.PHONY: mbist-errata mbist-errata-bad sram-slack-route
 mbist-errata:
 	@cd $(REPO) && $(PYTHON) scripts/mbist_errata --release "$(ERRATA_RELEASE)" \
 	  --pair $(ERRATA_CLOCKS_corr) $(ERRATA_SLACK_corr) --pair $(ERRATA_CLOCKS_top) $(ERRATA_SLACK_top)
@@ -377,3 +378,26 @@ mbist-errata-bad:
 	grep -q "has no A_BIST_CLK of u_smp_buffer.u_buf1.u_macro$$" $(BUILD)/checks/mbist_errata_bad.txt || \
 	  { echo "mbist-errata-bad: the table failed, but not on the missing pin"; exit 1; }; \
 	echo "mbist-errata-bad: failed as it must"
+
+# macro paths of routed layouts without a sign-off run (the same LEAD_* layouts, views and constraints as
+# make macro-lead), timed by the router on the flow's extraction at the slow corner
+SRAM_ROUTE ?= $(SCAN)/sram_route
+SRAM_ROUTE_RESULTS_corr ?= $(LEAD_RESULTS_corr)
+SRAM_ROUTE_RESULTS_top ?= $(LEAD_RESULTS_top)
+
+# $(1) level
+define sram_slack_route
+	$(PYTHON) scripts/sram_slack report --layout $(SRAM_ROUTE_RESULTS_$(1))/6_final.odb \
+	  --spef $(SRAM_ROUTE_RESULTS_$(1))/6_final.spef --constraints $(LEAD_CONSTRAINTS) --design $(DESIGN_$(1)) \
+	  $(addprefix --lib ,$(HANDOFF_CELLS_slow) $(foreach sram,$(SRAMS_$(1)),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+	    $(if $(filter top,$(1)),$(LEAD_VIEWS)/potoo_corr_slow.lib)) \
+	  $(SRAM_MODES) --sta $(PNR_EXE) --threads $(THREADS) --work $(SRAM_ROUTE)/$(1) --out $(SRAM_ROUTE)/$(1).tsv
+endef
+
+sram-slack-route:
+	@mkdir -p $(SRAM_ROUTE)
+	@cd $(REPO); status=0; \
+	$(call sram_slack_route,corr) || status=1; \
+	$(call sram_slack_route,top) || status=1; \
+	$(PYTHON) scripts/sram_slack check $(SRAM_MODES) $(SRAM_ROUTE)/corr.tsv $(SRAM_ROUTE)/top.tsv || status=1; \
+	exit $$status
