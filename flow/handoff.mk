@@ -272,9 +272,10 @@ cell-plan-bad:
 	  { echo "cell-plan-bad: the report failed, but not on the placement"; exit 1; }; \
 	echo "cell-plan-bad: failed as it must"
 
-# lead of every SRAM clock over its wrapper registers, and hold at every macro input, from one stage of
-# each level: 5_1_grt by its global routes (LEAD_STAGE=grt), 6_final by the flow's extraction (route),
-# or 6_final by the parasitics of a sign-off run (signoff)
+# lead of every SRAM clock over its wrapper registers, hold at every macro input, and each port's BIST
+# clock pin against its functional one, from one stage of each level: 5_1_grt by its global routes
+# (LEAD_STAGE=grt), 6_final by the flow's extraction (route), or 6_final by the parasitics of a sign-off
+# run (signoff)
 LEAD_STAGE ?= grt
 LEAD_LEVELS ?= corr top
 LEAD_RUNS := func:slow func:fast shift:fast mbist:fast
@@ -282,6 +283,7 @@ LEAD_REPORTS ?= $(BUILD)/macro_lead/$(LEAD_STAGE)
 LEAD_RESULTS_corr ?= $(RESULTS_corr)
 LEAD_RESULTS_top ?= $(RESULTS_top)
 LEAD_VIEWS ?= $(VIEWS)
+LEAD_CONSTRAINTS ?= constraints
 LEAD_SIGNOFF_corr ?= build/signoff_timing_corr
 LEAD_SIGNOFF_top ?= build/signoff_timing_top
 lead_odb_grt = $(LEAD_RESULTS_$(1))/5_1_grt.odb
@@ -308,11 +310,15 @@ endef
 lead_report = $(LEAD_REPORTS)/$(1)_$(subst :,_,$(2)).txt
 $(foreach level,corr top,$(foreach run,$(LEAD_RUNS),$(eval \
 $(call lead_report,$(level),$(run)): FORCE ; \
-  $$(call macro_lead,$(level),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),constraints/$(DESIGN_$(level))_$(word 1,$(subst :, ,$(run))).sdc,$$@))))
+  $$(call macro_lead,$(level),$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$$(LEAD_CONSTRAINTS)/$(DESIGN_$(level))_$(word 1,$(subst :, ,$(run))).sdc,$$@))))
+
+# The macro reads on its BIST clock pin in mbist, while the kit's Liberty times DOUT from the functional
+# pin alone, so a BIST pin that arrives later shortens the MBIST read by that much, unseen.
+LEAD_BIST_LIMIT ?= 0.020
 
 .PHONY: macro-lead macro-lead-bad
 macro-lead: $(foreach level,$(LEAD_LEVELS),$(foreach run,$(LEAD_RUNS),$(call lead_report,$(level),$(run))))
-	@$(PYTHON) scripts/macro_lead_table $^
+	@$(PYTHON) scripts/macro_lead_table --bist-limit $(LEAD_BIST_LIMIT) $^
 
 # a mode whose hold uncertainty no macro input meets
 macro-lead-bad:
@@ -326,3 +332,95 @@ macro-lead-bad:
 .PHONY: macro-lead-uncertain
 macro-lead-uncertain:
 	$(call macro_lead,corr,func,fast,tests/cases/macro_lead_bad/uncertain.sdc,$(LEAD_REPORTS)/uncertain.txt)
+
+# release 2.2's top, whose BIST clock pins stay on the register tree: the check must fail on the lag of
+# each named pin, in every run, and on nothing else
+LEAD_BAD_RESULTS_top ?= $(BUILD)/release_2_2/src/build/top/results/ihp-sg13g2/potoo_rng/base
+LEAD_BAD_VIEWS ?= $(BUILD)/release_2_2/src/build/corr/views
+LEAD_BAD_PINS := u_code_table.u_table.u_macro/A_BIST_CLK u_smp_buffer.u_buf0.u_macro/A_BIST_CLK \
+  u_smp_buffer.u_buf1.u_macro/A_BIST_CLK
+LEAD_BAD := $(LEAD_REPORTS)/bist_bad
+
+.PHONY: macro-lead-bist-bad macro-lead-table-bad
+macro-lead-bist-bad:
+	@[ -s $(LEAD_BAD_RESULTS_top)/$(notdir $(call lead_odb_$(LEAD_STAGE),top)) ] && [ -s $(LEAD_BAD_VIEWS)/potoo_corr_slow.lib ] || \
+	  { echo "macro-lead-bist-bad: no release 2.2 top in $(LEAD_BAD_RESULTS_top) or views in $(LEAD_BAD_VIEWS)"; exit 1; }
+	@rm -rf $(LEAD_BAD); mkdir -p $(LEAD_BAD)
+	@if $(MAKE) --no-print-directory macro-lead LEAD_LEVELS=top LEAD_STAGE=$(LEAD_STAGE) LEAD_RESULTS_top=$(LEAD_BAD_RESULTS_top) \
+	    LEAD_VIEWS=$(LEAD_BAD_VIEWS) LEAD_SIGNOFF_top=$(LEAD_SIGNOFF_top) LEAD_CONSTRAINTS=$(LEAD_CONSTRAINTS) \
+	    LEAD_BIST_LIMIT=$(LEAD_BIST_LIMIT) LEAD_REPORTS=$(LEAD_BAD) THREADS=$(THREADS) > $(LEAD_BAD)/table.txt 2>&1; then \
+	  cat $(LEAD_BAD)/table.txt; echo "macro-lead-bist-bad: the check passed BIST clock pins on the register tree"; exit 1; fi; \
+	sed -n '/^BIST clock pin/,/^$$/p' $(LEAD_BAD)/table.txt; grep "^FAIL\|^macro lead" $(LEAD_BAD)/table.txt; \
+	runs=$$(ls $(LEAD_BAD)/top_*.txt | wc -l); status=0; \
+	for pin in $(LEAD_BAD_PINS); do \
+	  count=$$(grep -c "^FAIL: top $$pin arrives +[0-9.]* ns from A_CLK in " $(LEAD_BAD)/table.txt); \
+	  [ "$$count" = "$$runs" ] || { echo "macro-lead-bist-bad: $$pin failed in $$count of $$runs runs"; status=1; }; done; \
+	others=$$(grep "^FAIL\|^macro lead:" $(LEAD_BAD)/table.txt | grep -v $(foreach pin,$(LEAD_BAD_PINS),-e $(pin)) | wc -l); \
+	[ "$$runs" = $(words $(LEAD_RUNS)) ] && [ "$$others" = 0 ] && \
+	  grep -q "^macro lead table: $$(( $$runs * $(words $(LEAD_BAD_PINS)) )) BIST clock pins over" $(LEAD_BAD)/table.txt || \
+	  { echo "macro-lead-bist-bad: the check failed, but not on the BIST lag of the named pins alone"; status=1; }; \
+	[ $$status = 0 ] && echo "macro-lead-bist-bad: failed as it must, on $(words $(LEAD_BAD_PINS)) BIST clock pins in $$runs runs"; \
+	exit $$status
+
+# reports of a partition whose segment store's B_BIST_CLK arrives 30 ps after B_CLK at the fast corner,
+# and whose bank 1 BIST pin arrives 15 ps late at the slow one, within the limit
+macro-lead-table-bad:
+	@mkdir -p $(BUILD)/checks
+	@if $(PYTHON) scripts/macro_lead_table --bist-limit $(LEAD_BIST_LIMIT) tests/cases/macro_lead_bist_bad/corr_func_slow.txt \
+	    tests/cases/macro_lead_bist_bad/corr_func_fast.txt > $(BUILD)/checks/macro_lead_table_bad.txt 2>&1; then \
+	  cat $(BUILD)/checks/macro_lead_table_bad.txt; echo "macro-lead-table-bad: the table passed a BIST pin 30 ps late"; exit 1; fi; \
+	grep "^FAIL\|^macro lead" $(BUILD)/checks/macro_lead_table_bad.txt; \
+	[ "$$(grep -c "^FAIL" $(BUILD)/checks/macro_lead_table_bad.txt)" = 1 ] && \
+	  grep -q "^FAIL: corr u_seg.u_macro/B_BIST_CLK arrives +0.030 ns from B_CLK in func at fast" $(BUILD)/checks/macro_lead_table_bad.txt || \
+	  { echo "macro-lead-table-bad: the table failed, but not on the late B_BIST_CLK alone"; exit 1; }; \
+	echo "macro-lead-table-bad: failed as it must"
+
+# MBIST read setup of every SRAM port at the slow corner, less the lag of its BIST clock pin; the lag from a
+# clock-tree report (make clock-tree) or a macro lead report at slow, the slack from make sram-slack
+ERRATA_CLOCKS_corr ?= $(CLOCK_REPORTS)/slow.txt
+ERRATA_CLOCKS_top ?= $(CLOCK_REPORTS)/slow.txt
+ERRATA_SLACK_corr ?= $(SCAN)/sram/corr.tsv
+ERRATA_SLACK_top ?= $(SCAN)/sram/top.tsv
+ERRATA_RELEASE ?= $(HANDOFF_COMMIT)
+
+.PHONY: mbist-errata mbist-errata-bad sram-slack-route
+mbist-errata:
+	@cd $(REPO) && $(PYTHON) scripts/mbist_errata --release "$(ERRATA_RELEASE)" \
+	  --pair $(ERRATA_CLOCKS_corr) $(ERRATA_SLACK_corr) --pair $(ERRATA_CLOCKS_top) $(ERRATA_SLACK_top)
+
+# the complete clock-tree report must pass, and the same without the BIST pin of u_buf1 must fail naming it
+mbist-errata-bad:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/mbist_errata --pair tests/cases/mbist_errata_bad/clock_tree.txt tests/cases/mbist_errata_bad/top.tsv \
+	  > $(BUILD)/checks/mbist_errata_good.txt 2>&1 || \
+	  { cat $(BUILD)/checks/mbist_errata_good.txt; echo "mbist-errata-bad: the complete report failed"; exit 1; }
+	@if $(PYTHON) scripts/mbist_errata --pair tests/cases/mbist_errata_bad/clock_tree_no_bist.txt \
+	    tests/cases/mbist_errata_bad/top.tsv > $(BUILD)/checks/mbist_errata_bad.txt 2>&1; then \
+	  cat $(BUILD)/checks/mbist_errata_bad.txt; echo "mbist-errata-bad: the table took a report without a BIST pin"; exit 1; fi; \
+	cat $(BUILD)/checks/mbist_errata_bad.txt; \
+	grep -q "has no A_BIST_CLK of u_smp_buffer.u_buf1.u_macro$$" $(BUILD)/checks/mbist_errata_bad.txt || \
+	  { echo "mbist-errata-bad: the table failed, but not on the missing pin"; exit 1; }; \
+	echo "mbist-errata-bad: failed as it must"
+
+# macro paths of routed layouts without a sign-off run (the same LEAD_* layouts, views and constraints as
+# make macro-lead), timed by the router on the flow's extraction at the slow corner
+SRAM_ROUTE ?= $(SCAN)/sram_route
+SRAM_ROUTE_RESULTS_corr ?= $(LEAD_RESULTS_corr)
+SRAM_ROUTE_RESULTS_top ?= $(LEAD_RESULTS_top)
+
+# $(1) level
+define sram_slack_route
+	$(PYTHON) scripts/sram_slack report --layout $(SRAM_ROUTE_RESULTS_$(1))/6_final.odb \
+	  --spef $(SRAM_ROUTE_RESULTS_$(1))/6_final.spef --constraints $(LEAD_CONSTRAINTS) --design $(DESIGN_$(1)) \
+	  $(addprefix --lib ,$(HANDOFF_CELLS_slow) $(foreach sram,$(SRAMS_$(1)),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+	    $(if $(filter top,$(1)),$(LEAD_VIEWS)/potoo_corr_slow.lib)) \
+	  $(SRAM_MODES) --sta $(PNR_EXE) --threads $(THREADS) --work $(SRAM_ROUTE)/$(1) --out $(SRAM_ROUTE)/$(1).tsv
+endef
+
+sram-slack-route:
+	@mkdir -p $(SRAM_ROUTE)
+	@cd $(REPO); status=0; \
+	$(call sram_slack_route,corr) || status=1; \
+	$(call sram_slack_route,top) || status=1; \
+	$(PYTHON) scripts/sram_slack check $(SRAM_MODES) $(SRAM_ROUTE)/corr.tsv $(SRAM_ROUTE)/top.tsv || status=1; \
+	exit $$status
