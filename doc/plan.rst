@@ -423,8 +423,9 @@ about 0.17 ns, and the banks' short lead above came from the placement
 estimate of the 0.9 mm wire to them. Measured against their own registers on
 the sign-off parasitics, the banks lead by 0.96 ns and the segment store by
 0.83 ns, and the hold at the banks' BIST data pins is +0.184 and +0.204 ns
-(``make macro-lead``, release 2.2). The top keeps the aim at the mean of all
-registers, and release 2.1's tree scripts.
+(``make macro-lead``, release 2.2). Release 2.2's top kept the aim at the
+mean of all registers and release 2.1's tree scripts. From release 2.3 the
+top does as the partition does (section "Top clock tree").
 
 Capture placement
 ~~~~~~~~~~~~~~~~~
@@ -443,6 +444,69 @@ design repair of the top. The read carries no wire, and the wire moves into
 the broadcast hop after the capture register (section "Sample broadcast").
 Development build f103d7e moves 365 cells, and sign-off gives the
 ``u_buf0`` read more than 0.8 ns.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+From release 2.3 the top builds its tree as the partition does, with three
+additions of its own. Up to release 2.2 the top kept release 2.1's scripts.
+Its gates stayed where the placer left them, up to 1.7 mm from their
+registers, and each SRAM's ``A_BIST_CLK`` stayed on the register tree, 1.1 to
+1.4 ns after its ``A_CLK``. The kit's Liberty gives ``A_DOUT`` arcs from
+``A_CLK`` only, while the macro reads on ``A_BIST_CLK`` in ``mbist``, so the
+MBIST reads were timed too early (release history, erratum of release 2.3).
+
+Every clock pin of an SRAM port, functional and BIST, hangs on that port's
+lead branch, and each SRAM is aimed at the mean arrival of its own pin and
+capture registers less 0.95 ns. ``make macro-lead`` fails when a port's two
+clock pins differ by more than 20 ps at the slow or fast corner.
+
+Each clock gate sits among its registers. The loads of a gate are grouped by
+single linkage at 250 um, and groups whose centres lie within 500 um of each
+other are merged. A gate with several groups gets a copy for each further
+group, on the same enable and test enable, and every gate or copy is moved
+to the centre of its registers before the tree is built. Copies share their
+gate's enable net, so the gate probes of the RTL cover them, and the scan
+capture forces each copy's own ``GATE`` pin. The result row, whose registers
+take the results of all four partitions, has a gate for each partition's part
+in the RTL, enabled by that partition's own ``res_valid`` (equal to partition
+0's by the lockstep assertion), so that no enable runs along the spine.
+
+The partitions are balanced with the top's registers. The tree builder meets
+a partition's clock pin with the latest register of its view, so in release
+2.2 the partitions' registers came 0.27 ns before the top's, and every
+partition output took hold delay at the top. After the tree, each partition
+pin gets ``buf_4`` cells in front of it until the pin's arrival plus 1.58 ns
+lies within 0.03 ns of the top's register mean. The 1.58 ns is the mean
+insertion of the partition's registers from its pin at the slow corner,
+measured flat on release 2.2 (``make clock-tree``, 1.57 to 1.58 ns in each
+copy). ``make clock-balance`` holds each copy's flat mean within 0.1 ns of
+the top's register mean at the slow and fast corners.
+
+The code-state table's read into the partitions' ``seed_state`` pins rides
+the broadcast's repeaters (section "Sample broadcast"), and the table's
+capture register stays at its pins. With the partition's tree scripts at the
+top, release 2.2's attempt missed this read by 0.315 ns, from the table's
+capture register over 2.6 mm of wire into ``u_corr3``.
+
+The top repairs setup to a margin of 0.6 ns, from release 2.2's figures:
+
+==========================================  =======
+Gap                                         Setup
+==========================================  =======
+The flow's final timing against sign-off    0.33 ns
+Views against flat timing                   0.03 ns
+Router's extraction against sign-off's      0.05 ns
+The fill seen, at the top                   0.16 ns
+Sum                                         0.57 ns
+==========================================  =======
+
+The top's long nets are first repaired to a slew of 0.8 ns. On weak drivers
+they reached 1.4 ns, where sign-off read up to 0.4 ns more delay than the
+flow did. Hold is repaired to 0.3 ns as before. The balance of the
+partitions removes the skew that hold buffers on the partition outputs made
+up for, and ``make hold-buffers`` fails when a hold buffer of the top sits
+on a path within 0.2 ns of its setup limit at the slow corner.
 
 Floorplan
 ---------
@@ -727,6 +791,12 @@ halos. In the partition the groups stand around the macro stack, and at the
 top in the band under the partitions and beside the spine's macros. Sites are
 chosen so that every cell is within 175 um of one, which leaves room for
 legalization and for the buffers that the clock tree and repair add later.
+At the top, repair also buffers long nets in the gaps of the spine, away
+from every placed cell, and in release 2.2 one such buffer lay 217.5 um from
+the nearest group. From release 2.3 the top's sites also cover points every
+50 um along the path from each driver to each load farther than 200 um,
+across and then up or down, outside the macros and their 10 um halos. This
+raises the top's spares from 3.4% to about 4.5% of its cells.
 
 The rule that the routed layout must meet is that every standard cell lies
 within 200 um of the centre of a group. A fix that takes a spare at that

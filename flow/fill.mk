@@ -1,6 +1,7 @@
 .PHONY: spare-check spare-check-bad fill-timing fill-timing-bad fill-extraction
 
-# spare groups on the routed layouts
+# spare groups on the routed layouts, and on the top after each of its repair steps before routing
+SPARE_STAGES_top := 4_1_cts 5_1_grt
 SPARE_ARGS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --kinds flow/spare_kinds.txt
 SPARE_USED ?=
 spare_radius = $(shell sed -n 's/^export SPARE_RADIUS = //p' $(REPO)/flow/$(1)/config.mk)
@@ -11,6 +12,10 @@ spare-check: $(LAYOUT_corr)/final.def $(LAYOUT_top)/final.def
 	  $(PYTHON) scripts/spare_check --def $${layout#*:}/final.def $(SPARE_ARGS) \
 	    --radius $$(sed -n 's/^export SPARE_RADIUS = //p' flow/$$level/config.mk) \
 	    $$([ $$level = top ] && echo "$(addprefix --used ,$(SPARE_USED))") || status=1; \
+	done; \
+	for stage in $(SPARE_STAGES_top); do \
+	  echo "spare_check: top after $$stage"; \
+	  $(PYTHON) scripts/spare_check --def $(RESULTS_top)/$$stage.def $(SPARE_ARGS) --radius $(call spare_radius,top) || status=1; \
 	done; exit $$status
 
 # the partition's layout with its first ten groups taken out
