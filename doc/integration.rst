@@ -48,6 +48,22 @@ captured values of the gated registers. The chain map ``doc/scan_chains.tsv``
 is that of release 2.2: 48 chains and 14,551 flops, the longest 315, with
 other first and last flops than in release 2.1.
 
+MBIST reads of releases 1.2, 2.1 and 2.2
+----------------------------------------
+
+Each SRAM reads on its BIST clock pin in ``mbist``, but the kit's Liberty
+times its data outputs from the functional clock pin only. In releases 2.1
+and 2.2 the top's BIST clock pins arrive 1.07 to 1.37 ns after the
+functional ones at the slow corner, and in release 2.1 the partition's by
+0.60 to 0.71 ns, so their MBIST reads were signed off too early. Corrected
+by the lag, the MBIST read of ``u_buf0`` in release 2.1 and of ``u_buf1`` in
+release 2.2 misses setup at the slow corner (-0.186 and -0.191 ns), and
+release 2.1's partition keeps 0.108 to 0.226 ns. A chip with either release
+should run its MBIST below 130 MHz at the slow corner. Release 1.2 keeps
+every corrected read at 0.513 ns or more. The release history gives every
+macro's figures (erratum of releases 1.2, 2.1 and 2.2). From release 2.3 the
+BIST and functional clock pins of every port are within 20 ps.
+
 Release 2.0, the 130 MHz grade
 ------------------------------
 

@@ -670,3 +670,65 @@ The run is recorded in runs record `Release 2.2 <../runs/release_2_2.rst>`__,
 with excerpts in ``runs/release_2_2_corr.txt``, ``runs/release_2_2_top.txt``
 and ``runs/release_2_2_levels.txt``, and the power in runs record `Sign-off
 power breakdown <../runs/power_breakdown.rst>`__.
+
+Erratum: MBIST reads of releases 1.2, 2.1 and 2.2
+-------------------------------------------------
+
+In ``mbist`` an SRAM port reads on its BIST clock pin (``A_BIST_CLK`` or
+``B_BIST_CLK``), as the kit's simulation model has it, but the kit's Liberty
+gives the ``A_DOUT`` and ``B_DOUT`` arcs from ``A_CLK`` and ``B_CLK`` only.
+Where a port's BIST clock pin arrives after its functional pin, sign-off
+times the MBIST read that much too early, so the read's real setup slack is
+the reported slack less the lag. Up to release 2.2 the tree scripts detached
+only the pins named ``?_CLK`` from the clock net, and the BIST clock pins
+stayed on the register tree. Release 2.2's partition already hangs them on
+the lead branch. Release 2.3 does so at the top as well.
+
+The lag below is the reading port's BIST pin arrival less its functional
+pin arrival at the slow corner, and the reported slack is the worst setup
+slack of the port's ``DOUT`` paths in ``mbist`` at the slow corner (``make
+mbist-errata``). Releases 2.1 and 2.2 are measured on their sign-off
+parasitics (flat clock tree, ``make clock-tree``, and ``make sram-slack``).
+No sign-off run of release 1.2 is kept, so its figures come from the flow's
+extraction of its layouts with its own 8.695 ns constraints (``make
+macro-lead LEAD_STAGE=route`` and ``make sram-slack-route``). On releases 2.1
+and 2.2 that basis came within 0.045 ns of the sign-off basis. The segment
+store reads on both ports in MBIST, port A in the first sweep and port B in
+the second.
+
+=========  ==============  ================  ======  ========  =========
+Release    Level           Macro, port       Lag     Reported  Corrected
+=========  ==============  ================  ======  ========  =========
+1.2        ``potoo_corr``  ``u_bank0``, A    0.615   1.670     1.055
+1.2        ``potoo_corr``  ``u_bank1``, A    0.615   1.629     1.014
+1.2        ``potoo_corr``  ``u_seg``, A      0.560   1.508     0.948
+1.2        ``potoo_corr``  ``u_seg``, B      0.557   1.343     0.786
+1.2        top (ECO)       ``u_code_table``  0.875   2.866     1.991
+1.2        top (ECO)       ``u_buf0``        0.957   1.470     0.513
+1.2        top (ECO)       ``u_buf1``        0.907   1.647     0.740
+2.1        ``potoo_corr``  ``u_bank0``, A    0.607   0.830     0.223
+2.1        ``potoo_corr``  ``u_bank1``, A    0.597   0.823     0.226
+2.1        ``potoo_corr``  ``u_seg``, A      0.705   0.827     0.122
+2.1        ``potoo_corr``  ``u_seg``, B      0.705   0.813     0.108
+2.1        ``potoo_rng``   ``u_code_table``  1.207   2.216     1.009
+2.1        ``potoo_rng``   ``u_buf0``        1.071   0.885     -0.186
+2.1        ``potoo_rng``   ``u_buf1``        1.148   1.222     0.074
+2.2        ``potoo_corr``  ``u_bank0``, A    0.000   1.028     1.028
+2.2        ``potoo_corr``  ``u_bank1``, A    0.000   0.987     0.987
+2.2        ``potoo_corr``  ``u_seg``, A      0.000   0.739     0.739
+2.2        ``potoo_corr``  ``u_seg``, B      0.000   0.717     0.717
+2.2        ``potoo_rng``   ``u_code_table``  1.178   2.264     1.086
+2.2        ``potoo_rng``   ``u_buf0``        1.370   1.493     0.123
+2.2        ``potoo_rng``   ``u_buf1``        1.121   0.930     -0.191
+=========  ==============  ================  ======  ========  =========
+
+All figures are in ns. At speed, the MBIST read of ``u_buf0`` in release 2.1
+and of ``u_buf1`` in release 2.2 misses setup at the slow corner, and release
+2.1's partition keeps 0.108 to 0.226 ns, under the 0.4 ns SRAM margin. A chip
+that took release 2.1 or 2.2 should run its MBIST below 130 MHz at the slow
+corner, or accept that those macros can fail it there without a fault.
+Release 1.2 keeps every read positive, the least being ``u_buf0`` at
+0.513 ns. The correction takes the whole lag. Traced path by path, the clock
+path that the BIST pin shares with the capture register gives back 0.02 to
+0.12 ns of it, which leaves the two misses at -0.173 ns (release 2.2) and
+-0.091 ns (release 2.1).
