@@ -1224,23 +1224,29 @@ module search_probe (
 
 endmodule
 
-// result capture takes partition 0's valid for the whole row
+// Each part of the result row loads with its own partition's valid, partition 0's part also with
+// the pass, correlator and bin. The partitions run in lockstep, so the four load conditions are
+// equal in every run and a failure is told apart by the gate that reports it.
 module capture_probe (
-  input logic clk,
-  input logic rst_n,
-  input logic test_en,
-  input logic gclk,
-  input logic res_valid
+  input logic       clk,
+  input logic       rst_n,
+  input logic       test_en,
+  input logic [3:0] gclk,
+  input logic [3:0] res_valid
 );
 
-  gate_probe #(.NAME("capture_row")) u_row_gate (
-    .clk        (clk),
-    .core_rst_n (rst_n),
-    .test_en    (test_en),
-    .gclk       (gclk),
-    .load       (res_valid),
-    .can_load   (res_valid)
-  );
+  localparam string ROW_NAMES [4] = '{"capture_row0", "capture_row1", "capture_row2", "capture_row3"};
+
+  for (genvar p = 0; p < 4; p++) begin : g_row
+    gate_probe #(.NAME(ROW_NAMES[p])) u_row_gate (
+      .clk        (clk),
+      .core_rst_n (rst_n),
+      .test_en    (test_en),
+      .gclk       (gclk[p]),
+      .load       (res_valid[p]),
+      .can_load   (res_valid[p])
+    );
+  end
 
 endmodule
 
@@ -1539,8 +1545,9 @@ bind res_capture capture_probe u_probe_gates (
   .clk       (clk),
   .rst_n     (rst_n),
   .test_en   (scan_en),
-  .gclk      (row_clk),
-  .res_valid (res_valid[0])
+  .gclk      ({g_row[3].u_row_gate.gclk, g_row[2].u_row_gate.gclk, g_row[1].u_row_gate.gclk,
+                g_row[0].u_row_gate.gclk}),
+  .res_valid (res_valid)
 );
 
 bind smp_ingress ingress_probe u_probe_gates (
