@@ -129,6 +129,8 @@ check-probes:
 # a case whose probe is "bench" must instead end on the BENCH FAIL message that follows it (spaces
 # written as commas), as the first failure of the run
 # several instances joined by + must each fail, as a patch of a module used at both levels does
+# a gate with a partition number in its name, one of a generate loop's clones, must fail alone:
+# no other partition's gate of the loop may fail
 PROBE_BAD_CASES := \
   OPEN_CODE_GATE:corr:workload:code_clk:corr_tb.dut \
   OPEN_TRANSFORM_GATE:corr:workload:fft_clk:corr_tb.dut \
@@ -185,7 +187,10 @@ PROBE_BAD_CASES := \
   TIE_SEARCH_ROW_GATE:top:mbist:search_row_clk:potoo_tb.dut.u_peak_search \
   TIE_SEARCH_MAX_GATE:top:mbist:search_max_clk:potoo_tb.dut.u_peak_search \
   TIE_SEARCH_PEAK_GATE:top:mbist:search_peak_clk:potoo_tb.dut.u_peak_search \
-  TIE_CAPTURE_ROW_GATE:top:mbist:capture_row_clk:potoo_tb.dut.u_res_capture \
+  TIE_CAPTURE_ROW0_GATE:top:mbist:capture_row0_clk:potoo_tb.dut.u_res_capture \
+  TIE_CAPTURE_ROW1_GATE:top:mbist:capture_row1_clk:potoo_tb.dut.u_res_capture \
+  TIE_CAPTURE_ROW2_GATE:top:mbist:capture_row2_clk:potoo_tb.dut.u_res_capture \
+  TIE_CAPTURE_ROW3_GATE:top:mbist:capture_row3_clk:potoo_tb.dut.u_res_capture \
   TIE_INGRESS_SAMPLE_GATE:top:mbist:ingress_sample_clk:potoo_tb.dut.u_smp_ingress \
   TIE_INGRESS_SLOT_GATE:top:mbist:ingress_slot_clk:potoo_tb.dut.u_smp_ingress \
   TIE_INGRESS_COUNT_GATE:top:mbist:ingress_count_clk:potoo_tb.dut.u_smp_ingress \
@@ -213,7 +218,10 @@ PROBE_BAD_CASES := \
   DROP_SEARCH_ROW_RESET:top:mbist:search_row_reset:potoo_tb.dut.u_peak_search \
   DROP_SEARCH_MAX_RESET:top:mbist:search_max_reset:potoo_tb.dut.u_peak_search \
   DROP_SEARCH_PEAK_RESET:top:mbist:search_peak_reset:potoo_tb.dut.u_peak_search \
-  DROP_CAPTURE_ROW_RESET:top:mbist:capture_row_reset:potoo_tb.dut.u_res_capture \
+  DROP_CAPTURE_ROW0_RESET:top:mbist:capture_row0_reset:potoo_tb.dut.u_res_capture \
+  DROP_CAPTURE_ROW1_RESET:top:mbist:capture_row1_reset:potoo_tb.dut.u_res_capture \
+  DROP_CAPTURE_ROW2_RESET:top:mbist:capture_row2_reset:potoo_tb.dut.u_res_capture \
+  DROP_CAPTURE_ROW3_RESET:top:mbist:capture_row3_reset:potoo_tb.dut.u_res_capture \
   DROP_INGRESS_SAMPLE_RESET:top:mbist:ingress_sample_reset:potoo_tb.dut.u_smp_ingress \
   DROP_INGRESS_SLOT_RESET:top:mbist:ingress_slot_reset:potoo_tb.dut.u_smp_ingress \
   DROP_INGRESS_COUNT_RESET:top:mbist:ingress_count_reset:potoo_tb.dut.u_smp_ingress \
@@ -228,6 +236,11 @@ PROBE_REPORT_MESSAGES := \
   no,share,of,open,edges,from,the,gate,probe,of,corr_tb.dut.u_power_accum.u_old_gate \
   the,dump,gate,probe,met,no,load
 
+# a patch that ties all four row gates, run as a case of partition 1's gate, which the rule above
+# must fail
+PROBE_BAD_OTHERS := TIE_CAPTURE_ROWS_GATE:top:mbist:capture_row1_clk:potoo_tb.dut.u_res_capture
+PROBE_BAD_OTHERS_DEFINE := $(firstword $(subst :, ,$(PROBE_BAD_OTHERS)))
+
 # the cases run side by side, each in its own folder, at a pinned count of jobs; each writes its
 # verdict to a result file, and a case without one fails
 PROBE_BAD_JOBS ?= 2
@@ -237,13 +250,20 @@ check-probes-bad:
 	@rm -rf $(PROBES)/bad; mkdir -p $(PROBES)/bad
 	@$(MAKE) --no-print-directory -k -j $(PROBE_BAD_JOBS) -f $(REPO)/tools/checks.mk REPO=$(REPO) BUILD=$(BUILD) \
 	  PYTHON=$(PYTHON) SIM_EXE=$(SIM_EXE) CELL_MODELS=$(CELL_MODELS) CHECK_THREADS=$(CHECK_THREADS) \
-	  PROBE_TIMEOUT=$(PROBE_TIMEOUT) PROBE_BAD_CASES="$(PROBE_BAD_CASES)" $(PROBE_BAD_RESULTS); \
+	  PROBE_TIMEOUT=$(PROBE_TIMEOUT) PROBE_BAD_CASES="$(PROBE_BAD_CASES) $(PROBE_BAD_OTHERS)" \
+	  $(PROBE_BAD_RESULTS) $(PROBES)/bad/$(PROBE_BAD_OTHERS_DEFINE).result; \
 	cd $(REPO); status=0; \
 	for case in $(PROBE_BAD_CASES); do \
 	  result=$(PROBES)/bad/$${case%%:*}.result; \
 	  if [ -s $$result ]; then cat $$result; else echo "check-probes-bad: $${case%%:*} gave no result"; status=1; fi; \
 	  grep -q "fails as it must" $$result 2> /dev/null || status=1; \
 	done; \
+	if grep -q "also on another partition's gate" $(PROBES)/bad/$(PROBE_BAD_OTHERS_DEFINE).result 2> /dev/null; then \
+	  echo "check-probes-bad: $(PROBE_BAD_OTHERS_DEFINE) fails on the other partitions' gates as it must"; \
+	else \
+	  cat $(PROBES)/bad/$(PROBE_BAD_OTHERS_DEFINE).result 2> /dev/null; \
+	  echo "check-probes-bad: $(PROBE_BAD_OTHERS_DEFINE) was not failed on the other partitions' gates"; status=1; \
+	fi; \
 	if $(PYTHON) scripts/probe_check report --corr $(PROBE_REPORT_BAD) > $(PROBES)/bad/report.txt; then \
 	  echo "check-probes-bad: the report passed $(PROBE_REPORT_BAD)"; status=1; \
 	else \
@@ -276,6 +296,11 @@ $(PROBES)/bad/%.result:
 	missing=; for one in $$(echo $$instance | tr + ' '); do \
 	  grep -q "PROBE FAIL $$tag $$one\.u_probe" $$name.log $$name.err || missing="$$missing $$one"; \
 	done; \
+	family=$$(echo $$tag | sed -n 's/^\(.*[a-z]\)[0-9][0-9]*_[a-z]*$$/\1/p'); others=; \
+	if [ -n "$$family" ]; then \
+	  others=$$(grep -ho "PROBE FAIL $$family[0-9][0-9]*_[a-z]*" $$name.log $$name.err | sed 's/^PROBE FAIL //' | \
+	    grep -v "^$${tag%_*}_" | sort -u | tr '\n' ' '); \
+	fi; \
 	{ if [ $$tag = bench ]; then \
 	  message="BENCH FAIL: $$(echo $$instance | tr , ' ')"; \
 	  if grep -q "^BENCH PASS" $$name.log; then \
@@ -289,6 +314,8 @@ $(PROBES)/bad/%.result:
 	  echo "check-probes-bad: $$define passed"; \
 	elif [ -n "$$missing" ]; then \
 	  tail -3 $$name.err; echo "check-probes-bad: $$define failed, but not on the $$tag probe in$$missing"; \
+	elif [ -n "$$others" ]; then \
+	  echo "check-probes-bad: $$define failed on the $$tag probe, but also on another partition's gate: $$others"; \
 	elif $(PYTHON) scripts/probe_check report --$$2 $$name.log > $$name.report || \
 	    ! grep -q "PROBE FAIL $$tag" $$name.report; then \
 	  cat $$name.report; echo "check-probes-bad: the report did not fail $$define on its probe"; \
