@@ -713,7 +713,8 @@ MBIST controller   ``u_run_gate``                   43     a launched or running
 Peak search        ``u_pair_gate``,                 30 to  a used result, a valid pair, a
                    ``u_row_gate``, ``u_max_gate``,  46     valid row (superset), the end of
                    ``u_peak_gate``                         the search
-Result capture     ``u_row_gate``                   76     ``res_valid`` of partition 0
+Result capture     ``g_row[p].u_row_gate``,         16 to  ``res_valid`` of partition p
+                   one for each partition           28
 Sample ingress     ``u_sample_gate``,               11 to  a sample taken, the slot reset,
                    ``u_slot_gate``,                 24     a block start or end
                    ``u_count_gate``,
