@@ -25,6 +25,9 @@ proc arrivals {clock} {
     }
     if {![regexp {^(u_corr[0-9]+)/} [get_full_name $pin] whole owner]} {
       set owner potoo_rng
+      if {![string match "spare_g*" [get_full_name $pin]]} {
+        dict lappend ::used $clock [get_property $pin arrival_max_rise]
+      }
     }
     dict lappend found $owner [get_property $pin arrival_max_rise]
   }
@@ -53,6 +56,7 @@ puts $out "clock tree at $corner, mode $::env(FLAT_MODE), rising edge, no derate
 puts $out [format "%-8s %-12s %9s %8s %8s %8s %8s" clock level registers "min ns" "max ns" "mean ns" "skew ns"]
 set missing {}
 set owners [dict create]
+set ::used [dict create]
 foreach clock $::env(CLOCK_NAMES) {
   set found [arrivals $clock]
   dict set owners $clock $found
@@ -65,6 +69,10 @@ foreach clock $::env(CLOCK_NAMES) {
     if {[llength $values] > 0} {
       puts $out [format "%-8s %-12s %s" $clock $level [summary $values]]
     }
+  }
+  # the top's registers that carry data, its spare flops left out
+  if {[dict exists $::used $clock]} {
+    puts $out [format "%-8s %-12s %s" $clock potoo_rng_used [summary [dict get $::used $clock]]]
   }
   puts $out [format "%-8s %-12s %s" $clock all [summary $all]]
 }
