@@ -241,3 +241,50 @@ P5  ``SCE`` from ``scan_mode`` holds every    medium    Every gate, the four ear
     stuck at 0 passes every pattern and                                                           ``make scan-capture-bad``
     MBIST.                                                                                        with ``SCE`` on ``scan_mode``
 ==  ========================================  ========  ========================================  ==============================
+
+Top clock-tree closure
+----------------------
+
+Release 2.3 rebuilds the top's layout from its clock tree on, with release
+2.2's function, benches, limits, footprint and partition. The plan of the
+closure was reviewed against the requirements, with release 2.2's run
+records, the pending list, the budgets, the integration notes, the tree and
+spare scripts of both levels and the RTL of the result capture, the clock
+gate and the code-state table.
+
+==  ========================================  ===========  ========================================  ==============================
+#   Failing case                              Severity     Fix                                       Covered by
+==  ========================================  ===========  ========================================  ==============================
+C1  The top's tree scripts detach only the    high         Every clock pin of a port hangs on that   ``make macro-lead`` (fails
+    pins named ``?_CLK``, so each top SRAM's               port's lead branch at both levels.        when a port's two clock pins
+    ``A_BIST_CLK`` stays on the register                   Releases 1.2, 2.1 and 2.2 get an          differ by more than 20 ps at
+    tree, 1.12 to 1.37 ns after ``A_CLK``                  erratum with their corrected MBIST read   either corner), with
+    at the slow corner, while the kit's                    slacks, and the fault stayed listed       ``macro-lead-bist-bad`` on
+    Liberty times ``A_DOUT`` from ``A_CLK``                until this release's layout met it.       release 2.2's top, ``make
+    only. ``u_buf1``'s MBIST read really                                                             sram-slack``, ``make
+    has about -0.19 ns, not 0.930 ns.                                                                mbist-errata``
+C2  The top repairs setup to 0.4 ns, the      high         The top's margin is derived from the      ``make fill-timing`` at the
+    flow-to-sign-off gap alone, so a path                  four gaps (0.57 ns, 0.6 ns set), long     top and flat, the whole
+    repaired to it signs off near +0.07 ns                 nets are repaired to 0.8 ns of slew, and  sign-off, ``make
+    and loses the extraction gap and the                   hold is met by balance, not by buffers    hold-buffers`` (no hold buffer
+    fill, which is release 2.2's -0.094 ns.                on paths that setup needs.                within 0.2 ns of the setup
+                                                                                                     limit), plan "Top clock tree"
+C3  The top's registers arrive 0.27 ns        medium-high  Each partition pin is delayed until its   ``make clock-balance`` and
+    after the partitions', so every                        registers' flat mean meets the top's;     ``make clock-tree-compare``
+    partition output needs hold delay at                   the seed state rides the broadcast's      per partition, ``make
+    the top, and the code-state table's                    repeaters and the table's capture         flat-timing`` with the seed
+    read into ``u_corr3`` missed by 0.315                  register stays at its pins.               read's slack per partition
+    ns with the partition's scripts.
+C4  A repair buffer added after the spare     medium       The groups stay before the tree, and at   ``make spare-check`` on both
+    groups are placed lies 217.5 um from                   the top they also cover points along      routed levels and on the top
+    the nearest, and placing the groups                    the long nets that repair will buffer,    after its tree and global-route
+    after the tree would take their flops                  set in the top's own files.               repairs, ``make compare-2-2``
+    off it.
+C5  A copy of the result row's gate under     medium-low   The row has a gate for each partition,    gate probes ``capture_row0``
+    ``u_corr3`` on partition 0's valid                     enabled by that partition's own           to ``capture_row3`` with a
+    takes the enable over 4.35 mm, and a                   ``res_valid`` (lockstep assertion), and   tied enable and a dropped
+    capture case that forces the shared net                the flow copies any gate whose registers  reset for each, ``make
+    passes with one copy miswired.                         lie in groups over 500 um apart; the      scan-capture`` forcing each
+                                                           scan capture forces each copy's own       gate's and copy's own
+                                                           ``GATE`` pin.                             ``GATE`` pin
+==  ========================================  ===========  ========================================  ==============================
