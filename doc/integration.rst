@@ -3,20 +3,51 @@ POTOO-RNG integration
 
 POTOO-RNG is handed to the chip as one hard block, ``potoo_rng``, in IHP
 SG13G2. It holds four copies of the correlator partition ``potoo_corr`` and
-15 SRAMs, runs on ``clk`` at 130 MHz (releases 2.0 to 2.2) or 115 MHz (release 1.2) and
+15 SRAMs, runs on ``clk`` at 130 MHz (releases 2.0 to 2.3) or 115 MHz (release 1.2) and
 ``hk_clk`` at 25 MHz, and is reached through its register port, its sample and range
 ports, the telemetry bus, scan and MBIST. The ports and registers are specified in the
 interface specification, and the timing budgets in the timing budgets
 document.
 
-Figures marked "release 2.2" were measured on the layouts and in the runs of
-release 2.2 (runs record "Release 2.2"). Figures marked "release 2.0" were measured on the layouts and in the runs of
+Figures marked "release 2.3" were measured on the layouts and in the runs of
+release 2.3 (runs record "Release 2.3"), and those marked "release 2.2" on
+release 2.2's (runs record "Release 2.2"). Figures marked "release 2.0" were measured on the layouts and in the runs of
 release 2.0 (runs record "Release 2.0"), those marked "release 1.2" on
 release 1.2's (runs record "Release 1.2"), those marked "release 1.1" on release
 1.1's (runs record "Release 1.1"), and those marked "release 1.0" on release
 1.0's (runs record "Release 1.0"). Release 1.1 adds spare cells and metal
 fill to release 1.0 and keeps its ports, pins and outline. Release 1.2
 changes the top's function in metal only and keeps all the rest.
+
+Release 2.3, the top's clock tree rebuilt
+-----------------------------------------
+
+Release 2.3 takes release 2.2's place with nothing changed in the footprint.
+The partition is release 2.2's, equal byte for byte in its netlists and DEF
+(``make compare-2-2``), so its GDS, abstract and views are release 2.2's.
+The top keeps release 2.2's ports, pin shapes, pin order and outline (the
+sign-off command's frozen check, 0 changes, and ``make footprint-compare``
+against release 2.2's abstracts, release 2.3), and its function, registers,
+commands and cycle counts are release 2.2's.
+
+What changes for the chip is the top's layout behind its footprint, and
+with it the top's GDS, netlist, timing views and SPEF of every corner, which
+must be taken together from ``make handoff`` of release 2.3. The top's
+signed-off setup slack is +0.852 ns (release 2.2: +0.067 ns) and +0.917 ns
+with the fill seen, its hold +0.193 ns at the fast corner, and its power on
+the workload 74.01 mW with four partitions (72.84 mW in release 2.2). The
+top's clock insertion at its registers falls from 2.713 to 2.537 ns at the
+slow corner, and each partition's registers now arrive within 0.05 ns of the
+top's. Every SRAM's BIST clock pin arrives with its functional pin, so the
+MBIST reads are timed as the macros make them, at 1.107 ns or more at the top
+(section "MBIST reads of releases 1.2, 2.1 and 2.2"). The chain map
+``doc/scan_chains.tsv`` is that of release 2.3: 48 chains and 14,551 flops,
+the longest 315, with other first and last flops of some top chains than in
+release 2.2. Chain test patterns must be made from release 2.3's netlist,
+which has 38 clock gates among the top's own cells against 30 in release
+2.2: the result row has a gate for each partition, and the layout adds five
+copies of register file and result capture gates, each on its original's
+enable.
 
 Release 2.2, the 130 MHz grade with its power recovered
 -------------------------------------------------------

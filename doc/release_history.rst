@@ -4,7 +4,8 @@ POTOO-RNG release history
 POTOO-RNG had three releases with the core clock at 115 MHz (8.695 ns at the
 slow corner) before release 2.0, the 130 MHz grade. Release 2.1 keeps
 release 2.0's layouts and corrects the benches. Release 2.2 cuts the 130 MHz
-grade's workload power by clock gating, and the README gives its figures. Every release was built by one run on a fresh
+grade's workload power by clock gating. Release 2.3 rebuilds the top's layout
+from its clock tree on, and the README gives its figures. Every release was built by one run on a fresh
 clone with an empty ``build/``, and its runs record gives that run, its log
 excerpts and what was not run. A figure marked with a release comes from
 that release's run, and the last column of each table names the check that
@@ -69,6 +70,16 @@ off release 1.1's top.
      - ``potoo_corr_130lp`` SIGNOFF PASS (31 checks), ``potoo_rng_130lp``
        SIGNOFF PASS (32 checks)
      - `Release 2.2 <../runs/release_2_2.rst>`__
+   * - 2.3
+     - ``49e47ad``
+     - The top rebuilt from its clock tree on, so that setup holds with the
+       fill seen, the MBIST reads are timed from their own clock and every
+       cell reaches a spare, with release 2.2's function, benches, footprint
+       and partition
+     - ``potoo_corr_130lp`` SIGNOFF FAIL (30 checks, the frozen check refused
+       by the command), ``potoo_rng_130lp`` SIGNOFF FAIL (31 checks, on the
+       partition's verdict); both whole runs SIGNOFF OPEN
+     - `Release 2.3 <../runs/release_2_3.rst>`__
 
 Release 1.0
 -----------
@@ -670,6 +681,40 @@ The run is recorded in runs record `Release 2.2 <../runs/release_2_2.rst>`__,
 with excerpts in ``runs/release_2_2_corr.txt``, ``runs/release_2_2_top.txt``
 and ``runs/release_2_2_levels.txt``, and the power in runs record `Sign-off
 power breakdown <../runs/power_breakdown.rst>`__.
+
+Release 2.3
+-----------
+
+Release 2.3 is commit ``49e47ad``, with records added after it. It keeps
+release 2.2's function, benches, constraints, limits, footprint and
+partition, whose synthesis netlist, final netlist and DEF equal release
+2.2's byte for byte (``make compare-2-2``). The top is laid out again from
+its clock tree on (plan, section "Top clock tree"). Every SRAM port's BIST
+clock pin hangs on the port's lead branch with its functional pin, each SRAM
+is aimed at its own registers, each clock gate sits among its registers,
+five gates whose registers lie in groups over 500 um apart are copied, one
+per group, and the result row has a gate for each partition in the RTL,
+enabled by that partition's own ``res_valid``. Each partition's clock pin is
+delayed until its registers' mean meets the top's, the code-state table's
+read into the partitions rides the broadcast's repeaters, the top repairs
+setup to a derived 0.6 ns margin and long nets to a 0.8 ns slew, and its
+spare groups also cover the long nets.
+
+Its figures come from one run on a fresh clone of ``bf6576e`` with an empty
+``build/`` and the locked files beside it: ``make signoff``, then, in the
+same clone brought to ``49e47ad`` (which adds the pending row of the
+partition's frozen check, the top's recorded figures and documents, and
+changes no input of the build), the whole and ``--release`` runs of
+``potoo_corr_130lp`` and ``potoo_rng_130lp``, ``make footprint-compare``
+against release 2.2's abstracts and ``make handoff``, and ``make
+drc-extras-top`` beside them. The top's setup is +0.852 ns signed off and +0.917
+ns with the fill seen (release 2.2: +0.067 and -0.094 ns), every cell lies
+within 168.9 um of a spare group, and the BIST clock pins arrive with their
+functional pins. The sign-off command refuses the partition's frozen check,
+because the partition is release 2.2's layout itself, so both whole runs end
+``SIGNOFF OPEN`` and both ``--release`` runs ``SIGNOFF FAIL`` on that one
+item, every other check passing (runs record `Release 2.3
+<../runs/release_2_3.rst>`__).
 
 Erratum: MBIST reads of releases 1.2, 2.1 and 2.2
 -------------------------------------------------

@@ -54,3 +54,9 @@ grade_130_lp_top_f,2026-12-25,f98a01c,potoo_rng,routed; top with the partition's
 release_2_2_corr,2026-12-25,a47d73f,potoo_corr,release sign-off with density and frozen (PASS),0.717,0.00,0.074,,0,367568,20869
 release_2_2_top,2026-12-25,a47d73f,potoo_rng,release sign-off with density and frozen (PASS),0.067,0.00,0.254,,0,272158,16690
 drc_extras_top_130lp,2026-12-25,a47d73f,potoo_rng,DRC with the extra rules and density on release 2.2's top (PASS),,,,,0,,
+grade_130_23_top_1,2026-12-25,ec3a81b,potoo_rng,routed; tree with gate copies; BIST pins on the lead branch; partitions balanced by 1.69 ns (timing run PASS),0.326,0.00,0.136,,,,
+grade_130_23_top_2,2026-12-25,ec3a81b+,potoo_rng,routed; partitions balanced by 1.58 ns; long nets repaired to 0.8 ns slew (timing run PASS; spare reach 221.4 um FAIL),0.779,0.00,0.170,,,,
+grade_130_23_top_3,2026-12-25,eb4559e,potoo_rng,routed; spare groups also cover the long nets (timing run PASS),0.852,0.00,0.193,,,299396,18343
+release_2_3_corr,2026-12-25,49e47ad,potoo_corr,release sign-off with density (FAIL: frozen refused by the command; whole run OPEN),0.717,0.00,0.074,,0,367568,20869
+drc_extras_top_130lp_23,2026-12-25,bf6576e,potoo_rng,DRC with the extra rules and density on release 2.3's top (PASS),,,,,0,,
+release_2_3_top,2026-12-25,49e47ad,potoo_rng,release sign-off with density and frozen (FAIL: levels carries the partition's verdict; whole run OPEN),0.852,0.00,0.193,,0,299396,18343
