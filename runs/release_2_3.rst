@@ -120,7 +120,13 @@ the partition's own SRAM read, hold +0.324 ns at slow and +0.094 ns at fast,
 the broadcast hop +2.629 ns (release 2.2: +0.067, +0.094 and +1.079 ns). The
 code-state table's read into each partition's ``seed_state`` pins keeps
 +4.304, +4.926, +4.950 and +4.339 ns at slow, and +0.668, +0.449, +0.427
-and +0.601 ns of hold at fast, for ``u_corr0`` to ``u_corr3``.
+and +0.601 ns of hold at fast, for ``u_corr0`` to ``u_corr3``. Release
+2.2's attempt with the partition's tree scripts at the top missed this read
+by 0.315 ns into ``u_corr3``: the table's capture register drove 2.6 mm of
+wire through single repair buffers, and the top's registers were clocked
+about 0.27 ns after the partitions'. With the seed state on the broadcast's
+repeaters and the partitions balanced, the worst of the four reads keeps
++4.304 ns.
 
 With the fill seen (``make fill-timing``, router's extraction, with and
 without the fill):
