@@ -70,9 +70,9 @@ command refuses the partition's frozen check, because the partition is
 release 2.2's layout byte for byte, and the top's levels check carries the
 partition's verdict (Open, first item). Every other check of both levels
 passes. Of the checks across the levels every one passes and every bad case
-fails as it must. CI's 36 steps pass on a clean clone of `bf6576e` with an
-empty home (19 minutes); later commits add the pending row, the recorded
-figures and the records.
+fails as it must. CI's 36 steps pass on clean clones of `bf6576e` (19
+minutes) and `85e9f16` (21 minutes) with an empty home; later commits change
+only the records and the text of a pending row.
 
 ## Status
 
