@@ -52,6 +52,8 @@ Event                          Effect
                                strobe (the partitions' ``seed_next`` and
                                ``res_*`` data, the SRAM address, data and
                                capture registers) keep their values.
+                               The ``rng_*`` outputs, ``RNG_EPOCH`` and
+                               ``RNG_DELAY`` clear.
                                While the core is in reset the register port
                                answers every request with ``reg_err``.
 ``hk_rst_n`` alone             The register port's handshake registers clear
@@ -102,7 +104,8 @@ Port                    Dir    Width  Description
 ======================  =====  =====  ==========================================
 
 ``rng_*`` outputs change only with ``rng_valid``, except that ``rng_lock``
-clears when tracking starts and when it ends. ``rng_mode`` and ``rng_overrun``
+clears when tracking starts and when it ends, and all of them clear at a core
+reset. ``rng_mode`` and ``rng_overrun``
 are levels. ``tlm_out`` is ``tlm_in`` delayed by exactly 6 ``clk`` cycles,
 through six register stations. Scan chains 0 to 7 are the top's own (chain 7
 on ``hk_clk``), chains 8 + 10p to 17 + 10p are those of partition
@@ -140,7 +143,8 @@ block numbers and samples, so it also ends an armed or running dwell or
 tracking as an overrun does (``ABORTED``), and it clears ``TBL_VALID``, setting
 ``TBL_STALE`` if the table was valid. A write of ``CTRL`` that leaves
 ``INGRESS_EN`` unchanged has no such effect. While MBIST runs the ingress takes
-no samples, and it starts a fresh block when MBIST is done.
+no samples, and it starts a fresh block when MBIST is done. A ``CTRL`` write
+that sets ``INGRESS_EN`` while MBIST runs clears ``BLK_COUNT`` when MBIST ends.
 
 When a block is complete it is handed to processing and the ingress fills the
 other buffer, and ``BLK_COUNT`` increments. If processing still holds the other
@@ -160,7 +164,8 @@ A four-phase handshake on ``hk_clk``:
    ``reg_req``. It holds them until it sees ``reg_ack``.
 #. The port raises ``reg_ack``, with ``reg_err`` and (for a read)
    ``reg_rdata`` valid while ``reg_ack`` is high.
-#. The master lowers ``reg_req``. The port then lowers ``reg_ack``.
+#. The master lowers ``reg_req``. The port lowers ``reg_ack`` at the first
+   ``hk_clk`` edge that sees ``reg_req`` low.
 #. A new request may start once ``reg_ack`` is low.
 
 A transfer takes about 6 to 10 ``hk_clk`` cycles. The port holds the address
@@ -214,7 +219,8 @@ Addr    Name               Access  Fields
                                    [2] ``MBIST_REFUSED``, [3] ``ABORTED``,
                                    [4] ``ACQ_DONE``, [5] ``TBL_STALE``,
                                    [6] ``TRACK_DONE``
-0x05    ``DWELL_LEN``      RW      [7:0] blocks in a dwell, 1 to 255 (reset 1)
+0x05    ``DWELL_LEN``      RW      [7:0] blocks in a dwell, 1 to 255 (reset 1),
+                                   read at ``DWELL_START``
 0x06    ``BLK_COUNT``      RO      [15:0] blocks completed since ``INGRESS_EN``
 0x07    ``TBL_BLOCK``      RW      [15:0] block that the table's states belong
                                    to, written only while ``MODE`` is idle
@@ -233,19 +239,22 @@ Addr    Name               Access  Fields
 0x13    ``LOCK_THRESH``    RW      [15:0] lock and automatic tracking threshold
                                    (reset 0x0100)
 0x14    ``DLL_GAIN``       RW      [3:0] ``K1`` shift (reset 2), [7:4] ``K2``
-                                   shift (reset 6)
+                                   shift (reset 6), read at each loop update
 0x15    ``RNG_EPOCH``      RO      [15:0] as ``rng_epoch``
 0x16    ``RNG_DELAY``      RO      [31:16] ``rng_chip``, [15:0] ``rng_frac``
 0x17    ``DLL_EARLY``      RO      [15:0] early power of the last update
 0x18    ``DLL_PROMPT``     RO      [15:0] prompt power of the last update
 0x19    ``DLL_LATE``       RO      [15:0] late power of the last update
 0x1A    ``PASS_CYCLES``    RO      [10:0] longest pass since the last accepted
-                                   ``DWELL_START`` or ``TRACK_START``
+                                   ``DWELL_START`` or ``TRACK_START``, 0 until
+                                   the first pass after the start ends
 0x1B    ``TRACK_BASE``     RW      [15:0] whole chips of delay that phase 0 of
                                    the table stands for when tracking starts
 0x20    ``MBIST_FAIL``     RO      [14:0] one fail bit for each macro, see below
 0x21    ``MBIST_STAT``     RO      [0] done, [1] running
-0x22    ``MBIST_CYCLES``   RO      [19:0] cycles from start to the last engine done
+0x22    ``MBIST_CYCLES``   RO      [19:0] cycles from start to the last engine
+                                   done; counts from 0 at ``MBIST_START`` while
+                                   MBIST runs and holds at the end
 ======  =================  ======  ================================================
 
 Commands (``CMD``):
@@ -258,7 +267,8 @@ Code  Name             Accepted when
                        ``DWELL_LEN`` is not 0
 2     ``TRACK_START``  the same as ``DWELL_START``, ``DWELL_LEN`` included,
                        and the phase of ``TRACK_INDEX`` below ``64C`` (768)
-3     ``STOP``         always; it clears ``TBL_VALID`` in every mode
+3     ``STOP``         always; it clears ``TBL_VALID`` in every mode and does
+                       not stop MBIST
 4     ``TBL_COMMIT``   ``MODE`` is idle, no MBIST runs, and block ``TBL_BLOCK``
                        is not yet complete
 5     ``MBIST_START``  ``MODE`` is idle, ``DRAIN`` is 0, ``INGRESS_EN`` is 0 and
@@ -337,7 +347,10 @@ pass, correlator, bin, partition.
 After a dwell, with ``AUTO_TRACK`` set and ``PEAK_POWER`` at or above
 ``LOCK_THRESH``, tracking is armed at the peak for block ``TBL_BLOCK``.
 Otherwise ``MODE`` returns to idle, and the table stays valid for block
-``TBL_BLOCK`` until that block completes.
+``TBL_BLOCK`` until that block completes. If that block completed before the
+dwell's results were summed, tracking armed by ``AUTO_TRACK`` starts on it at
+once, and with no tracking armed the table is invalid at the end of the dwell,
+with ``TBL_STALE``.
 
 Tracking starts at a code delay that software chooses. It writes the table
 for block ``TBL_BLOCK`` from a reference state that lies ``TRACK_BASE``
@@ -388,10 +401,15 @@ the other buffer                           tracking ends after its current pass 
 ``STOP`` during a dwell or tracking        ends after the current pass, no results,
                                            table invalid, ``MODE`` idle,
                                            ``ABORTED`` not set
-``STOP`` while armed                       disarms, table invalid
+``STOP`` meeting the end of a dwell        either order; either no results, or the
+                                           results and ``ACQ_DONE`` with nothing
+                                           left armed
+``STOP`` while armed                       disarms, table invalid, ``TRACK_DONE``
+                                           not set
 ``INGRESS_EN`` changed while armed, in a   ends after the current pass with
 dwell or in tracking                       ``ABORTED``, no results, table invalid,
-                                           ``TBL_STALE``
+                                           ``TBL_STALE``, ``TRACK_DONE`` not set
+                                           unless in tracking
 ``INGRESS_EN`` changed while idle          table invalid, ``TBL_STALE`` if it was
                                            valid
 =========================================  ==========================================

@@ -182,7 +182,8 @@ For each tracked block:
 #. The prompt index is ``i = wrap17(((D + 2^14) >> 15) - W)``, clamped to 1
    to ``4C - 2``. E, P and L are the powers ``A`` of bin ``d*`` at window
    phases ``i - 1``, ``i`` and ``i + 1`` (phase ``t`` of the window is
-   correlator ``t mod C`` of partition ``floor(t / C)``).
+   correlator ``t mod C`` of partition ``floor(t / C)``). A tracked pass is
+   the first and the last of its block, so ``A`` is the block's own ``P``.
 #. ``r = ((L - E) * 2^14) / (L + E)``, truncated toward zero, or 0 when
    ``L + E`` is 0.
 #. ``e = (W + i) * 2^15 + r - D``, as a 32-bit signed number.
