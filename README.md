@@ -146,9 +146,6 @@ Open:
   the energy probe reports while the bench passes. The four-state check has
   no domain for the top's gated registers; the gate probes' reset rule
   covers their reset terms.
-- The interface specification does not say whether a `CTRL` write that sets
-  `INGRESS_EN` while MBIST runs clears `BLK_COUNT` at once or when MBIST ends.
-  The design clears it when MBIST ends, and the bench accepts either value.
 - The random traffic of `resets_hk` checks no flag but the two refusal flags,
   and compares neither its loop updates nor its peaks with the model. In the
   project's simulator its draws do not follow `+seed`.
