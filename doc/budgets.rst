@@ -114,8 +114,10 @@ Signal                       Into            Scheme
 ``u_reg_port.ack_core``      ``hk_clk``      two flops in ``u_ack_sync``
 ``u_rst_core.stage2_q``      ``hk_clk``      two flops in ``u_core_ready``
 ``u_reg_port.hold_*``        ``clk``         held, read while ``req_core`` is high
-``u_reg_port.rdata_core``    ``hk_clk``      held, loaded once ``ack_hk`` is high
-``u_reg_port.err_core``      ``hk_clk``      held, loaded once ``ack_hk`` is high
+``u_reg_port.rdata_core``    ``hk_clk``      held through a core reset, loaded once
+                                             ``ack_hk`` is high
+``u_reg_port.err_core``      ``hk_clk``      held through a core reset, loaded once
+                                             ``ack_hk`` is high
 ``rst_n``                    ``clk``         ``u_rst_core``
 ``hk_rst_n``                 ``hk_clk``      ``u_rst_hk``
 ===========================  ==============  ======================================

@@ -313,7 +313,9 @@ Clocks
 
 ``clk`` (8.695 ns in release 1.2) and ``hk_clk`` (40 ns) are asynchronous,
 and every path between them inside the block ends on a synchronizer or on
-data held by a synchronized handshake. In ``shift`` both run at 40 ns. The
+data held by a synchronized handshake. The core's answer to a request is held
+through a core reset too, since the housekeeping side may load it under an
+acknowledge synchronized before the reset. In ``shift`` both run at 40 ns. The
 SDC takes both as driven by ``sg13g2_buf_4``.
 
 Insertion delay and skew are measured by ``make clock-tree`` on the netlists

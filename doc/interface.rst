@@ -176,7 +176,9 @@ learns of the core's release through a synchronizer, so it goes on answering
 ``reg_err`` for up to 3 ``hk_clk`` cycles after the core leaves reset (about 6
 ``hk_clk`` cycles after ``rst_n`` rises). ``hk_rst_n`` is released through a
 two-flop synchronizer, so the port takes a request from the third ``hk_clk``
-edge after ``hk_rst_n`` rises. A write that the core carried out
+edge after ``hk_rst_n`` rises. A request that meets a core reset is
+answered with ``reg_err`` (0 for a read) or with the core's own answer from
+before the reset. A write that the core carried out
 just before a core reset may still be answered with ``reg_err``, so after a
 core reset the written register or table entry holds either value. While ``hk_rst_n`` is low
 ``reg_ack``, ``reg_err`` and ``reg_rdata`` are 0.

@@ -648,7 +648,10 @@ gate's enable is ORed with the core reset of its level (``!rst_n`` in
 ``code_dll``, the partition's registered reset in ``potoo_corr``). The gated
 registers then clear at the same edges as the free-running registers of
 their level, whatever the gate's other terms. A new gate must follow the
-same rule. Its enable starts at a register or at shallow logic after one, so
+same rule. The register port's answer gate is the one exception: its
+registers have no reset and its gate stays shut in a core reset, because the
+housekeeping side may still load the answer under an acknowledge that it
+synchronized before the reset. Its enable starts at a register or at shallow logic after one, so
 that the gate's setup check closes with its clock lead, and no gate sits in
 an SRAM macro's clock.
 
@@ -709,7 +712,8 @@ Pass control       ``g_seed[p].u_seed_gate``,       48     ``seed_next_valid[p]`
 Pass control       ``u_ctl_gate``                   8      a pass pushed to the partitions
 Register file      10 gates, one per register       8 to   a write to that register, the
                    group or read stage              33     table write or a read answer
-Register port      ``u_answer_gate``                33     the core's answer to a request
+Register port      ``u_answer_gate``                33     the core's answer to a request,
+                                                           out of core reset (no reset term)
 MBIST controller   ``u_run_gate``                   43     a launched or running MBIST
 Peak search        ``u_pair_gate``,                 30 to  a used result, a valid pair, a
                    ``u_row_gate``, ``u_max_gate``,  46     valid row (superset), the end of

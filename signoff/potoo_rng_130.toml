@@ -107,7 +107,7 @@ reason = "held from the request until the acknowledge falls, and read in clk onl
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.rdata_core*", "u_reg_port.err_core*"]
-reason = "held from the core acknowledge until the request falls, and loaded in hk_clk only once the synchronized acknowledge is high"
+reason = "held from the core acknowledge until the request falls or a core reset clears them, and loaded in hk_clk only once the synchronized acknowledge is high"
 
 # resets
 [[crossing]]

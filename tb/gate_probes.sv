@@ -360,7 +360,8 @@ endmodule
 // the load condition itself. Each unit that gates a clock has a probe module, bound as
 // u_probe_gates, with one gate_probe named after each of its gates.
 module gate_probe #(
-  parameter string NAME = ""
+  parameter string NAME = "",
+  parameter bit RESET_HOLDS = 1'b0
 ) (
   input logic clk,
   input logic core_rst_n,
@@ -395,8 +396,14 @@ module gate_probe #(
   a_gate_known: assert property (@(negedge clk) !unknown)
     else $error("PROBE FAIL %s_known %m: load condition unknown", NAME);
 
-  a_gate_reset: assert property (@(negedge clk) in_reset |-> gclk === 1'b1)
-    else $error("PROBE FAIL %s_reset %m: no edge in core reset", NAME);
+  // a gate whose registers hold through the core reset passes no edge in it
+  if (RESET_HOLDS) begin : g_reset_holds
+    a_gate_reset: assert property (@(negedge clk) in_reset |-> gclk === 1'b0)
+      else $error("PROBE FAIL %s_reset %m: edge in core reset, where its registers hold", NAME);
+  end else begin : g_reset_opens
+    a_gate_reset: assert property (@(negedge clk) in_reset |-> gclk === 1'b1)
+      else $error("PROBE FAIL %s_reset %m: no edge in core reset", NAME);
+  end
 
   // counts for the summary
   longint clk_edges = 0;
@@ -1035,7 +1042,8 @@ module file_probe #(
 endmodule
 
 // The register port's answer loads when the register file answers an access in flight, which is
-// followed here from the access that the port raises.
+// followed here from the access that the port raises. The answer holds through a core reset, so
+// the gate passes no edge in one.
 module port_answer_probe (
   input logic clk,
   input logic rst_n,
@@ -1057,7 +1065,7 @@ module port_answer_probe (
     end
   end
 
-  gate_probe #(.NAME("port_answer")) u_answer_gate (
+  gate_probe #(.NAME("port_answer"), .RESET_HOLDS(1'b1)) u_answer_gate (
     .clk        (clk),
     .core_rst_n (rst_n),
     .test_en    (test_en),

@@ -2002,13 +2002,47 @@ module potoo_tb;
     check_entries(0, 1);
   endtask
 
+  // a request with the core reset at a given offset: a refused answer, or the one the core gave before the reset
+  task automatic request_with_core_reset(bit write, logic [7:0] address, logic [31:0] data, bit refused_always,
+                                         logic [31:0] held, logic [31:0] cleared, int offset, ref int carried);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    string what;
+    what = "read of";
+    if (write) begin
+      what = "write to";
+    end
+    fork
+      transfer(write, address, data, rdata, err, done);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(posedge clk);
+        core_reset_pulse(core_reset_cycles());
+      end
+    join
+    wait_core_out_of_reset();
+    if (done && !err && refused_always) begin
+      fail($sformatf("%s 0x%0h with a core reset %0d cycles into it answered without reg_err, though refused in every state",
+                     what, address, offset));
+    end
+    if (done && !err && !write && rdata !== held && rdata !== cleared) begin
+      fail($sformatf("read of 0x%0h with a core reset %0d cycles into it answered without reg_err and 0x%0h, not 0x%0h or 0x%0h",
+                     address, offset, rdata, held, cleared));
+    end
+    if (done && !err && !refused_always) begin
+      carried++;
+    end
+  endtask
+
   task automatic test_resets_core();
     logic [31:0] data;
     logic [31:0] rdata;
     bit err;
     bit done;
     int refused_new;
-    watchdog_limit = 440000;
+    int carried;
+    watchdog_limit = 460000;
     load_scenario("workload");
     write_reg(TBL_ADDR, 0);
     for (int e = 0; e < 256; e++) begin
@@ -2026,6 +2060,19 @@ module potoo_tb;
       $display("note: %0d table writes answered reg_err by the core reset were still stored", refused_new);
     end
     check_entries(0, 256);
+
+    // in each cycle of a read and of requests that are always refused, with TBL_VALID at 0
+    carried = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      request_with_core_reset(0, ID, 0, 0, id_word(), id_word(), offset, carried);
+      write_reg(LOCK_THRESH, 32'h1234);
+      request_with_core_reset(0, LOCK_THRESH, 0, 0, 32'h1234, 32'h0100, offset, carried);
+      request_with_core_reset(0, 8'h30, 0, 1, 0, 0, offset, carried);
+      request_with_core_reset(1, CMD, DWELL_START, 1, 0, 0, offset, carried);
+    end
+    if (carried == 0) begin
+      fail("no read with a core reset was carried out before it: the offsets miss the transfer");
+    end
 
     // held reset: every request refused, nothing carried out, no data left from the last read
     write_reg(LOCK_THRESH, 32'h1234);

@@ -180,21 +180,18 @@ module reg_port (
   end
 
   // answer held for the housekeeping side
+  // A core reset neither opens this gate nor clears the answer, because the housekeeping side may
+  // still load it under an acknowledge synchronized before the reset.
   clk_gate u_answer_gate (
     .clk     (clk),
-    .en      ((core_state == CORE_BUSY && access_done) || !rst_n),
+    .en      (core_state == CORE_BUSY && access_done && rst_n),
     .test_en (scan_en),
     .gclk    (answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    if (!rst_n) begin
-      err_core <= 1'b0;
-      rdata_core <= 32'd0;
-    end else begin
-      err_core <= access_err;
-      rdata_core <= access_rdata;
-    end
+    err_core <= access_err;
+    rdata_core <= access_rdata;
   end
 
 endmodule
