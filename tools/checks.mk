@@ -212,7 +212,7 @@ PROBE_BAD_CASES := \
   DROP_FILE_TABLE_ADDR_RESET:top:mbist:file_table_addr_reset:potoo_tb.dut.u_reg_file \
   DROP_FILE_ANSWER_RESET:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:file_answer_reset:potoo_tb.dut.u_reg_file \
   DROP_FILE_HELD_RESET:top:doppler:file_held_reset:potoo_tb.dut.u_reg_file \
-  DROP_PORT_ANSWER_RESET:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:port_answer_reset:potoo_tb.dut.u_reg_port \
+  CLEAR_PORT_ANSWER_RESET:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:port_answer_reset:potoo_tb.dut.u_reg_port \
   DROP_MBIST_RUN_RESET:top:mbist_fault,+fault_macro=u_code_table,+fault_expect=2:mbist_run_reset:potoo_tb.dut.u_mbist_ctrl \
   DROP_SEARCH_PAIR_RESET:top:mbist:search_pair_reset:potoo_tb.dut.u_peak_search \
   DROP_SEARCH_ROW_RESET:top:mbist:search_row_reset:potoo_tb.dut.u_peak_search \
