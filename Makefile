@@ -337,7 +337,7 @@ CI_STEPS := model bench place-corr equiv-corr early check-floorplan check-floorp
   check-probes check-probes-bad check-views-bad fill-timing-bad footprint-compare-bad compare-2-0-bad \
   first-transfer-bad lock-rule-bad ingress-mbist-bad seed-sweep seed-sweep-bad bench-1-2 checks-bad-1-2 eco-reroutes-bad eco-arcs-bad \
   power-breakdown-bad power-replay-bad scan-capture-placed scan-capture-placed-bad equiv-2-1-bad macro-lead-table-bad \
-  mbist-errata-bad
+  mbist-errata-bad correlator-counts correlator-counts-bad
 
 # the top bench built by Verilator from the repository root; $(1) build folder, $(2) RTL file list,
 # $(3) bench file list
@@ -446,6 +446,56 @@ seed-sweep-bad:
 	[ "$$failed" -gt 0 ] && [ "$$failed" = "$$refused" ] || \
 	  { echo "seed-sweep-bad: the sweep failed, but not on the refused TBL_BLOCK write alone"; exit 1; }; \
 	echo "seed-sweep-bad: $$refused runs fail as they must, on the refused TBL_BLOCK write"
+
+# The bench at the other allowed correlator counts, each from a copy of the package with only the
+# count changed and the model's vectors for that count, at both clk periods. Two runs take the
+# count as 12 and stand as listed misses: the lock-rule part of tracking checks that the vectors
+# give the comparisons of its 12-correlator scenario, and doppler takes phases 768 to 1023 as
+# beyond the search.
+COUNTS := 14 16
+COUNTS_DIR := $(BUILD)/correlator_counts
+COUNT_MISSES := --listed-miss "tracking=vectors: the tracking scenario's prompt powers give the comparisons" \
+  --listed-miss "doppler=write of 0x2 to 0x2 accepted, expected reg_err"
+.PHONY: correlator-counts correlator-counts-bad
+
+# $(1) count, $(2) folder; then the sweep's own arguments
+define count_sweep
+	rm -rf $(2); mkdir -p $(2); \
+	sed "s/CORRELATORS = [0-9]*;/CORRELATORS = $(1);/" rtl/common/potoo_pkg.sv > $(2)/potoo_pkg.sv; \
+	if ! grep -q "CORRELATORS = $(1);" $(2)/potoo_pkg.sv; then echo "FAIL the package copy holds no count $(1)" > $(2)/sweep.txt; \
+	elif ! $(PYTHON) model/potoo_model.py generate --correlators $(1) --out $(2)/cases > $(2)/model.log 2>&1; then \
+	  echo "FAIL the model gave no vectors for $(1) correlators, see $(2)/model.log" > $(2)/sweep.txt; \
+	else $(PYTHON) scripts/seed_sweep design.json --seeds 1 --jobs $(SWEEP_JOBS) --out $(2)/sweep \
+	  --replace rtl/common/potoo_pkg.sv=$(2)/potoo_pkg.sv --plusarg +cases=$(2)/cases
+endef
+
+correlator-counts:
+	@cd $(REPO); status=0; for count in $(COUNTS); do \
+	  $(call count_sweep,$$count,$(COUNTS_DIR)/$$count) $(COUNT_MISSES) > $(COUNTS_DIR)/$$count/sweep.txt 2>&1; fi; \
+	  sed "s/^/$$count correlators: /" $(COUNTS_DIR)/$$count/sweep.txt; \
+	  grep -q "^seed sweep: .* 0 failed," $(COUNTS_DIR)/$$count/sweep.txt && ! grep -q "^FAIL" $(COUNTS_DIR)/$$count/sweep.txt || status=1; \
+	done; exit $$status
+
+# the bound of TRACK_START in ten bits again, at 16 correlators: tracking must fail on its refused
+# start, and no run may fail as a listed miss hides it; and at 12 correlators, where tracking
+# passes, its listed miss must fail the sweep
+COUNTS_BAD := $(BUILD)/correlator_counts_bad
+correlator-counts-bad:
+	@cd $(REPO); rm -rf $(COUNTS_BAD); mkdir -p $(COUNTS_BAD)/src/rtl/top; \
+	cp rtl/top/pass_ctrl.sv $(COUNTS_BAD)/src/rtl/top/ && patch -s -p1 -d $(COUNTS_BAD)/src < tests/cases/correlator_counts_bad/track_bound.patch || \
+	  { echo "correlator-counts-bad: tests/cases/correlator_counts_bad/track_bound.patch does not apply"; exit 1; }; \
+	$(call count_sweep,16,$(COUNTS_BAD)/16) --test tracking \
+	  --replace rtl/top/pass_ctrl.sv=$(COUNTS_BAD)/src/rtl/top/pass_ctrl.sv > $(COUNTS_BAD)/16/sweep.txt 2>&1; fi; \
+	cat $(COUNTS_BAD)/16/sweep.txt; \
+	refused=$$(grep -c "^FAIL potoo_tb +test=tracking .*: BENCH FAIL: write of 0x2 to 0x2 refused" $(COUNTS_BAD)/16/sweep.txt); \
+	if [ "$$refused" = 2 ] && [ "$$(grep -c '^FAIL' $(COUNTS_BAD)/16/sweep.txt)" = 2 ] && ! grep -q "^MISS" $(COUNTS_BAD)/16/sweep.txt; then \
+	  echo "correlator-counts-bad: tracking fails on its refused TRACK_START as it must"; \
+	else echo "correlator-counts-bad: the sweep did not fail tracking on its refused TRACK_START alone"; exit 1; fi
+	@cd $(REPO); $(call count_sweep,12,$(COUNTS_BAD)/12) --test tracking $(COUNT_MISSES) > $(COUNTS_BAD)/12/sweep.txt 2>&1; fi; \
+	cat $(COUNTS_BAD)/12/sweep.txt; \
+	if [ "$$(grep -c '^FAIL potoo_tb +test=tracking .*: passed, though listed as a miss' $(COUNTS_BAD)/12/sweep.txt)" = 2 ]; then \
+	  echo "correlator-counts-bad: at 12 correlators the listed miss of tracking passes, and fails the sweep as it must"; \
+	else echo "correlator-counts-bad: a listed miss that passed did not fail the sweep"; exit 1; fi
 
 # the stage count reads both synthesized levels
 check-broadcast: synth-corr synth-top

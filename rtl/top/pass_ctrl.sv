@@ -151,7 +151,7 @@ module pass_ctrl
   assign block_distance = blk_count - tbl_block;
   assign block_complete = !block_distance[15] && (block_distance != 16'd0);
   assign start_ok = (mode == MODE_IDLE) && !mbist_busy && tbl_valid && !block_complete && (dwell_len != 8'd0);
-  assign track_ok = start_ok && (track_phase < 10'(SEARCH_PHASES));
+  assign track_ok = start_ok && ({1'b0, track_phase} < 11'(SEARCH_PHASES));
   assign commit_ok = (mode == MODE_IDLE) && !mbist_busy && !block_complete;
   assign start_accept = (cmd_dwell && start_ok) || (cmd_track && track_ok);
 
