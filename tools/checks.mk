@@ -143,7 +143,7 @@ PROBE_BAD_CASES := \
   FLAG_MID_PASS:top:registers:flags:potoo_tb.dut \
   PORT_HK_20NS:top:registers,+hk_period_ns=20:ack:potoo_tb.dut.u_reg_port \
   MUTANT_TOP_108:top:workload:sequencer:potoo_tb.dut.u_corr0 \
-  MUTANT_TOP_109:top:resets_core:strobe:potoo_tb.dut.u_corr2 \
+  MUTANT_TOP_109:corr:resets:strobe:corr_tb.dut \
   MUTANT_TOP_22_109:top:doppler:loop_start:potoo_tb.dut.u_pass_ctrl \
   MUTANT_TOP_22_23:top:mbist:ingress_block_reset:potoo_tb.dut.u_smp_ingress \
   MUTANT_CORR_22_20:corr:workload:old_reset:corr_tb.dut.u_power_accum \
