@@ -70,19 +70,19 @@ potoo_rng_130,wire_length_um,2.07054e+06
 potoo_rng_130lp,bench_mbist_cycles,10256
 potoo_rng_130lp,bench_pass_cycles,1055
 potoo_rng_130lp,bench_tlm_cycles,6
-potoo_rng_130lp,cell_area_um2,299396
+potoo_rng_130lp,cell_area_um2,296812
 potoo_rng_130lp,core_area_um2,8.61962e+06
 potoo_rng_130lp,die_area_um2,8.78294e+06
-potoo_rng_130lp,excepted_endpoints,2436
+potoo_rng_130lp,excepted_endpoints,2430
 potoo_rng_130lp,exceptions,12
-potoo_rng_130lp,hold_slack_ns,0.193062
+potoo_rng_130lp,hold_slack_ns,0.169873
 potoo_rng_130lp,max_delays_ns,7.692
 potoo_rng_130lp,period_ns,7.692
-potoo_rng_130lp,power_mw,74.0069
-potoo_rng_130lp,setup_slack_ns,0.852443
-potoo_rng_130lp,synth_cells,8574
+potoo_rng_130lp,power_mw,73.7628
+potoo_rng_130lp,setup_slack_ns,0.802124
+potoo_rng_130lp,synth_cells,8534
 potoo_rng_130lp,timed_endpoints,17568
-potoo_rng_130lp,wire_length_um,2.07939e+06
+potoo_rng_130lp,wire_length_um,2.13255e+06
 potoo_rng_eco1,bench_mbist_cycles,10256
 potoo_rng_eco1,bench_pass_cycles,1055
 potoo_rng_eco1,bench_tlm_cycles,6
