@@ -503,7 +503,7 @@ check-broadcast: synth-corr synth-top
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# release 2.3: every level to GDS, the whole sign-off of both levels, then the project's own checks
+# the release: every level to GDS, the whole sign-off of both levels, then the project's own checks
 # across the levels
 SIGNOFF_corr := build/signoff_full_corr_130lp
 SRAM_SIGNOFF_corr := $(SIGNOFF_corr)

@@ -716,6 +716,25 @@ because the partition is release 2.2's layout itself, so both whole runs end
 item, every other check passing (runs record `Release 2.3
 <../runs/release_2_3.rst>`__).
 
+Release 2.4
+-----------
+
+Release 2.4 repairs two faults of the top's RTL and lays the top out again
+from synthesis, with release 2.3's flow, constraints, limits, footprint and
+partition, whose netlists and DEF stay release 2.2's byte for byte. The
+register port's answer registers no longer clear at a core reset: in
+releases up to 2.3 a request whose answer met a core reset, about 15 to 23
+``clk`` cycles into the request, could be acknowledged without ``reg_err``
+and with ``reg_rdata`` at 0, because the housekeeping side still saw the
+acknowledge synchronized before the reset. Now such a request is answered
+with ``reg_err`` (0 for a read) or with the core's own answer. The
+``TRACK_START`` phase bound is formed in eleven bits: at 16 correlators it
+was 0 in ten, and every ``TRACK_START`` was refused. The bench now runs at
+14 and 16 correlators as well (``make correlator-counts``).
+
+Its figures come from ``make signoff`` on a fresh clone of ``15838fc``
+(runs record `Release 2.4 <../runs/release_2_4.rst>`__).
+
 Erratum: MBIST reads of releases 1.2, 2.1 and 2.2
 -------------------------------------------------
 
