@@ -12,7 +12,10 @@ The release was made from a fresh clone of commit ``15838fc`` with an empty
 ``make signoff`` built both levels to GDS, built release 2.2 from its commit
 ``a47d73f`` in a worktree and timed it by its own configurations, ran the
 whole runs of ``potoo_corr_130lp`` and ``potoo_rng_130lp`` and then every
-check across the levels (21:06 to 22:58). A development build of the same commit,
+check across the levels (21:06 to 22:58). The clone was then brought to
+``781cb37``, which adds the records, documents and the top's pending row's
+new text and changes no build input, for a second whole run of
+``potoo_rng_130lp`` and ``make drc-extras-top``. A development build of the same commit,
 made before it with the same thread count, gave DEFs equal to the release
 run's byte for byte (both levels compared), and ``make power-replay``,
 ``make macro-lead`` after routing and on the sign-off parasitics, ``make
@@ -34,8 +37,8 @@ acknowledged without     while ``hk_clk`` still saw the   failures at 7.692 ns  
                          and their gate stays shut in a   requests carried out)
                          core reset
 Every ``TRACK_START``    The bound 16 x 4 x C was cast    ``tracking`` at 16       ``tracking`` accepts
-refused at 16            to ten bits, 0 at 16. It is      correlators: ``write of  ``TRACK_START`` at 16
-correlators              compared in eleven bits          0x2 to 0x2 refused``     and checks every
+refused at 16            to ten bits, 0 at 16. It is      correlators fails on     ``TRACK_START`` at 16
+correlators              compared in eleven bits          the refused start        and checks every
                                                                                    update
 =======================  ===============================  =======================  =====================
 
@@ -102,17 +105,20 @@ Verdicts
 --------
 
 ===========================  ===============================================  ================
-Run                          Verdict                                          In ``make signoff``
+Run                          Verdict                                          Time
 ===========================  ===============================================  ================
 ``make signoff``             exit 0: both whole runs OPEN (below), every      21:06 to 22:58
                              check across the levels passes and every bad
                              case fails as it must (94 probe cases among
                              them)
-potoo_corr_130lp, whole      SIGNOFF OPEN, 30 passed, open: frozen (the       yes
+potoo_corr_130lp, whole      SIGNOFF OPEN, 30 passed, open: frozen (the       in make signoff
                              command's refusal, ``tool:`` row)
-potoo_rng_130lp, whole       SIGNOFF OPEN, 30 passed, open: parasitics (a     yes
+potoo_rng_130lp, whole       SIGNOFF OPEN, 30 passed, open: parasitics (a     in make signoff
                              split tie-low net and the fill, ``tool:`` row),
                              levels (the partition's verdict)
+potoo_rng_130lp, whole,      SIGNOFF OPEN, 30 passed, the same open items,    23:02 to 23:32
+again (``781cb37``)          with the pending row's new text
+``make drc-extras-top``      PASS, 3 of 3 items (2,036 s on 4 threads)        23:02 to 23:36
 ``.ci/run`` (``9983789``)    38 passed, 0 failed, on a clean clone with an    22:27 to 23:01
                              empty home
 ===========================  ===============================================  ================
@@ -261,5 +267,4 @@ Not run or not met
 * Not run on this build: ``make pin-tables``, ``make cell-plan``, ``make
   spare-map``, ``make density``, ``make power-breakdown``, the equivalence
   targets, ``make clock-tree-compare`` (no release 2.3 build here) and the
-  ``--release`` runs. ``make drc-extras-top`` (the kit's extra rules on
-  the top's GDS) last passed on release 2.3's GDS.
+  ``--release`` runs.

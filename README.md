@@ -59,7 +59,7 @@ router's extraction with the metal fill (`make fill-timing`).
 | Gate probes | every gate, the answer gate held through a core reset | 9 + 33 gates, 94 bad cases fail | `make check-probes check-probes-bad` |
 | Broadcast hop, four-state, seed sweep | as release 2.3 | hop +2.464 ns, four-state and random start pass, seeds 1 to 8 of every run pass (CI) | `make flat-timing check-xprop seed-sweep` |
 | Static IR drop | at most 1.5% a level, 3% summed | VDD 0.16% + 0.07%, VSS 0.07% + 0.09% | whole sign-off, `make ir-sum` |
-| Antennas, DRC, LVS, density | clean | clean | whole sign-off, `make antenna-strict` |
+| Antennas, DRC, LVS, density, extra rules | clean | clean; the top's extra rules pass on its GDS (34 minutes on 4 threads) | whole sign-off, `make antenna-strict`, `make drc-extras-top` |
 | Outlines | at most 1,624,000 and 9,046,000 um2 | 1,569,282 and 8,782,937 um2 | sign-off goals |
 | Frozen footprint | ports, pins, pin order, outline as release 2.2 | top 0 changes; partition byte for byte release 2.2's, the command refusing its frozen check (below) | frozen check, `make compare-2-2`, `make footprint-compare` |
 
@@ -71,7 +71,9 @@ for byte, and the top on its levels check, which carries the partition's
 verdict, and on its parasitics check, where the command's extraction splits
 one spare tie-low net that the GDS joins (Open, first two items). Every
 other check of both levels passes. Of the checks across the levels every one
-passes and every bad case fails as it must. CI's 38 steps pass on a clean
+passes and every bad case fails as it must. The top's whole run again at
+`781cb37`, which adds the records and the pending row's new text and changes
+no build input, ends the same. CI's 38 steps pass on a clean
 clone of `9983789` with an empty home (34 minutes beside other runs); later
 commits change only the records.
 
@@ -175,8 +177,7 @@ Open:
   `make density` (the whole runs' density decks ran), `make power-breakdown`
   (its record compares releases 2.1 and 2.2), the equivalence targets, `make
   clock-tree-compare` (no build of release 2.3 on this machine; its figures
-  are taken from its runs record) and `make drc-extras-top` (the kit's extra
-  rules on the top's GDS, last passed on release 2.3's).
+  are taken from its runs record).
 
 ## Using the repository
 
