@@ -13,8 +13,9 @@ The release was made from a fresh clone of commit ``15838fc`` with an empty
 ``a47d73f`` in a worktree and timed it by its own configurations, ran the
 whole runs of ``potoo_corr_130lp`` and ``potoo_rng_130lp`` and then every
 check across the levels (21:06 to 22:58). The clone was then brought to
-``781cb37``, which adds the records, documents and the top's pending row's
-new text and changes no build input, for a second whole run of
+``781cb37``, which adds the records, documents, the top's pending row's new
+text and a comment of the Makefile and changes no build step, for a second
+whole run of
 ``potoo_rng_130lp`` and ``make drc-extras-top``. A development build of the same commit,
 made before it with the same thread count, gave DEFs equal to the release
 run's byte for byte (both levels compared), and ``make power-replay``,
@@ -121,6 +122,7 @@ again (``781cb37``)          with the pending row's new text
 ``make drc-extras-top``      PASS, 3 of 3 items (2,036 s on 4 threads)        23:02 to 23:36
 ``.ci/run`` (``9983789``)    38 passed, 0 failed, on a clean clone with an    22:27 to 23:01
                              empty home
+``.ci/run`` (``9ba1643``)    38 passed, 0 failed, the same                    23:40 to 00:05
 ===========================  ===============================================  ================
 
 Both whole runs compared the lock and passed it, and met the locked goals:

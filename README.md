@@ -72,10 +72,10 @@ verdict, and on its parasitics check, where the command's extraction splits
 one spare tie-low net that the GDS joins (Open, first two items). Every
 other check of both levels passes. Of the checks across the levels every one
 passes and every bad case fails as it must. The top's whole run again at
-`781cb37`, which adds the records and the pending row's new text and changes
-no build input, ends the same. CI's 38 steps pass on a clean
-clone of `9983789` with an empty home (34 minutes beside other runs); later
-commits change only the records.
+`781cb37`, which adds the records, the pending row's new text and a comment
+of the Makefile and changes no build step, ends the same. CI's 38 steps pass
+on clean clones of `9983789` and `9ba1643` with an empty home (34 and 25
+minutes beside other runs); later commits change only documents.
 
 ## Status
 
